@@ -1,0 +1,471 @@
+=================================================
+HESSITE-PPMD slot demapper: block specification
+=================================================
+
+1. Description
+==============
+
+The demapper ``ppm_demapper`` turns the slot binner's photon counts into one
+32-ary PPM symbol decision every five core cycles. It correlates each symbol's
+slot counts with a jitter kernel chosen by the measured signal and background
+flux, corrects intersymbol blocking by detector dead time in a fully connected
+trellis, and sends each decision with an erasure flag and a 3-bit margin to the
+decoder over a credit link. A 32-bit AHB-Lite slave on the fabric clock gives
+the host the kernel tables, the control registers and a memory-test window.
+
+The block is flat, on sky130hd, with six ``sky130_sram_1kbyte_1rw1r_32x256_8``
+macros. Its main figures are given in the following table.
+
+=============================  ===================================================
+Item                           Value
+=============================  ===================================================
+Core clock ``core_clk``        80 MHz (12.5 ns), synchronous with binner and decoder
+Fabric clock ``fabric_clk``    50 MHz (20 ns), asynchronous to the core clock
+Symbol                         40 slots: data slots 0 to 31, guard slots 32 to 39
+Throughput                     one symbol every 5 core cycles (16 Msymbol/s)
+Latency                        at most 400 core cycles, last slot to decision
+Trellis states                 ``TRELLIS_STATES`` = 8 (4 accepted)
+Traceback                      depth 32, block length 16
+Standard cells                 about 36,000 planned
+=============================  ===================================================
+
+2. Function
+===========
+
+All arithmetic in this section is exact and is what the reference model
+computes. Counts are unsigned 4-bit values. ``c[i]`` is the count of slot
+``i`` of the current symbol.
+
+2.1 Framing
+-----------
+
+A beat is one cycle with ``slot_valid`` high. It carries eight counts, slot
+``8b + i`` of beat ``b`` in ``slot_counts[4i+3:4i]``. Beats 0 to 3 carry the
+data slots and beat 4 the guard slots. Beats are taken only while the demapper
+is enabled (``CTRL.ENABLE``, section 2.8) and the core is out of reset.
+
+A beat with ``slot_first`` high is beat 0 of a new symbol. A symbol is
+complete with its fifth beat, and only complete symbols go on to the flux
+estimator, the correlator and the trellis. The framing faults are handled as
+follows.
+
+=======================  ======================================  ===============================
+Fault                    Condition                               Action
+=======================  ======================================  ===============================
+Short symbol             marker while 1 to 4 beats are held      held beats dropped, one short
+                                                                 symbol counted
+Extra beat               beat without marker and no symbol       beat dropped and counted
+                         in progress (after a fifth beat, or
+                         after enable before the first marker)
+=======================  ======================================  ===============================
+
+Each fault also sets a sticky status bit. A marker held high makes every beat
+a new symbol, so each beat ends a one-beat short symbol, and nothing reaches
+the fetch.
+
+The dropped-beat count ``d`` of a symbol is the number of beats dropped since
+the previous complete symbol (since enable, for the first symbol), saturated
+at 7. It enters the blocking rule (2.5).
+
+Slots -2 and -1 of a symbol are the counts of slots 6 and 7 (bits 27:24 and
+31:28) of the last beat taken before its beat 0, whether that beat belonged to
+a complete symbol or was dropped. They are zero for the first beat after
+enable.
+
+2.2 Flux and regime
+-------------------
+
+Each complete symbol gives a background count ``B`` and a signal count ``S``.
+Guard slots 34 to 37 receive no kernel spill from any pulse, so they alone
+measure background, and the 32 data slots hold 8 times their background.
+
+.. code-block:: text
+
+   B = c[34] + c[35] + c[36] + c[37]                     0 .. 60
+   S = max(0, c[0] + ... + c[31] - 8 * B)                0 .. 480
+
+Both are averaged by a first-order filter of time constant ``2^k`` symbols,
+with ``k`` = ``CTRL.AVERAGE_SHIFT`` (0 to 7). The accumulators are cleared at
+enable and updated with each complete symbol, before that symbol's regime is
+formed:
+
+.. code-block:: text
+
+   acc_s = acc_s - (acc_s >> k) + 128 * S                23 bits
+   acc_b = acc_b - (acc_b >> k) + 128 * B                20 bits
+   signal     = acc_s >> k                               16 bits, 1/128 photon per symbol
+   background = acc_b >> k                               13 bits, 1/512 photon per slot
+
+For a constant input the accumulator settles where ``acc >> k`` equals the
+input, so the averages carry no bias from the truncation.
+
+The regime is ``{signal_level[4:0], background_level[3:0]}``. The signal level
+uses two steps an octave, on ``v = signal >> 2``; the background level uses one
+step an octave, on ``background``. ``bits(x)`` is the index of the highest set
+bit plus one, and 0 for ``x = 0``.
+
+.. code-block:: text
+
+   signal_level     = 0                                  if v = 0
+                    = 2 * (bits(v) - 1) + m + 1          otherwise, 1 .. 28
+                      with m = v[bits(v) - 2], or 0 when bits(v) = 1
+   background_level = bits(background)                   0 .. 13
+
+The regime's most significant bit selects the kernel bank, so bank 1 holds
+the regimes of signal level 16 and above.
+
+2.3 Kernel table row
+--------------------
+
+Each regime has a 64-bit row of two words. The host writes it by the address
+map of section 4.
+
+========  =========  ======================================================
+Word      Bits       Field
+========  =========  ======================================================
+0         7:0        tap ``w[-2]``
+0         15:8       tap ``w[-1]``
+0         23:16      tap ``w[0]``
+0         31:24      tap ``w[1]``
+1         7:0        tap ``w[2]``
+1         19:8       blocking penalty ``P``, 12 bits
+1         31:20      erasure threshold ``E``, 12 bits
+========  =========  ======================================================
+
+Taps and fields are unsigned.
+
+2.4 Branch metrics
+------------------
+
+With the symbol's own row, the branch metric of candidate pulse position ``p``
+is
+
+.. code-block:: text
+
+   BM[p] = w[-2] c[p-2] + w[-1] c[p-1] + w[0] c[p] + w[1] c[p+1] + w[2] c[p+2]
+
+for ``p`` = 0 to 31, over slots -2 to 33. BM is unsigned, at most 19,125, and
+is held in 15 bits.
+
+2.5 Trellis
+-----------
+
+A state ``s`` is a group of ``G = 32 / TRELLIS_STATES`` consecutive pulse
+positions, ``G*s`` to ``G*s + G - 1``, so the group index is the upper bits of
+the position and the offset ``o`` the lower ``log2(G)`` bits. The trellis is
+fully connected.
+
+**Blocking.** Each state ``s`` holds the last pulse of its survivor,
+``q_s = G*s + o_s``. With dead time ``D`` (``CTRL.DEAD_TIME``, 0 to 63 slots)
+and dropped-beat count ``d`` of the new symbol, candidate ``p`` of the new
+symbol is blocked after state ``s`` when
+
+.. code-block:: text
+
+   p + 40 + 8*d - q_s <= D
+
+The blocked positions of group ``g`` are then its first ``k`` positions, with
+
+.. code-block:: text
+
+   k(s, g) = min(G, max(0, D - 40 - 8*d + q_s - G*g + 1))
+
+The first symbol after enable has no predecessor, and nothing is blocked for
+it (``k`` = 0).
+
+**Group values.** For each group ``g`` and each ``k`` = 0 to ``G``, the
+candidate values are ``v_i = BM[G*g + i] - (i < k ? P : 0)`` for offsets
+``i`` = 0 to ``G-1``, as signed numbers. The group value ``V[g][k]`` is the
+largest ``v_i``, its offset ``O[g][k]`` is the lowest ``i`` that reaches it,
+and its offset margin ``M[g][k]`` is ``V[g][k]`` less the largest ``v_i`` of
+the other offsets (so 0 on a tie).
+
+**Add-compare-select.** Path metrics ``PM[s]`` are 17-bit numbers modulo
+``2^17``. All are zero before the first symbol after enable. For each new
+state ``t`` the candidates are
+
+.. code-block:: text
+
+   C[t][s] = PM[s] + V[t][k(s, t)]         modulo 2^17, for every s
+
+and ``a`` beats ``b`` when ``(a - b) mod 2^17`` lies in 1 to 65,535. The
+chosen predecessor ``s*`` is the candidate that no other beats, the lowest
+``s`` on a tie. The spread of the path metrics stays below 23,221, so this
+order is transitive. Then
+
+.. code-block:: text
+
+   PM'[t]   = C[t][s*]
+   o'_t     = O[t][k(s*, t)]                        the new offset of state t
+   m_off[t] = M[t][k(s*, t)]                        offset margin of this symbol at t
+   m_pred[t]= min over s != s* of (C[t][s*] - C[t][s]) mod 2^17
+
+**Margin code.** A raw margin ``m`` is coded against an erasure threshold
+``E`` as
+
+.. code-block:: text
+
+   Q(m, E) = 0                              if m < E
+           = min(7, 1 + ((m - E) >> 6))     otherwise
+
+**Survivor byte.** At symbol ``n``, state ``t`` writes the byte
+``{pred, offset, margin}``: ``s*`` (``log2(TRELLIS_STATES)`` bits), ``o'_t``
+(``log2(G)`` bits) and ``Q(min(m_pred[t], m_off_prev[s*]), E_prev)``, where
+``m_off_prev`` and ``E_prev`` are the offset margins and the threshold of
+symbol ``n-1``. The margin therefore belongs to symbol ``n-1`` on this path.
+The margin field of the first symbol after enable is 0.
+
+**Newest symbol.** After each symbol the trellis also gives its best state,
+the state whose ``PM'`` no other beats (lowest on a tie), and that symbol's
+own margin code at that state, ``Q(m_off[best], E)``. The traceback uses the
+second when it decides the newest symbol, which has no later byte.
+
+The survivor bytes of a symbol form one 64-bit word at ring address
+``n mod 256``: the first half of the states in ``u_states_low`` and the second
+half in ``u_states_high``, state ``j`` of a half in byte ``j``. With 4 states
+each half uses bytes 0 and 1 only.
+
+2.6 Traceback
+-------------
+
+The traceback engine reads one survivor word in each cycle in which the
+survivor port is not taken by a write. It starts at a symbol ``N`` in the best
+state of ``N``, and at each step takes the byte of the current state: its
+offset gives the symbol's position, and its predecessor field gives the state
+one symbol earlier. The decided symbol is ``G * state + offset``. The margin of
+a decided symbol ``n < N`` is the margin field of the byte read at ``n + 1``;
+that of ``N`` is the newest-symbol margin held when the traceback started. The
+erasure flag is set exactly when the margin code is 0.
+
+Let ``u`` be the oldest undecided symbol, and ``N`` the newest stored one. A
+traceback is triggered when the engine is idle and ``u`` is stored, by the
+first of these that holds:
+
+=========  ===============================================================
+Trigger    Condition
+=========  ===============================================================
+Block      ``N >= u + 47``
+Age        ``u`` is 270 or more cycles past its last slot
+Flush      the demapper is disabled and no symbol is in the pipeline
+=========  ===============================================================
+
+Every trigger starts the same traceback. It starts at the newest stored
+symbol ``N``, decides the ``L = min(16, N - u + 1)`` symbols ``u`` to
+``u + L - 1``, and reads ``N - u + 1`` words. On the continuous stream the
+block trigger comes first, with 32 symbols of lookahead for the last symbol
+of the block. The age trigger decides only the oldest 16, so no symbol is
+decided early for a gap that it did not wait through; later symbols wait for
+their own trigger. Because a path traced from one symbol is unique, a flush
+that decides its tail in chunks of 16 gives the same decisions as one
+traceback over the whole tail.
+
+The decisions come out newest first and are written to the output FIFO in
+reverse order, so the FIFO acts as the LIFO and the block leaves oldest
+first. When the FIFO has fewer than ``L`` free entries at the trigger, the
+block is dropped whole without reading: its symbols count as decided, the
+block and its ``L`` decisions are counted, and ``STATUS.BLOCK_DROPPED`` is
+set. The traceback never waits for the output, so it never reads a ring entry
+after the entry has been rewritten.
+
+2.7 Decision link
+-----------------
+
+The output FIFO holds 32 decisions. The link starts with 8 credits after
+``core_rst_n`` and sends one decision per cycle while it has a decision and a
+credit, as a one-cycle ``dec_valid`` pulse. Each cycle with ``dec_credit``
+high returns one credit. The count saturates at 8, and a credit returned at 8
+sets ``STATUS.CREDIT_OVERFLOW``. A credit returned in the cycle in which a
+decision is sent is counted as well.
+
+2.8 Enable, disable and flush
+-----------------------------
+
+Setting ``CTRL.ENABLE`` starts a new stream: framing, slots -2 and -1,
+dropped-beat count, flux accumulators, path metrics, symbol index, ring
+address and traceback state are cleared, and ``STATUS.FLUSHED`` falls. The
+output FIFO, the credits and the counters are kept. Clearing ``CTRL.ENABLE``
+stops the intake: a symbol in progress is abandoned without a framing fault,
+symbols already complete pass through the pipeline, and flush tracebacks then
+decide every stored symbol. ``STATUS.FLUSHED`` rises when the last of them has
+been written to the FIFO or dropped. Setting ``CTRL.ENABLE`` again before
+that discards the undecided tail.
+
+3. Pipeline and latency
+=======================
+
+3.1 Schedule
+------------
+
+Cycle ``a`` is the cycle in which a symbol's fifth beat is on the input
+ports. The schedule below is fixed, so that the traceback triggers of 2.6,
+which depend on cycle counts, are exact.
+
+==========  =====================================================================
+Cycle       Event
+==========  =====================================================================
+a           fifth beat on the ports
+a + 2       ``symbol_valid``: the complete symbol leaves the slot input
+a + 5       ``regime_valid``: regime formed
+a + 6       fetch address on the kernel SRAM pins (table port taken)
+a + 9       ``row_valid``: row registered after the bank multiplexer
+a + 15      ``metrics_valid``: 32 branch metrics
+a + 24      survivor word on the survivor SRAM pins (survivor port taken)
+==========  =====================================================================
+
+A symbol is stored from cycle ``a + 25`` on. In cycle ``t`` a symbol's age is
+``t - a``. A trigger evaluated in cycle ``t`` uses the symbols stored in that
+cycle; the traceback's reads take the survivor port in the free cycles from
+``t + 1`` on, one word each. A write in the same cycle takes the port and
+delays the read by one cycle. The engine is busy from ``t`` to one cycle
+after its last read, and can trigger again in the cycle after that. Its
+decisions are in the FIFO from that cycle on. A dropped block leaves the
+engine idle in the next cycle.
+
+3.2 Latency
+-----------
+
+The worst latency on the continuous stream is that of the first symbol of a
+block, derived in the table below in core cycles.
+
+=============================================  =======
+Step                                           Cycles
+=============================================  =======
+47 later symbols arrive                        235
+pipeline to the survivor write, and storage    25
+48 reads with up to 12 write stalls            60
+last read data, FIFO and ``dec_valid``         3
+Total, against the limit of 400                323
+=============================================  =======
+
+With gaps, the age trigger bounds it: 270 cycles, plus up to 62 for a
+traceback already running, plus 59 for 47 reads with their stalls, plus 3,
+which is 394 cycles. Both assume that the decoder returns credits.
+
+4. Memories and the rebank
+==========================
+
+The kernel tables fill four 256x32 macros, split into two banks by the
+regime's most significant bit, and the survivors fill two, as listed in the
+table below. Only port 0 of each macro is used; port 1 is tied off.
+
+==================================  ============================================  =================
+Instance                            Contents                                      Address
+==================================  ============================================  =================
+``u_kernel_fetch.u_bank0_low``      word 0 of regimes 0 to 255                    ``regime[7:0]``
+``u_kernel_fetch.u_bank0_high``     word 1 of regimes 0 to 255                    ``regime[7:0]``
+``u_kernel_fetch.u_bank1_low``      word 0 of regimes 256 to 511                  ``regime[7:0]``
+``u_kernel_fetch.u_bank1_high``     word 1 of regimes 256 to 511                  ``regime[7:0]``
+``u_survivor_memory.u_states_low``  survivor bytes of the first half of states    symbol mod 256
+``u_survivor_memory.u_states_high`` survivor bytes of the second half of states   symbol mod 256
+==================================  ============================================  =================
+
+A fetch reads both words of the selected bank and leaves the other bank
+deselected. The macro gives read data after the falling edge, so the data are
+registered at the next rising edge and the bank multiplexer sits between
+registers. Host table accesses use the table port in cycles that the fetch
+does not take, at least four in five. The host address map is the one of the
+withdrawn single-bank tables, so firmware is unchanged (section 3 of the
+interface document).
+
+The memory list is written by script from the installed kit with the
+withdrawn 512x32 shape removed, and synthesis reads only the listed macros, so
+an instance of that shape fails synthesis.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous. Their periods and uncertainties by mode are
+given in the following table.
+
+==============  ===========  ============  =================  ================
+Clock           func period  shift period  setup uncertainty  hold uncertainty
+==============  ===========  ============  =================  ================
+``core_clk``    12.5 ns      40 ns         0.4 ns             0.05 ns
+``fabric_clk``  20 ns        40 ns         0.6 ns             0.05 ns
+==============  ===========  ============  =================  ================
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+synchronously to its clock by the chip. The block uses each directly, so a
+beat or a transfer in the first cycle after the reset ends is taken. The logic
+that drives SRAM pins (fetch and survivor port registers, host request flags
+and the core side of the bridge) takes a copy of ``core_rst_n`` that is
+asserted and released at ``core_clk`` edges, two cycles late, so every SRAM pin
+changes only at a clock edge. Each side of the bridge sees the other side's
+reset through a reset synchronizer that asserts at once and releases after two
+of its own clock edges. The effect of each reset alone is given below.
+
+===================  =================================================================
+Reset                Effect
+===================  =================================================================
+``core_rst_n``       Clears the whole core domain: framing, pipeline, trellis,
+                     traceback, FIFO, credits (back to 8), configuration and counters.
+                     Slot beats are ignored and no decision or credit is exchanged.
+                     The AHB slave answers every transfer with an ERROR response and
+                     abandons a waiting one the same way.
+``fabric_rst_n``     Clears the AHB slave and the fabric side of the bridge. A host
+                     access that the core has already taken completes in the core;
+                     one that it has not taken is never performed. The core ignores
+                     the bridge until it has seen the request low.
+===================  =================================================================
+
+The bridge's address, direction, write-data and read-data registers have no
+reset and load only when a transfer or a response starts, so a reset on either
+side can never present a mixed address or data word to the other.
+
+Minimum reset lengths follow from the longest handshake that each reset must
+clear, which is one bridge transfer of up to six fabric cycles and eight core
+cycles. Both resets must be held low for at least 16 cycles of the slower clock
+in their path, 16 ``fabric_clk`` cycles (320 ns), which also covers 16
+``core_clk`` cycles.
+
+5.3 Modes
+---------
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1 and the resets are held inactive; ``test_mode`` bypasses the reset
+synchronizers, and ``scan_en`` forces every SRAM chip select inactive and
+opens every clock gate. Full scan uses ``sky130_fd_sc_hd__sdfrtp`` flops in 8
+chains, 7 on ``core_clk`` and 1 on ``fabric_clk``, so no chain crosses clocks.
+No chain ends on a synchronizer's first stage. Every register bank with an
+enable is clocked through a ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``).
+
+6. Unit interfaces
+==================
+
+Units are listed in data-flow order in the following table. All run on
+``core_clk`` except the AHB slave and the fabric side of the bridge. Single
+cycle pulses are marked as events.
+
+===================  ========================================================================
+Unit                 Interface
+===================  ========================================================================
+slot_input           ``symbol_valid`` event in cycle a+2 with ``symbol_slots`` (slot ``i`` of
+                     -2 to 39 in bits ``4(i+2)+3 : 4(i+2)``) and ``symbol_dropped`` (d);
+                     ``short_event``, ``extra_event``
+flux_estimator       ``regime_valid`` event in cycle a+5 with ``regime``; averages for status
+kernel_fetch         ``row_valid`` event in cycle a+9 with ``row`` = {word 1, word 0}; host
+                     table port: ``table_request`` held until the ``table_done`` event,
+                     ``table_address`` = {row, word}, read data with ``table_done``
+correlator           ``metrics_valid`` event in cycle a+15 with ``branch_metrics`` (BM[p] in
+                     bits ``15p+14 : 15p``), the row's ``P`` and ``E``, and d
+trellis              ``survivor_write`` event in cycle a+23 with the two survivor words,
+                     which are on the SRAM pins in a+24; ``newest_state`` and
+                     ``newest_margin`` change at the end of a+24
+survivor_memory      port registers load at the end of the cycle before the port cycle.
+                     A write has the port; a ``read_request`` in cycle r-1 without a
+                     write puts the read on the pins in cycle r, and its data are on
+                     ``read_low``/``read_high`` (unregistered) in cycle r+1; host test
+                     access only while neither is present
+traceback            triggers and reads; writes decisions into the FIFO by offset and
+                     commits the block; ``flushed``; ``block_dropped`` event with its count
+decision_link        32-entry FIFO, credits, ``dec_*`` registers
+control_registers    registers of the interface document; routes host accesses
+host_bridge          four-phase request and acknowledge between the clocks
+ahb_slave            AHB-Lite protocol on ``fabric_clk``
+===================  ========================================================================

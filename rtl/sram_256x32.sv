@@ -1,0 +1,34 @@
+// -----------------------------------------------------------------------------
+// sram_256x32.sv : single-port view of the 256x32 macro
+// -----------------------------------------------------------------------------
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        chip_select,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  // Shift data must never reach the array.
+  logic select_n;
+
+  assign select_n = ~chip_select | scan_en;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0  (clk),
+    .csb0  (select_n),
+    .web0  (~write_enable),
+    .wmask0(4'hF),
+    .addr0 (address),
+    .din0  (write_data),
+    .dout0 (read_data),
+    .clk1  (1'b0),
+    .csb1  (1'b1),
+    .addr1 (8'h00),
+    .dout1 ()
+  );
+
+endmodule
