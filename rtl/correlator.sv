@@ -1,0 +1,252 @@
+// -----------------------------------------------------------------------------
+// correlator.sv : branch metrics from slot counts and kernel row
+// -----------------------------------------------------------------------------
+
+module correlator (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+
+  // complete symbol from the slot input
+  input  logic         symbol_valid,
+  input  logic [167:0] symbol_slots,
+  input  logic [2:0]   symbol_dropped,
+
+  // kernel row of that symbol
+  input  logic         row_valid,
+  input  logic [63:0]  row,
+
+  // metrics to the trellis
+  output logic         metrics_valid,
+  output logic [479:0] branch_metrics,
+  output logic [11:0]  metrics_penalty,
+  output logic [11:0]  metrics_threshold,
+  output logic [2:0]   metrics_dropped
+);
+
+  // ---------------------------------------------------------------------------
+  // Held symbols
+  // ---------------------------------------------------------------------------
+
+  // A symbol waits seven cycles for its row and the next one can arrive after
+  // five, so two entries are used in turn. Each keeps slots -2 to 33 and d.
+  logic [146:0] held_symbol [2];
+  logic         write_select;
+  logic         read_select;
+  logic [1:0]   held_count;
+  logic         row_accept;
+  logic [5:0]   stage;
+
+  assign row_accept = row_valid && held_count != 2'd0 && !start;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+
+    logic [146:0] contents;
+    logic         entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (symbol_valid && write_select == entry),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        contents <= '0;
+      end else begin
+        contents <= {symbol_dropped, symbol_slots[143:0]};
+      end
+    end
+
+    assign held_symbol[entry] = contents;
+
+  end
+
+  // The read side stays on one entry until its last window is loaded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select <= 1'b0;
+      read_select  <= 1'b0;
+      held_count   <= 2'd0;
+    end else if (start) begin
+      write_select <= 1'b0;
+      read_select  <= 1'b0;
+      held_count   <= 2'd0;
+    end else begin
+      if (symbol_valid) begin
+        write_select <= !write_select;
+      end
+      if (stage[2]) begin
+        read_select <= !read_select;
+      end
+      held_count <= held_count + {1'b0, symbol_valid} - {1'b0, row_accept};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Schedule
+  // ---------------------------------------------------------------------------
+
+  // stage[i] is high in cycle r+1+i after the row cycle r
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else if (start) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[4:0], row_accept};
+    end
+  end
+
+  assign metrics_valid = stage[5];
+
+  // ---------------------------------------------------------------------------
+  // Row and slot window
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] row_held;
+  logic [2:0]  dropped_held;
+  logic        row_clk;
+
+  clock_gate u_row_gate (
+    .clk      (clk),
+    .enable   (row_accept),
+    .scan_en  (scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_held     <= '0;
+      dropped_held <= '0;
+    end else begin
+      row_held     <= row;
+      dropped_held <= held_symbol[read_select][146:144];
+    end
+  end
+
+  // group g of eight metrics needs slots 8g-2 to 8g+9
+  logic [1:0]  window_group;
+  logic [47:0] window_source;
+  logic [47:0] window;
+  logic        window_load;
+  logic        window_clk;
+
+  assign window_load  = row_accept || stage[0] || stage[1] || stage[2];
+  assign window_group = {stage[1] || stage[2], stage[0] || stage[2]};
+
+  always_comb begin
+    case (window_group)
+      2'd0:    window_source = held_symbol[read_select][47:0];
+      2'd1:    window_source = held_symbol[read_select][79:32];
+      2'd2:    window_source = held_symbol[read_select][111:64];
+      default: window_source = held_symbol[read_select][143:96];
+    endcase
+  end
+
+  clock_gate u_window_gate (
+    .clk      (clk),
+    .enable   (window_load),
+    .scan_en  (scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else begin
+      window <= window_source;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Weighted sums
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] tap [5];
+
+  assign tap[0] = row_held[7:0];
+  assign tap[1] = row_held[15:8];
+  assign tap[2] = row_held[23:16];
+  assign tap[3] = row_held[31:24];
+  assign tap[4] = row_held[39:32];
+
+  function automatic logic [11:0] weigh(input logic [7:0] weight, input logic [3:0] value);
+    return 12'(weight) * 12'(value);
+  endfunction
+
+  logic [3:0]   count [12];
+  logic [119:0] group_sum;
+
+  for (genvar slot = 0; slot < 12; slot++) begin : g_count
+    assign count[slot] = window[4*slot +: 4];
+  end
+
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      group_sum[15*position +: 15] = 15'(weigh(tap[0], count[position]))
+                                   + 15'(weigh(tap[1], count[position + 1]))
+                                   + 15'(weigh(tap[2], count[position + 2]))
+                                   + 15'(weigh(tap[3], count[position + 3]))
+                                   + 15'(weigh(tap[4], count[position + 4]));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Metric registers
+  // ---------------------------------------------------------------------------
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+
+    logic [119:0] metrics;
+    logic         group_clk;
+
+    clock_gate u_group_gate (
+      .clk      (clk),
+      .enable   (stage[group]),
+      .scan_en  (scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        metrics <= '0;
+      end else begin
+        metrics <= group_sum;
+      end
+    end
+
+    assign branch_metrics[120*group +: 120] = metrics;
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row fields
+  // ---------------------------------------------------------------------------
+
+  // The next row can replace row_held before metrics_valid, so the fields are
+  // copied along with the last group.
+  logic field_clk;
+
+  clock_gate u_field_gate (
+    .clk      (clk),
+    .enable   (stage[3]),
+    .scan_en  (scan_en),
+    .gated_clk(field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metrics_penalty   <= '0;
+      metrics_threshold <= '0;
+      metrics_dropped   <= '0;
+    end else begin
+      metrics_penalty   <= row_held[51:40];
+      metrics_threshold <= row_held[63:52];
+      metrics_dropped   <= dropped_held;
+    end
+  end
+
+endmodule

@@ -1,0 +1,199 @@
+// -----------------------------------------------------------------------------
+// flux_estimator.sv : signal and background averages, regime
+// -----------------------------------------------------------------------------
+
+module flux_estimator (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic [2:0]   average_shift,
+
+  input  logic         symbol_valid,
+  input  logic [167:0] symbol_slots,
+
+  output logic         regime_valid,
+  output logic [8:0]   regime,
+  output logic [15:0]  signal_average,
+  output logic [12:0]  background_average
+);
+
+  // ---------------------------------------------------------------------------
+  // Photon sums
+  // ---------------------------------------------------------------------------
+
+  // slot i sits at bit 4 * (i + 2)
+  logic [127:0] data_slots;
+  logic [15:0]  guard_slots;
+
+  assign data_slots  = symbol_slots[8 +: 128];
+  assign guard_slots = symbol_slots[4*(34+2) +: 16];
+
+  logic [8:0] data_total;
+  logic [5:0] guard_total;
+
+  always_comb begin
+    data_total = '0;
+    for (int slot = 0; slot < 32; slot++) begin
+      data_total = data_total + 9'(data_slots[4*slot +: 4]);
+    end
+  end
+
+  always_comb begin
+    guard_total = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      guard_total = guard_total + 6'(guard_slots[4*slot +: 4]);
+    end
+  end
+
+  logic [8:0] data_sum;
+  logic [5:0] background_count;
+  logic       sums_valid;
+  logic       sums_clk;
+
+  clock_gate u_sums_gate (
+    .clk      (clk),
+    .enable   (symbol_valid),
+    .scan_en  (scan_en),
+    .gated_clk(sums_clk)
+  );
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_sum         <= '0;
+      background_count <= '0;
+    end else begin
+      data_sum         <= data_total;
+      background_count <= guard_total;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accumulators
+  // ---------------------------------------------------------------------------
+
+  // the 32 data slots hold eight slots' worth of background per guard slot
+  logic [9:0] signal_difference;
+  logic [8:0] signal_count;
+
+  assign signal_difference = {1'b0, data_sum} - {1'b0, background_count, 3'b000};
+  assign signal_count      = signal_difference[9] ? 9'd0 : signal_difference[8:0];
+
+  logic [22:0] signal_accumulator;
+  logic [19:0] background_accumulator;
+  logic        accumulator_load;
+  logic        accumulator_clk;
+
+  assign accumulator_load = sums_valid | start;
+
+  clock_gate u_accumulator_gate (
+    .clk      (clk),
+    .enable   (accumulator_load),
+    .scan_en  (scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signal_accumulator     <= '0;
+      background_accumulator <= '0;
+    end else if (start) begin
+      signal_accumulator     <= '0;
+      background_accumulator <= '0;
+    end else begin
+      signal_accumulator     <= signal_accumulator - (signal_accumulator >> average_shift)
+                              + {7'd0, signal_count, 7'd0};
+      background_accumulator <= background_accumulator - (background_accumulator >> average_shift)
+                              + {7'd0, background_count, 7'd0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Regime
+  // ---------------------------------------------------------------------------
+
+  // the averages settle at or below 61,440 and 7,680, so the top bits are zero
+  logic [15:0] signal_now;
+  logic [12:0] background_now;
+
+  assign signal_now     = 16'(signal_accumulator >> average_shift);
+  assign background_now = 13'(background_accumulator >> average_shift);
+
+  // two steps an octave on signal / 4, the lower step set by the next bit down
+  logic [13:0] signal_quarter;
+  logic [4:0]  signal_level;
+
+  assign signal_quarter = signal_now[15:2];
+
+  always_comb begin
+    signal_level = 5'd0;
+    for (int bit_index = 0; bit_index < 14; bit_index++) begin
+      if (signal_quarter[bit_index]) begin
+        signal_level = 5'(2 * bit_index + 1);
+        if (bit_index > 0) begin
+          signal_level = signal_level + 5'(signal_quarter[bit_index-1]);
+        end
+      end
+    end
+  end
+
+  logic [3:0] background_level;
+
+  always_comb begin
+    background_level = 4'd0;
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
+      if (background_now[bit_index]) begin
+        background_level = 4'(bit_index + 1);
+      end
+    end
+  end
+
+  logic levels_valid;
+  logic regime_load;
+  logic regime_clk;
+
+  assign regime_load = levels_valid | start;
+
+  clock_gate u_regime_gate (
+    .clk      (clk),
+    .enable   (regime_load),
+    .scan_en  (scan_en),
+    .gated_clk(regime_clk)
+  );
+
+  always_ff @(posedge regime_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regime             <= '0;
+      signal_average     <= '0;
+      background_average <= '0;
+    end else begin
+      if (levels_valid) begin
+        regime <= {signal_level, background_level};
+      end
+      if (start) begin
+        signal_average     <= '0;
+        background_average <= '0;
+      end else begin
+        signal_average     <= signal_now;
+        background_average <= background_now;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Valid flags
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_valid   <= 1'b0;
+      levels_valid <= 1'b0;
+      regime_valid <= 1'b0;
+    end else begin
+      sums_valid   <= symbol_valid;
+      levels_valid <= sums_valid;
+      regime_valid <= levels_valid;
+    end
+  end
+
+endmodule
