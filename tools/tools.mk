@@ -1,0 +1,182 @@
+# -----------------------------------------------------------------------------
+# tools.mk : synthesis, simulation and equivalence rules
+# -----------------------------------------------------------------------------
+
+# The default goal stays that of the including Makefile.
+tools_default_goal := $(.DEFAULT_GOAL)
+
+# -----------------------------------------------------------------------------
+# Tools
+# -----------------------------------------------------------------------------
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+TCLSH    ?= tclsh
+PYTHON   ?= python3
+
+# Every tool runs on four threads, whatever the machine has.
+THREADS  := 4
+
+# Layout stages are plain Tcl scripts: $(LAYOUT_TCL) SCRIPT.tcl
+LAYOUT_TCL = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+DESIGN_TOP    := $(call design_key,d["top"])
+DESIGN_FILES  := $(call design_key," ".join(d["files"]))
+DESIGN_CLOCKS := $(call design_key," ".join(c["port"] for c in d["clocks"]))
+BENCH_TOP     := $(call design_key,d["bench"]["top"])
+BENCH_FILES   := $(call design_key," ".join(d["bench"]["files"]))
+
+KIT_CELLS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAM      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SLOW_LIB      := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# $(call content_stamp,STAMP,FILES,TEXT) renews STAMP only when the hashes of
+# FILES or TEXT change, so that a rule behind it runs on new content alone.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Memory list
+# -----------------------------------------------------------------------------
+
+MEMORY_DIR    := build/memories
+MEMORY_LIST   := $(MEMORY_DIR)/macros.list
+MEMORY_VIEWS   = $(wildcard $(KIT_SRAM)/lef/*.lef $(KIT_SRAM)/lib/*.lib $(KIT_SRAM)/verilog/*.v)
+
+# Liberty and LEF of the listed macros, read when a rule runs
+memory_column  = $$(awk '!/^\#/ && NF { print "$(2)", $$$(1) }' $(MEMORY_LIST))
+
+.PHONY: memories
+memories: $(MEMORY_LIST)
+
+$(MEMORY_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,scripts/memory_list.tcl $(MEMORY_VIEWS),)
+
+$(MEMORY_LIST): $(MEMORY_DIR)/inputs.sha
+	$(TCLSH) scripts/memory_list.tcl $(MEMORY_DIR)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_STAGES  := $(SYNTH_DIR)/stages
+SYNTH_SDC     := constraints/func.sdc
+SYNTH_SCRIPT  := tools/synthesis.tcl
+SYNTH_LOG     := $(SYNTH_DIR)/synthesis.log
+SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(MEMORY_LIST) \
+                 design.json $(DESIGN_FILES) $(SLOW_LIB)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE $(MEMORY_LIST)
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(shell $(GATESYN) --version))
+
+# The log keeps every message, and only errors and the closing figures are shown.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@rm -rf $@ $(SYNTH_STAGES)
+	@echo "synthesis: $(DESIGN_TOP) into $@, log in $(SYNTH_LOG)"
+	@$(GATESYN) $(SYNTH_SCRIPT) $(DESIGN_TOP) $@ $(SYNTH_STAGES) $(SYNTH_SDC) $(MEMORY_LIST) \
+	    $(DESIGN_FILES) > $(SYNTH_LOG) 2>&1 \
+	  || { grep -E '^(ERROR|synthesis:)' $(SYNTH_LOG); exit 1; }
+	@grep -E '^(synthesis:|Note: \[FLOW-04[0-6]\]|Note: \[PROOF-001\])' $(SYNTH_LOG)
+
+# -----------------------------------------------------------------------------
+# Cell count
+# -----------------------------------------------------------------------------
+
+PLANNED_CELLS := 36000
+
+.PHONY: count
+count: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/count_cells.py --planned $(PLANNED_CELLS) $(SYNTH_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+EQ_DIR        := build/eq
+EQ_BUDGET     := 1800
+FLOW_NETLIST  ?= build/flow/final.v
+SCAN_ENABLE   := scan_en
+SCAN_OUTPUTS  := scan_out
+
+# $(call equivalence,NAME,NETLIST,REFERENCE_FLAGS,JOB_FLAGS)
+define equivalence
+	@rm -rf $(EQ_DIR)/$(1).pass $(EQ_DIR)/$(1)
+	@mkdir -p $(EQ_DIR)
+	$(GATESYN) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) $(call memory_column,3,--lib) $(3) \
+	    --threads $(THREADS) -o $(EQ_DIR)/$(1).reference.v --findings $(EQ_DIR)/$(1).reference.v.findings \
+	    $(DESIGN_FILES)
+	$(TCLSH) tools/eqcheck_job.tcl -work $(EQ_DIR)/$(1) -top $(DESIGN_TOP) \
+	    -reference $(EQ_DIR)/$(1).reference.v -netlist $(2) -stages $(SYNTH_STAGES) \
+	    -lib $(SLOW_LIB) $(call memory_column,3,-lib) $(foreach clock,$(DESIGN_CLOCKS),-clock $(clock)) \
+	    -budget $(EQ_BUDGET) $(4)
+	cd -P $(EQ_DIR)/$(1) && $(EQCHECK) --config job.yaml
+	@echo "$(2) equals the RTL" > $(EQ_DIR)/$(1).pass
+endef
+
+EQ_SYNTH_INPUTS = $(SYNTH_NETLIST) $(SYNTH_STAGES)/ladder.txt $(DESIGN_FILES) $(MEMORY_LIST) tools/eqcheck_job.tcl
+EQ_FLOW_INPUTS  = $(FLOW_NETLIST) $(EQ_SYNTH_INPUTS)
+
+.PHONY: eqcheck-synth eqcheck-flow
+eqcheck-synth: $(EQ_DIR)/synth.pass
+eqcheck-flow: $(EQ_DIR)/flow.pass
+
+$(EQ_DIR)/synth.sha: FORCE $(SYNTH_NETLIST)
+	$(call content_stamp,$@,$(EQ_SYNTH_INPUTS),$(shell $(EQCHECK) --version))
+
+$(EQ_DIR)/synth.pass: $(EQ_DIR)/synth.sha
+	$(call equivalence,synth,$(SYNTH_NETLIST),,)
+
+# The layout adds scan, so the check holds the shift enable low and leaves
+# the chain outputs out on both sides.
+$(EQ_DIR)/flow.sha: FORCE $(SYNTH_NETLIST)
+	$(call content_stamp,$@,$(EQ_FLOW_INPUTS),$(shell $(EQCHECK) --version))
+
+$(EQ_DIR)/flow.pass: $(EQ_DIR)/flow.sha
+	$(call equivalence,flow,$(FLOW_NETLIST),$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)),\
+	    -constant $(SCAN_ENABLE)=0 $(foreach port,$(SCAN_OUTPUTS),-remove-port $(port)))
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+SIM_DIR       ?= build/sim
+SIM_SEED      ?= 1
+SIM_PLUSARGS  ?= +test=workload
+SIM_MODELS     = $(KIT_CELLS)/verilog/primitives.v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
+                 $$(awk '!/^\#/ && NF { print $$4 }' $(MEMORY_LIST))
+
+.PHONY: sim sim-synth
+sim: $(MEMORY_LIST)
+	@mkdir -p $(SIM_DIR)
+	@echo -DFUNCTIONAL -DUNIT_DELAY= $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) | tr ' ' '\n' > $(SIM_DIR)/rtl.f
+	$(POPPY) sim -f $(SIM_DIR)/rtl.f --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(THREADS) $(SIM_PLUSARGS)
+
+sim-synth: $(SYNTH_NETLIST)
+	@mkdir -p $(SIM_DIR)
+	@echo -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(SIM_MODELS) $(SYNTH_NETLIST) $(BENCH_FILES) | tr ' ' '\n' > $(SIM_DIR)/synth.f
+	$(POPPY) sim -f $(SIM_DIR)/synth.f --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(THREADS) $(SIM_PLUSARGS)
+
+.DEFAULT_GOAL := $(tools_default_goal)
