@@ -39,7 +39,7 @@
   "model": "model/ppm_model.sv",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# common.tcl : procedures shared by the layout stages
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+proc read_libraries {} {
+  read_liberty $::slow_lib
+  read_liberty $::sram_lib
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::results_dir/$name.odb
+}
+
+# A constraint that matches nothing is a fault here, not a warning.
+proc read_constraints {} {
+  tee -variable sdc_log [list read_sdc $::sdc_file]
+  set faults [regexp -all -line -inline {^.*(?:not found|does nothing).*$} $sdc_log]
+  if {[llength $faults] > 0} {
+    error "constraints name objects that do not exist:\n[join $faults \n]"
+  }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name} {
+  global_connect
+  write_db  $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+  puts "saved $::results_dir/$name"
+}
+
+# clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set next ""
+    foreach name {CLK A} {
+      set pin [$cell findITerm $name]
+      if {$pin ne "NULL"} {
+        set next $pin
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc is_flop {master} {
+  return [expr {[string match $::flop_pattern [$master getName]] && [$master findMTerm CLK] ne "NULL"}]
+}
+
+proc is_first_stage {name} {
+  set plain [string map [list "\\" ""] $name]
+  foreach pattern $::first_stage_patterns {
+    if {[string match $pattern $plain]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# buffers, inverters and delay cells that repair puts on a net
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  foreach pattern {*__*buf* *__*inv* *__*dly*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}

@@ -1,0 +1,231 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, keep-outs, taps and pins
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical
+read_libraries
+read_verilog $netlist_file
+link_design $design_top
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+set logic_area 0.0
+set scan_area  0.0
+set macro_area 0.0
+set sram_insts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq $sram_master} {
+      lappend sram_insts $inst
+    }
+    continue
+  }
+  set logic_area [expr {$logic_area + $area}]
+  if {[is_flop $master] && ![string match *__s*df* [$master getName]]} {
+    set twin [[ord::get_db] findMaster [regsub {__(e?df)} [$master getName] {__s\1}]]
+    if {$twin eq "NULL"} {
+      error "no scan twin for [$master getName]"
+    }
+    set scan_area [expr {$scan_area + [master_area $twin] - $area}]
+  }
+}
+if {[llength $sram_insts] != [llength $macro_plan] / 4} {
+  error "found [llength $sram_insts] SRAM macros, expected [expr {[llength $macro_plan] / 4}]"
+}
+
+# Taps, timing repair and the clock tree are not in the netlist yet: the
+# allowance covers them, and the scan flops are counted at their own size.
+set cell_area  [expr {($logic_area + $scan_area) * (1.0 + $cell_allowance)}]
+set core_area  [expr {$cell_area / $target_utilization + $macro_area}]
+set core_width [expr {sqrt($core_area * $core_aspect)}]
+
+set tap_master_obj [[ord::get_db] findMaster $tap_master]
+set site_width [expr {double([$tap_master_obj getWidth]) / $dbu}]
+set row_height [expr {double([$tap_master_obj getHeight]) / $dbu}]
+set sram_master_obj [[ord::get_db] findMaster $sram_master]
+set sram_width  [expr {double([$sram_master_obj getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master_obj getHeight]) / $dbu}]
+
+set row_target [expr {int(round($core_width / $core_aspect / $row_height))}]
+
+# Both SRAM rows must end on a good track phase: the north row at the core
+# top, the south row at the core bottom plus one macro height.
+proc edge_phase_ok {edge} {
+  set phase [expr {fmod($edge, $::sram_edge_pitch)}]
+  lassign $::sram_edge_window low high
+  return [expr {$phase >= $low && $phase <= $high}]
+}
+
+set margin_y   [lindex $core_margin 0]
+set margin_x   [lindex $core_margin 1]
+set margin_set 0
+for {set step 0} {$step <= 24 && !$margin_set} {incr step} {
+  set row_count [expr {$row_target + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+  for {set shift 0} {$shift < 8} {incr shift} {
+    set core_y0 [expr {$margin_y + $shift * $row_height}]
+    if {[edge_phase_ok [expr {$core_y0 + $sram_height}]] &&
+        [edge_phase_ok [expr {$core_y0 + $row_count * $row_height}]]} {
+      set margin_set 1
+      break
+    }
+  }
+}
+if {!$margin_set} {
+  error "no core height puts both SRAM rows on a good track phase"
+}
+
+# The width takes up what the rounded height leaves of the core area.
+set core_height [expr {$row_count * $row_height}]
+set site_count  [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width  [expr {$site_count * $site_width}]
+
+set core_x0 $margin_x
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $margin_x}]
+set die_y1  [expr {$core_y1 + $core_y0}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site      $site_name
+source $platform_dir/make_tracks.tcl
+
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
+puts [format "netlist cells   %10.0f um2 logic, %8.0f um2 scan swap" $logic_area $scan_area]
+puts [format "planned cells   %10.0f um2 with %.0f %% allowance" $cell_area [expr {100 * $cell_allowance}]]
+puts [format "core            %8.2f x %8.2f um, %d rows, aspect %.3f" $core_width $core_height $row_count \
+  [expr {$core_width / $core_height}]]
+puts [format "die             %8.2f x %8.2f um" $die_x1 $die_y1]
+puts [format "planned util    %10.1f %% of %.0f um2 outside the macros" \
+  [expr {100 * $cell_area / $free_area}] $free_area]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# Columns sit on the site grid. The spare width goes to gaps G1 and G2.
+set edge_sites [expr {int(ceil($macro_edge_space / $site_width))}]
+set west_x     [expr {$core_x0 + $edge_sites * $site_width}]
+set east_x     [expr {$core_x1 - $edge_sites * $site_width - $sram_width}]
+set spare      [expr {$east_x - $west_x - 2 * $sram_width}]
+lassign $macro_gap_ratio ratio_g1 ratio_g2
+set gap_g1     [expr {round($spare * $ratio_g1 / ($ratio_g1 + $ratio_g2) / $site_width) * $site_width}]
+set gap_g2     [expr {$spare - $gap_g1}]
+if {$gap_g1 < $macro_gap_min || $gap_g2 < $macro_gap_min} {
+  error [format "macro gaps %.1f and %.1f um are under %.1f um" $gap_g1 $gap_g2 $macro_gap_min]
+}
+set middle_x   [expr {$west_x + $sram_width + $gap_g1}]
+array set column_x [list west $west_x middle $middle_x east $east_x]
+array set row_y    [list north [expr {$core_y1 - $sram_height}] south $core_y0]
+puts [format "macro gaps      G1 %.2f um, G2 %.2f um, edges %.2f um" $gap_g1 $gap_g2 [expr {$edge_sites * $site_width}]]
+
+foreach {unit column row orient} $macro_plan {
+  set found {}
+  foreach inst $sram_insts {
+    if {[string match "*.$unit.*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$unit matches [llength $found] SRAM instances"
+  }
+  set inst [lindex $found 0]
+  place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "  %-40s %-6s %-6s %-5s at %8.2f %8.2f" [$inst getName] $column $row $orient \
+    $column_x($column) $row_y($row)]
+}
+
+# =============================================================================
+# Keep-outs
+# =============================================================================
+
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $sram_insts {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Soft blockages over the mouths of G1 and G2, where the control pins of the
+# SRAMs sit, keep logic out of the channel that their nets run in.
+set g1_x0 [expr {$west_x + $sram_width + $macro_halo}]
+set g1_x1 [expr {$middle_x - $macro_halo}]
+set g2_x0 [expr {$middle_x + $sram_width + $macro_halo}]
+set g2_x1 [expr {$east_x - $macro_halo}]
+set north_mouth [list $row_y(north) [expr {$row_y(north) + $mouth_depth}]]
+set south_mouth [list [expr {$core_y0 + $sram_height - $mouth_depth}] [expr {$core_y0 + $sram_height}]]
+foreach {x0 x1} [list $g1_x0 $g1_x1 $g2_x0 $g2_x1] {
+  foreach span [list $north_mouth $south_mouth] {
+    lassign $span y0 y1
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
+# =============================================================================
+# Rows and taps
+# =============================================================================
+
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_master \
+  -halo_width_x   $macro_halo \
+  -halo_width_y   $macro_halo
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# North and south pins stand over G2, the widest channel.
+array set edge_name {west left east right north top south bottom}
+foreach {edge patterns} $pin_plan {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  if {$edge eq "north" || $edge eq "south"} {
+    set region "$edge_name($edge):[expr {$g2_x0 - $macro_halo}]-[expr {$g2_x1 + $macro_halo}]"
+  } else {
+    set region "$edge_name($edge):*"
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# =============================================================================
+# Ties
+# =============================================================================
+
+repair_tie_fanout -separation 2 $tie_low
+repair_tie_fanout -separation 2 $tie_high
+
+save_stage 2_1_floorplan

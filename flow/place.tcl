@@ -1,0 +1,29 @@
+# -----------------------------------------------------------------------------
+# place.tcl : timing-driven placement, repair and legalization
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_2_scan_stitch
+read_constraints
+
+# The placer's own repair is kept off: early in the spread it saw long wires
+# and added 23 % of cell area. Repair runs on the final placement instead.
+set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+global_placement -timing_driven -skip_initial_place -density $place_density \
+  -keep_resize_below_overflow 0
+
+# scan_en is held by case analysis in func mode, and the fanout limit gives
+# it a tree whatever slew the constraints allow.
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -case_ports
+
+# setup repair, with spare slack given back to area
+set_opt_config -spend_slack 1
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+
+save_stage 3_place

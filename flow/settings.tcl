@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : layout settings by stage
+# -----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+set design_top      ppm_demapper
+set netlist_file    [setting_from_env NETLIST     build/synth/ppm_demapper.v]
+set sdc_file        [setting_from_env SDC         constraints/func.sdc]
+set results_dir     [setting_from_env RESULTS_DIR build/flow]
+set thread_count    4
+
+# =============================================================================
+# Kit
+# =============================================================================
+
+set pdk_dir         $::env(PDK_ROOT)/sky130A
+set platform_dir    $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef        $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib        $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master     sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_lef        $pdk_dir/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+
+# Run-time copy of the typical SRAM view without its 0.04 ns pin slew limit,
+# which no cell meets and which stops repair at the slow corner.
+set sram_lib        $results_dir/$sram_master.lib
+
+set site_name       unithd
+set tap_master      sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_low         sky130_fd_sc_hd__conb_1/LO
+set tie_high        sky130_fd_sc_hd__conb_1/HI
+set tie_master      sky130_fd_sc_hd__conb_1
+set dont_use_cells  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# outline
+set target_utilization  0.45
+set core_aspect         1.5
+
+# Growth over the netlist with scan flops, as measured on the first real
+# netlist: taps 4 %, slew and fanout repair 12 %, setup repair at placement
+# 13 %, and about 3 % held for the clock tree and hold repair.
+set cell_allowance      0.32
+
+# die margin in y and x, 4 rows and 22 sites
+set core_margin         {10.88 10.12}
+
+# SRAM top edges 0.8 to 1.5 um above a multiple of 6.9 um routed well
+set sram_edge_pitch     6.9
+set sram_edge_window    {0.8 1.5}
+
+# macro columns
+set macro_edge_space    30.0
+set macro_gap_min       60.0
+set macro_gap_ratio     {1 2}
+set macro_halo          10.0
+set mouth_depth         200.0
+
+# instance, column, row, orientation
+set macro_plan {
+  u_bank0_low   west   north MY
+  u_bank0_high  middle north R0
+  u_states_low  east   north R0
+  u_bank1_low   west   south R180
+  u_bank1_high  middle south MX
+  u_states_high east   south MX
+}
+
+# pins by edge, port patterns
+set pin_plan {
+  west  {slot_*}
+  east  {dec_*}
+  north {ahb_* fabric_clk fabric_rst_n}
+  south {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+
+# routing layers
+set signal_layers       met1-met4
+set clock_layers        met3-met4
+set max_signal_layer    met4
+set grid_layers         {met1 met4 met5}
+
+# taps
+set tap_distance        14
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set power_net           VPWR
+set ground_net          VGND
+set rail_width          0.48
+set strap4_width        1.6
+set strap4_pitch        27.14
+set strap4_offset       13.57
+set strap5_width        1.6
+set strap5_pitch        27.2
+set strap5_offset       13.6
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chain_count    8
+set scan_fabric_chains  1
+
+# flops by name, and their twins: df* becomes sdf*, edf* becomes sedf*
+set flop_pattern        {sky130_fd_sc_hd__*df*}
+
+# synchronizer first stages, which must not end a chain
+set first_stage_patterns [list {*.first_stage*} {*.stages\[0\]*}]
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_density       0.50
+set max_fanout          32
+set padding_masters     {sky130_fd_sc_hd__conb_1}
+set padding_sites       1
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+set utilization_limits        {0.35 0.47}
+set pin_clearance             30.0
+set scan_enable_fanout_limit  64
+
+# die margin that tie-offs on a face flush with the core edge route in
+set edge_tie_margin           10.0
