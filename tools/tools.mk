@@ -179,4 +179,25 @@ sim-synth: $(SYNTH_NETLIST)
 	@echo -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(SIM_MODELS) $(SYNTH_NETLIST) $(BENCH_FILES) | tr ' ' '\n' > $(SIM_DIR)/synth.f
 	$(POPPY) sim -f $(SIM_DIR)/synth.f --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(THREADS) $(SIM_PLUSARGS)
 
+# -----------------------------------------------------------------------------
+# Simulation of own testbenches
+# -----------------------------------------------------------------------------
+
+# $(call sim_file_list,LIST,FILES) and $(call sim_netlist_list,LIST,FILES)
+# write a file list for RTL or for a netlist, with the kit's models first.
+# Both need $(MEMORY_LIST).
+define sim_file_list
+	@mkdir -p $(dir $(1))
+	@echo -DFUNCTIONAL -DUNIT_DELAY= $(SIM_MODELS) $(2) | tr ' ' '\n' > $(1)
+endef
+
+define sim_netlist_list
+	@mkdir -p $(dir $(1))
+	@echo -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(SIM_MODELS) $(2) | tr ' ' '\n' > $(1)
+endef
+
+# $(call simulate,LIST,TOP,PLUSARGS) runs a testbench in four states; it
+# fails on $error.
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) $(3)
+
 .DEFAULT_GOAL := $(tools_default_goal)
