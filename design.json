@@ -20,26 +20,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "fabric_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ppm_demapper_tb",
-    "files": ["model/ppm_model.sv", "tb/ppm_demapper_tb.sv"],
+    "files": [
+      "model/ppm_model.sv",
+      "tb/ppm_demapper_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=table",
+      "+test=resets",
+      "+test=margins",
+      "+test=gaps",
+      "+test=blocking",
+      "+test=background",
+      "+test=framing",
+      "+test=credits",
+      "+test=ahb",
+      "+test=gaps +seed=2",
+      "+test=margins +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ppm_model.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
