@@ -37,6 +37,7 @@ proc save_stage {name} {
   global_connect
   write_db  $::results_dir/$name.odb
   write_def $::results_dir/$name.def
+  write_verilog $::results_dir/$name.v
   puts "saved $::results_dir/$name"
 }
 
