@@ -1,0 +1,177 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, checks and sign-off of ppm_demapper
+# -----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := all
+
+FLOW_NETLIST := build/flow/3_place.v
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_CFG  := signoff/ppm_demapper.toml
+PLACED_DEF   := build/flow/3_place.def
+
+.PHONY: all bench early ci
+
+# =============================================================================
+# Build
+# =============================================================================
+
+all: synth count place_checks eqcheck-flow place_image
+
+# =============================================================================
+# Sign-off runs
+# =============================================================================
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+ci:
+	bash scripts/ci_checks.sh
+
+# =============================================================================
+# Project checks
+# =============================================================================
+
+CHECKS_DIR      := build/checks
+FAULTS_DIR      := $(CHECKS_DIR)/faults
+CHECKS_NETLIST  ?= $(FLOW_NETLIST)
+CHECKS_DEF      ?= $(PLACED_DEF)
+CHECKS_RTL      ?= $(DESIGN_FILES)
+CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
+CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
+PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization
+
+.PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
+
+project-checks: $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
+
+# $(call layout_check,CHECK,LOG,ENVIRONMENT) runs scripts/CHECK.tcl in the
+# layout tool and shows the lines that the script printed.
+define layout_check
+	@mkdir -p $(dir $(2))
+	@$(FLOW_ENV) $(3) $(PNR) scripts/$(1).tcl > $(2) 2>&1; status=$$?; \
+	  grep '^$(1): ' $(2) || tail -5 $(2); exit $$status
+endef
+
+# $(call bench_check,CHECK,LIST,TOP,PLUSARGS,LOG) passes only on exit 0 and
+# the testbench's own PASS line.
+define bench_check
+	@$(call simulate,$(2),$(3),$(4)) > $(5) 2>&1; status=$$?; \
+	  grep '^$(1): ' $(5) || tail -5 $(5); \
+	  [ $$status -eq 0 ] && grep -q '^$(1): PASS' $(5)
+endef
+
+# $(call must_fail,CHECK,RUN,VARIABLES,TEXT) runs CHECK again on a bad input,
+# which passes only if the check fails and reports TEXT.
+define must_fail
+	@mkdir -p $(FAULTS_DIR)
+	@if $(MAKE) --no-print-directory $(1) CHECKS_DIR=$(FAULTS_DIR)/$(2) $(3) > $(FAULTS_DIR)/$(2).log 2>&1; then \
+	  echo "$(1) passed a bad input, log in $(FAULTS_DIR)/$(2).log"; exit 1; \
+	fi
+	@grep -m 3 -e '$(4)' $(FAULTS_DIR)/$(2).log \
+	  || { echo "$(1) failed without '$(4)', log in $(FAULTS_DIR)/$(2).log"; exit 1; }
+	@echo "$(1): refused $(2), as it must"
+endef
+
+# -----------------------------------------------------------------------------
+# SRAM pin resets
+# -----------------------------------------------------------------------------
+
+sram_reset_fanin: $(CHECKS_NETLIST) $(CHECKS_LIBRARY)
+	$(call layout_check,sram_reset_fanin,$(CHECKS_DIR)/sram_reset_fanin.log,CHECK_NETLIST=$(CHECKS_NETLIST))
+
+# A kernel address register is rewired to the raw core reset.
+sram_reset_fanin_test: $(CHECKS_NETLIST) $(CHECKS_LIBRARY)
+	@mkdir -p $(FAULTS_DIR)
+	sed -e '/ \\u_kernel_fetch\.address\[0\]\$$_DFF_PP0_ /,/;/s/\.RESET_B([^)]*)/.RESET_B(core_rst_n)/' \
+	  $(CHECKS_NETLIST) > $(FAULTS_DIR)/async_reset.v
+	@test "$$(grep -c 'RESET_B(core_rst_n)' $(FAULTS_DIR)/async_reset.v)" = 1 \
+	  || { echo "sram_reset_fanin_test: the register to rewire is missing"; exit 1; }
+	$(call must_fail,sram_reset_fanin,async_reset,CHECKS_NETLIST=$(FAULTS_DIR)/async_reset.v,driven by port core_rst_n)
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# Chain lengths and polarity come from CHAINS_NETLIST, normally the netlist
+# under test itself.
+scan_shift: $(CHECKS_NETLIST) $(CHAINS_NETLIST) $(CHECKS_LIBRARY) $(MEMORY_LIST)
+	$(call layout_check,scan_shift,$(CHECKS_DIR)/scan_shift.trace.log,\
+	  CHECK_NETLIST=$(CHAINS_NETLIST) CHECK_OUTPUT=$(CHECKS_DIR)/scan_shift.args)
+	$(call sim_netlist_list,$(CHECKS_DIR)/scan_shift.f,$(CHECKS_NETLIST) tests/scan_shift_tb.sv)
+	$(call bench_check,scan_shift,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,\
+	  $$(cat $(CHECKS_DIR)/scan_shift.args),$(CHECKS_DIR)/scan_shift.log)
+
+# One link is cut at the scan input of u_sram_reset.stages[1]. The trace must
+# find the break, and the shift must fail on it with the intact lengths.
+scan_shift_test: $(CHECKS_NETLIST) $(CHECKS_LIBRARY) $(MEMORY_LIST)
+	@mkdir -p $(FAULTS_DIR)
+	sed -e '/ \\u_sram_reset\.stages\[1\]\$$_DFF_P_ /,/;/s/\.SCD([^)]*)/.SCD()/' \
+	  $(CHECKS_NETLIST) > $(FAULTS_DIR)/cut_chain.v
+	@test "$$(grep -c 'SCD()' $(FAULTS_DIR)/cut_chain.v)" = 1 \
+	  || { echo "scan_shift_test: the link to cut is missing"; exit 1; }
+	$(call must_fail,scan_shift,cut_chain_trace,CHECKS_NETLIST=$(FAULTS_DIR)/cut_chain.v,break or fork)
+	$(call must_fail,scan_shift,cut_chain_shift,\
+	  CHECKS_NETLIST=$(FAULTS_DIR)/cut_chain.v CHAINS_NETLIST=$(CHECKS_NETLIST),scan_shift: FAIL)
+
+# -----------------------------------------------------------------------------
+# Outputs after reset
+# -----------------------------------------------------------------------------
+
+reset_known: $(CHECKS_RTL) $(MEMORY_LIST)
+	$(call sim_file_list,$(CHECKS_DIR)/reset_known.f,$(CHECKS_RTL) tests/reset_known_tb.sv)
+	$(call bench_check,reset_known,$(CHECKS_DIR)/reset_known.f,reset_known_tb,,$(CHECKS_DIR)/reset_known.log)
+
+reset_known_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(FAULTS_DIR)/output_reset
+	mkdir -p $(FAULTS_DIR)/output_reset
+	cp -r rtl $(FAULTS_DIR)/output_reset/
+	patch -s -p1 -d $(FAULTS_DIR)/output_reset < tests/faults/output_reset.patch
+	$(call must_fail,reset_known,output_reset_run,\
+	  CHECKS_RTL="$(addprefix $(FAULTS_DIR)/output_reset/,$(DESIGN_FILES))",dec_symbol is)
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+utilization: $(CHECKS_DEF) $(CHECKS_LIBRARY)
+	$(call layout_check,utilization,$(CHECKS_DIR)/utilization.log,CHECK_DEF=$(CHECKS_DEF))
+
+# The DEF is cut off in the middle of its components.
+utilization_test: $(CHECKS_DEF) $(CHECKS_LIBRARY)
+	@mkdir -p $(FAULTS_DIR)
+	sed -e '/^END COMPONENTS/,$$d' $(CHECKS_DEF) | head -n -100 > $(FAULTS_DIR)/truncated.def
+	$(call must_fail,utilization,truncated,CHECKS_DEF=$(FAULTS_DIR)/truncated.def,cannot be read)
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Sign-off judges the final layout, so the project checks and the
+# equivalence check read its netlist and DEF.
+PROJECT_CHECKS += clock_insertion
+FINAL_NETLIST  := $(FLOW_RESULTS)/final.v
+FINAL_DEF      := $(FLOW_RESULTS)/final.def
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    ?= build/signoff/full
+SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) eqcheck-flow
+
+.PHONY: signoff
+
+# Every check runs, and the target fails if any of them or the verdict does.
+signoff:
+	$(MAKE) --no-print-directory synth count layout gds
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) FLOW_NETLIST=$(FINAL_NETLIST) \
+	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); verdict=$$?; \
+	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]

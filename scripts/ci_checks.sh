@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci_checks.sh : landing checks, one line a step
+# -----------------------------------------------------------------------------
+
+set -u
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name ($((SECONDS - start)) s), end of $log:"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes only on its own verdict line.
+signoff_step() {
+  local log=$1
+  shift
+  "$@" > "$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log.out"
+}
+
+# function
+step bench      signoff_step build/ci/bench make bench
+
+# synthesis and layout through placement
+step synth      make synth
+step count      make count
+step place      make place_checks
+step eqcheck    make eqcheck-flow
+step early      signoff_step build/ci/early make early
+
+# project checks on the placed netlist
+step checks     make project-checks
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
