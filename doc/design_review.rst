@@ -73,7 +73,7 @@ covers it. A run is named by its bench plusargs (``test=NAME``).
      - serious
      - SRAM pin logic takes a reset asserted at a clock edge (5.2).
      - ``test=resets`` (reset during a table load); the SRAM reset fan-in
-       script on the final netlist (not yet written)
+       check (``make sram_reset_fanin``), on the placed netlist so far
    * - R9
      - Port-0 control pins on the west face of the west column stood 0.66 um
        from the core edge and could not be routed.

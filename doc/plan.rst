@@ -469,3 +469,97 @@ control_registers    registers of the interface document; routes host accesses
 host_bridge          four-phase request and acknowledge between the clocks
 ahb_slave            AHB-Lite protocol on ``fabric_clk``
 ===================  ========================================================================
+
+7. Implementation notes
+=======================
+
+7.1 Trellis
+-----------
+
+The trellis shares one add-compare-select unit between the two halves of the
+target states, one cycle apart, which closes the recursion for both halves
+inside the five cycles of a symbol and takes about 15,000 fewer cells than a
+unit for every state. Each state's blocking is reduced to one boundary,
+``D - 39 - 8d + q_s`` clamped to 0 to 32, from which the ``k`` of every group
+follows. Offset margins are held as their 3-bit codes against the symbol's own
+threshold, and the survivor margin is taken as the smaller code, which is the
+code of the smaller margin because the code is monotonic.
+
+7.2 Traceback
+-------------
+
+The arrival cycle of every undecided symbol is held in a ring of 64
+timestamps of 9 bits. The span from the oldest undecided symbol to the newest
+arrival reaches 65 on the continuous stream while a block traceback runs, but
+the entries rewritten then belong to the block that is being decided, whose
+ages are no longer read.
+
+8. Floorplan
+============
+
+The six macros stand in two rows of three, flush with the north and south
+core edges, with the logic in the channel between the rows along the data
+flow from west to east. The placement of the macros is given in the
+following table.
+
+===================  ======  ======  ===========  ================================
+Instance             Column  Row     Orientation  Control pins face
+===================  ======  ======  ===========  ================================
+``u_bank0_low``      west    north   MY           gap G1
+``u_bank0_high``     middle  north   R0           gap G1
+``u_states_low``     east    north   R0           gap G2
+``u_bank1_low``      west    south   R180         gap G1
+``u_bank1_high``     middle  south   MX           gap G1
+``u_states_high``    east    south   MX           gap G2
+===================  ======  ======  ===========  ================================
+
+Every macro's bottom face, which holds port 0's data, mask and clock pins,
+faces the channel. The four kernel macros share the regime address across
+G1, so the bank multiplexer sits midway in the channel, and the survivor
+macros stand beside the traceback. The outer columns keep 30 um from the core
+edges for the tie-offs of port 1. Slot inputs are on the west edge, decisions
+on the east edge, the AHB pins with ``fabric_clk`` and ``fabric_rst_n`` on the
+north edge over G2, and ``core_clk``, ``core_rst_n`` and the test pins on the
+south edge over G2. Signals use met1 to met4, and the power grid uses met4
+straps (vertical) and met5 straps (horizontal) that cross the macros and join
+their rings.
+
+9. Sizes and margins
+====================
+
+9.1 Outline
+-----------
+
+Utilization is standard-cell area (logic, buffers, clock tree and taps, no
+fill) over the core area less the macros' area. The macro is 479.78 by
+397.50 um, so the six take 1,144,250 um2. The first synthesis gave 317,820 um2
+of cells and 33,202 um2 more once the flops are swapped for scan flops. With
+32% of growth for taps (4%), slew and fanout repair (12%), setup repair (13%)
+and the clock tree and hold repair (3%), the cells take 463,349 um2, which at
+45% needs 1,029,664 um2 beside the macros, so the core is 2,173,914 um2. At
+3:2 this gives a core of 1,804.58 by 1,204.96 um (443 rows) and a die of
+1,824.82 by 1,226.72 um (2,238,543 um2). The outline is fixed at the RTL
+freeze.
+
+9.2 Stage budget
+----------------
+
+At the slow corner a stage has 12.5 ns, less 0.4 ns of uncertainty, about
+0.8 ns of clock-to-output and 0.7 ns of setup of ``sdfrtp``, and 5% of
+on-chip variation, which leaves about 10 ns of logic.
+
+9.3 Traceback step
+------------------
+
+A survivor read is clocked at a rising edge, and the macro gives its data
+after the falling edge, at about 6.8 ns with the typical-only view derated by
+10%. The byte select by the current state then takes about 1.5 ns, which
+leaves about 2.5 ns to the next edge for the state register and the decision
+write.
+
+9.4 Latency
+-----------
+
+The latency derivation is in section 3.2. With the age limit of 270 cycles
+the worst case, with a traceback already running when the limit is reached,
+is 394 cycles, 6 under the limit of 400.
