@@ -26,7 +26,7 @@ all: synth count place_checks eqcheck-flow place_image
 # =============================================================================
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
