@@ -63,8 +63,8 @@
       "+test=framing",
       "+test=credits",
       "+test=ahb",
-      "+test=gaps +seed=2",
-      "+test=margins +seed=3"
+      "+test=paths",
+      "+test=ages"
     ]
   },
   "spec": "doc/plan.rst",
