@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk : layout stages from netlist to placed design
+# flow.mk : layout stages from netlist to GDS
 # -----------------------------------------------------------------------------
 
 # PNR runs one Tcl stage and exits. tools/tools.mk gives the command as
@@ -33,40 +33,95 @@ define run_stage
 endef
 
 .PHONY: floorplan place report_place place_checks check_floorplan check_floorplan_test place_image
+.PHONY: clock_tree route layout gds clock_insertion clock_insertion_test
 
 # ============================================================================
-# Stages
+# Run-time kit views
 # ============================================================================
+
+SRAM_LEF_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
 
 $(FLOW_RESULTS)/$(SRAM_NAME).lib: $(SRAM_VIEW)
 	mkdir -p $(FLOW_RESULTS)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(SDC) $(FLOW_RESULTS)/$(SRAM_NAME).lib
-	$(call run_stage,floorplan,2_1_floorplan)
+# Every input pin of the SRAM gets a gate area, which the kit's LEF lacks.
+$(FLOW_RESULTS)/$(SRAM_NAME).lef: $(SRAM_LEF_KIT)
+	mkdir -p $(FLOW_RESULTS)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-$(FLOW_RESULTS)/2_2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_1_floorplan.odb
-	$(call run_stage,scan_swap,2_2_scan_swap)
+# ============================================================================
+# Stages
+# ============================================================================
 
-$(FLOW_RESULTS)/2_floorplan.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_2_scan_swap.odb
-	$(call run_stage,pdn,2_3_pdn)
+# $(call layout_stage,RESULT,SCRIPT,LOG,INPUTS) makes RESULT.odb from SCRIPT.
+# A content stamp of the script, the shared settings and the inputs decides
+# whether the stage runs again, so a touched file alone starts nothing.
+define layout_stage
+$(FLOW_RESULTS)/$(1).sha: FORCE $(4)
+	$$(call content_stamp,$$@,flow/$(2).tcl $(FLOW_COMMON) $(4),$(FLOW_ENV) $(PNR))
 
-$(FLOW_RESULTS)/3_1_global_place.odb: flow/global_place.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb
-	$(call run_stage,global_place,3_1_global_place)
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(1).sha
+	$$(call run_stage,$(2),$(3))
+endef
 
-$(FLOW_RESULTS)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/3_1_global_place.odb
-	$(call run_stage,scan_stitch,3_2_scan_stitch)
+KIT_VIEWS = $(FLOW_RESULTS)/$(SRAM_NAME).lib $(FLOW_RESULTS)/$(SRAM_NAME).lef
 
-$(FLOW_RESULTS)/3_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/3_2_scan_stitch.odb
-	$(call run_stage,place,3_3_place)
+$(eval $(call layout_stage,2_1_floorplan,floorplan,2_1_floorplan,$(NETLIST) $(SDC) $(KIT_VIEWS)))
+$(eval $(call layout_stage,2_2_scan_swap,scan_swap,2_2_scan_swap,$(FLOW_RESULTS)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_floorplan,pdn,2_3_pdn,$(FLOW_RESULTS)/2_2_scan_swap.odb))
+$(eval $(call layout_stage,3_1_global_place,global_place,3_1_global_place,$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,3_2_scan_stitch,$(FLOW_RESULTS)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_place,place,3_3_place,$(FLOW_RESULTS)/3_2_scan_stitch.odb))
 
-$(FLOW_RESULTS)/report_place.txt: flow/report_place.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/3_place.odb
+# From the clock tree on, stages repair at the slow and fast corners.
+CORNER_INPUTS = flow/corners.tcl $(SDC) $(SHIFT_SDC)
+SHIFT_SDC    ?= constraints/shift.sdc
+
+$(eval $(call layout_stage,4_1_clock_tree,clock_tree,4_1_clock_tree,$(FLOW_RESULTS)/3_place.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,4_cts,clock_repair,4_2_clock_repair,$(FLOW_RESULTS)/4_1_clock_tree.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,5_1_global_route,global_route,5_1_global_route,$(FLOW_RESULTS)/4_cts.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,5_2_route,detail_route,5_2_detail_route,$(FLOW_RESULTS)/5_1_global_route.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,5_3_fill,fill,5_3_fill,$(FLOW_RESULTS)/5_2_route.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,6_1_eco,eco,6_1_eco,$(FLOW_RESULTS)/5_3_fill.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,final,final,6_2_final,$(FLOW_RESULTS)/6_1_eco.odb $(CORNER_INPUTS)))
+
+$(FLOW_RESULTS)/report_place.sha: FORCE $(FLOW_RESULTS)/3_place.odb
+	$(call content_stamp,$@,flow/report_place.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/3_place.odb,$(FLOW_ENV))
+
+$(FLOW_RESULTS)/report_place.txt: $(FLOW_RESULTS)/report_place.sha
 	$(call run_stage,report_place,report_place)
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 report_place: $(FLOW_RESULTS)/report_place.txt
 place_checks: report_place check_floorplan check_floorplan_test
+clock_tree: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_3_fill.odb
+layout: $(FLOW_RESULTS)/final.odb
+gds: $(FLOW_RESULTS)/final.gds
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+KLAYOUT   ?= klayout
+
+$(FLOW_RESULTS)/final_gds.sha: FORCE $(FLOW_RESULTS)/final.odb
+	$(call content_stamp,$@,flow/gds.py $(FLOW_RESULTS)/final.def $(GDS_CELLS),$(KLAYOUT))
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final_gds.sha
+	@echo "gds: $@, log in $(FLOW_RESULTS)/6_3_gds.log"
+	@$(KLAYOUT) -zz -rd def_file=$(FLOW_RESULTS)/final.def -rd gds_file=$@ \
+	    -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	    -r flow/gds.py > $(FLOW_RESULTS)/6_3_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_RESULTS)/6_3_gds.log; exit 1; }
+
+FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+            $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+            $(SRAM_LEF_KIT)
 
 # ============================================================================
 # Checks and pictures
@@ -88,3 +143,24 @@ check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 
 place_image: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -exit -no_init scripts/place_image.tcl
+
+# Insertion delay at every register and macro clock pin, in both modes
+INSERTION_LIMIT ?= 3.5
+
+clock_insertion: $(FLOW_RESULTS)/final.odb
+	for mode in func shift; do \
+	  $(FLOW_ENV) INSERTION_ODB=$< INSERTION_MODE=$$mode INSERTION_LIMIT=$(INSERTION_LIMIT) \
+	    $(PNR) scripts/clock_insertion.tcl > $(FLOW_RESULTS)/clock_insertion_$$mode.log 2>&1 \
+	    || { tail -15 $(FLOW_RESULTS)/clock_insertion_$$mode.log; exit 1; }; \
+	  grep -v '^\[' $(FLOW_RESULTS)/clock_insertion_$$mode.txt; \
+	done
+
+# A limit below the built tree must fail the check.
+clock_insertion_test: $(FLOW_RESULTS)/final.odb
+	if $(FLOW_ENV) INSERTION_ODB=$< INSERTION_MODE=func INSERTION_LIMIT=1.0 \
+	    INSERTION_REPORT=$(FLOW_RESULTS)/clock_insertion_low.txt \
+	    $(PNR) scripts/clock_insertion.tcl > $(FLOW_RESULTS)/clock_insertion_low.log 2>&1; then \
+	  echo "clock_insertion passed a limit of 1.0 ns"; exit 1; \
+	fi
+	grep FAIL $(FLOW_RESULTS)/clock_insertion_low.log
+	@echo "clock_insertion refused the low limit, as it must"

@@ -16,6 +16,7 @@ proc setting_from_env {name default} {
 set design_top      ppm_demapper
 set netlist_file    [setting_from_env NETLIST     build/synth/ppm_demapper.v]
 set sdc_file        [setting_from_env SDC         constraints/func.sdc]
+set shift_sdc_file  constraints/shift.sdc
 set results_dir     [setting_from_env RESULTS_DIR build/flow]
 set thread_count    4
 
@@ -29,7 +30,10 @@ set tech_lef        $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib        $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_master     sky130_sram_1kbyte_1rw1r_32x256_8
-set sram_lef        $pdk_dir/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+
+# Run-time copy of the SRAM LEF with a gate area on every input pin, which
+# the kit leaves out, so that antenna repair protects the nets into the SRAMs.
+set sram_lef        $results_dir/$sram_master.lef
 
 # Run-time copy of the typical SRAM view without its 0.04 ns pin slew limit,
 # which no cell meets and which stops repair at the slow corner.
@@ -133,6 +137,101 @@ set place_density       0.50
 set max_fanout          32
 set padding_masters     {sky130_fd_sc_hd__conb_1}
 set padding_sites       1
+
+# =============================================================================
+# Corners
+# =============================================================================
+
+# Repair works on the slow and fast corners together. The typical corner is
+# for reports only.
+set fast_lib        $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib     $pdk_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# extraction rules by corner, from the kit's Calibre-correlated sets
+set rc_rules_dir    $pdk_dir/libs.tech/openlane
+set rc_rules(slow)    $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules(fast)    $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+set rc_rules(typical) $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set clock_ports         {core_clk fabric_clk}
+set clock_buffer        sky130_fd_sc_hd__clkbuf_16
+set clock_local_buffer  sky130_fd_sc_hd__clkbuf_8
+set clock_gate_master   sky130_fd_sc_hd__sdlclkp_4
+
+# The tree is built level by level from the sinks up. A clock gate drives its
+# own registers, so a gate whose registers exceed the local group limit is
+# copied once per group. Registers without a gate, and the SRAM clock pins,
+# get a local buffer per group, which stands in for the gate delay.
+set clock_local_group   {10 60.0}
+
+# sinks and span in um of each level above the local one, leaves first
+set clock_levels {
+  12   250.0
+  8    600.0
+  6   1200.0
+}
+
+# Each buffer of the top level gets a root of its own beside the pin, so
+# that no root drives more than one long trunk. Distance from the pin and
+# spacing of the roots in um.
+set clock_root_fanout   1
+set clock_root_offset   12.0
+set clock_root_step     8.0
+
+# The top-level buffers stand this share of the way from their loads towards
+# the pin, which splits each long trunk between its root and its buffer.
+set clock_top_pull      0.35
+
+# =============================================================================
+# Clock tree repair
+# =============================================================================
+
+# Hold is repaired 0.1 ns past the 0.05 ns uncertainty at every stage,
+# because the detailed routes and the extraction rules move early arrival.
+set setup_margin        0.0
+set hold_margin         0.10
+
+# Slew is repaired 5% inside the 0.5 ns limit, because a repeater left at the
+# limit before routing can end a few picoseconds over it once extracted.
+set slew_margin         5
+
+# and2_0 breaks the DRC deck's npc.2 at its own left edge, whatever stands
+# beside it, so from the clock tree on it is swapped for and2_1, which has
+# the same footprint, and repair may not use it.
+set npc_swaps           {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
+set port_buffer         sky130_fd_sc_hd__buf_4
+set test_ports          {scan_en test_mode}
+
+# =============================================================================
+# Global routing
+# =============================================================================
+
+# Capacity held back by layer. The low layers lose most to pin access, and
+# met3 and met4 stay open for the long nets between the macro columns.
+set route_adjustments {
+  met1  0.45
+  met2  0.35
+  met3  0.10
+  met4  0.10
+}
+
+# Antenna repair keeps 30 % below each ratio, because the detailed routes
+# come out longer than the global ones.
+set diode_master        sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+
+# =============================================================================
+# Detailed routing and fill
+# =============================================================================
+
+set route_end_iteration 64
+set eco_rounds          3
+set filler_masters      {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # =============================================================================
 # Checks

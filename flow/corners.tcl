@@ -1,0 +1,97 @@
+# -----------------------------------------------------------------------------
+# corners.tcl : slow and fast corners for timing repair
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} library [list $::slow_lib $::fast_lib] {
+    read_liberty -corner $corner $library
+    read_liberty -corner $corner $::sram_lib
+  }
+}
+
+proc load_corner_stage {name} {
+  read_corner_libraries
+  read_db $::results_dir/$name.odb
+}
+
+# The port budgets follow the built tree, so the constraints are read again
+# once it stands.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_dont_use [dict keys $::npc_swaps]
+}
+
+proc swap_npc_cells {} {
+  set db      [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $::npc_swaps $name]} {
+      $inst swapMaster [$db findMaster [dict get $::npc_swaps $name]]
+      incr swapped
+    }
+  }
+  puts "cells swapped for npc spacing: $swapped"
+}
+
+# Case analysis holds the test ports constant, so the timer gives their nets
+# no slew and repair leaves long branches alone. It is lifted while the
+# nets are repaired, and the constraints are read again afterwards.
+proc repair_design_with_test_ports {} {
+  set test_ports [get_ports $::test_ports]
+  unset_case_analysis $test_ports
+  repair_design -case_ports -slew_margin $::slew_margin
+  read_tree_constraints
+}
+
+# Every port that switches gets a buffer of its own. buffer_ports leaves out
+# the ports under case analysis, so the test ports get theirs by hand.
+proc buffer_every_port {} {
+  buffer_ports -inputs -outputs -buffer_cell $::port_buffer
+  set block [ord::get_db_block]
+  foreach name $::test_ports {
+    set net [[$block findBTerm $name] getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $::port_buffer -net [$net getName] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+    }
+  }
+}
+
+# Shift paths are held by case analysis in functional mode, so their hold is
+# repaired under the shift constraints. The functional ones are not read again
+# afterwards, since the resets would stay held by the shift case analysis.
+proc repair_shift_hold {} {
+  set ::clock_tree_built 1
+  read_sdc $::shift_sdc_file
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
+# Extracted parasitics, each corner from its own rules
+proc extract_corners {} {
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $::rc_rules($corner)
+    write_spef $::results_dir/$corner.spef
+    read_spef -corner $corner $::results_dir/$corner.spef
+  }
+}
+
+proc report_corners {title} {
+  puts "== $title"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+}
