@@ -35,6 +35,10 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {dec_valid dec_symbol[*] dec_erasure dec_margin[*]}]
 set_load 0.020 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
+# The scan outputs carry the shift load in this mode too, so that repair
+# sizes their buffers for the mode that uses them.
+set_load 0.020 [get_ports {scan_out[*]}]
+
 # The SRAM address and mask pins are held to this limit in place of the
 # 0.04 ns of their Liberty, which no cell of the library can drive. It is the
 # default limit of the SRAM library for its other pins.
