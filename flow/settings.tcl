@@ -54,10 +54,11 @@ set dont_use_cells  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky1
 set target_utilization  0.45
 set core_aspect         1.5
 
-# Growth over the netlist with scan flops, as measured on the first real
-# netlist: taps 4 %, slew and fanout repair 12 %, setup repair at placement
-# 13 %, and about 3 % held for the clock tree and hold repair.
-set cell_allowance      0.32
+# Growth over the netlist with scan flops, as measured on the first routed
+# layout: taps 4 %, slew and fanout repair 12 %, setup repair at placement
+# 13 %, and 17 % for the clock tree, its gate copies, hold repair and the
+# routed repair rounds.
+set cell_allowance      0.46
 
 # die margin in y and x, 4 rows and 22 sites
 set core_margin         {10.88 10.12}
