@@ -32,7 +32,7 @@ define run_stage
 	  || { tail -20 $(FLOW_RESULTS)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place report_place place_checks check_floorplan check_floorplan_test place_image
+.PHONY: floorplan place report_place place_checks check_floorplan check_floorplan_test place_image final_image
 .PHONY: clock_tree route layout gds clock_insertion clock_insertion_test
 
 # ============================================================================
@@ -143,6 +143,9 @@ check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 
 place_image: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -exit -no_init scripts/place_image.tcl
+
+final_image: $(FLOW_RESULTS)/final.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE_STAGE=final $(OPENROAD) -exit -no_init scripts/place_image.tcl
 
 # Insertion delay at every register and macro clock pin, in both modes
 INSERTION_LIMIT ?= 3.5

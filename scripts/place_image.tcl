@@ -7,7 +7,8 @@ source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_def $results_dir/3_place.def
+set stage [setting_from_env IMAGE_STAGE 3_place]
+read_def $results_dir/$stage.def
 
 # supply straps hide the cells, so they are dropped from this session only
 foreach net [[ord::get_db_block] getNets] {
@@ -18,4 +19,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 1.5 $results_dir/place.png
+save_image -resolution 1.5 $results_dir/$stage.png
