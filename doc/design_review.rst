@@ -32,14 +32,14 @@ covers it. A run is named by its bench plusargs (``test=NAME``).
        376 cycles for 47 later symbols, about 448 cycles in all.
      - serious
      - Age trigger at 270 cycles (2.6); worst case 394 cycles (3.2).
-     - ``test=gaps``
+     - ``test=gaps``, ``test=ages``
    * - R3
      - Blocking by the group's last position penalized pulse 0 after a pulse
        in slot 28 at dead time 10, which the dead time does not reach.
      - serious
      - Blocking from each survivor's own last pulse, with group values for
        the first k = 0 to G positions penalized (2.5).
-     - ``test=blocking``
+     - ``test=blocking``, ``test=paths``
    * - R4
      - Guard slots 32, 33, 38 and 39 receive kernel spill, so the background
        estimate was 5.9 times too high at 5 photons a pulse and 0.002 a slot.
@@ -93,7 +93,8 @@ covers it. A run is named by its bench plusargs (``test=NAME``).
      - serious
      - Tree budgeted from the south pin in G2; a project script measures
        insertion delay to every register and macro pin.
-     - clock insertion script (not yet written; needs a clock tree)
+     - clock insertion check (``make clock_insertion``) on the routed
+       design at ss, tt and ff in both modes: 2.84 ns worst
    * - R12
      - The locked cell limit of 72,000 lets 108,000 synthesized cells pass.
      - serious

@@ -82,25 +82,25 @@ demapper is disabled.
 The registers are in the core domain and are reset by ``core_rst_n``. Offsets
 not listed in the table read as zero and ignore writes.
 
-======  ========================  ======  ======  ===============================================
-Offset  Register                  Access  Reset   Description
-======  ========================  ======  ======  ===============================================
-0x00    ``CTRL``                  RW      0x40000 [0] ENABLE, [13:8] DEAD_TIME D in slots,
-                                                  [18:16] AVERAGE_SHIFT k
-0x04    ``STATUS``                RO/W1C  0x0     [0] ENABLED, [1] FLUSHED (RO); [8]
-                                                  SHORT_SYMBOL, [9] EXTRA_BEAT, [10]
-                                                  CREDIT_OVERFLOW, [11] BLOCK_DROPPED (sticky,
-                                                  write 1 to clear)
-0x08    ``SYMBOL_COUNT``          RO/WC   0       complete symbols taken
-0x0C    ``DECISION_COUNT``        RO/WC   0       decisions sent on ``dec_valid``
-0x10    ``SHORT_COUNT``           RO/WC   0       short symbols
-0x14    ``EXTRA_COUNT``           RO/WC   0       extra beats
-0x18    ``DROP_BLOCK_COUNT``      RO/WC   0       blocks dropped for want of FIFO room
-0x1C    ``DROP_DECISION_COUNT``   RO/WC   0       decisions in dropped blocks
-0x20    ``FLUX``                  RO      0       [12:0] background average, [31:16] signal
-                                                  average (section 2.2 of the specification)
-0x24    ``LINK``                  RO      0x80000 [8:0] last regime, [19:16] credits held
-======  ========================  ======  ======  ===============================================
+======  ========================  ======  =======  ===============================================
+Offset  Register                  Access  Reset    Description
+======  ========================  ======  =======  ===============================================
+0x00    ``CTRL``                  RW      0x40000  [0] ENABLE, [13:8] DEAD_TIME D in slots,
+                                                   [18:16] AVERAGE_SHIFT k
+0x04    ``STATUS``                RO/W1C  0x2      [0] ENABLED, [1] FLUSHED (RO); [8]
+                                                   SHORT_SYMBOL, [9] EXTRA_BEAT, [10]
+                                                   CREDIT_OVERFLOW, [11] BLOCK_DROPPED (sticky,
+                                                   write 1 to clear)
+0x08    ``SYMBOL_COUNT``          RO/WC   0        complete symbols taken
+0x0C    ``DECISION_COUNT``        RO/WC   0        decisions sent on ``dec_valid``
+0x10    ``SHORT_COUNT``           RO/WC   0        short symbols
+0x14    ``EXTRA_COUNT``           RO/WC   0        extra beats
+0x18    ``DROP_BLOCK_COUNT``      RO/WC   0        blocks dropped for want of FIFO room
+0x1C    ``DROP_DECISION_COUNT``   RO/WC   0        decisions in dropped blocks
+0x20    ``FLUX``                  RO      0        [12:0] background average, [31:16] signal
+                                                   average (section 2.2 of the specification)
+0x24    ``LINK``                  RO      0x80000  [8:0] last regime, [19:16] credits held
+======  ========================  ======  =======  ===============================================
 
 Counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
 value (WC). ``STATUS.FLUSHED`` is 1 after reset, since nothing is stored.

@@ -348,16 +348,16 @@ The kernel tables fill four 256x32 macros, split into two banks by the
 regime's most significant bit, and the survivors fill two, as listed in the
 table below. Only port 0 of each macro is used; port 1 is tied off.
 
-==================================  ============================================  =================
-Instance                            Contents                                      Address
-==================================  ============================================  =================
-``u_kernel_fetch.u_bank0_low``      word 0 of regimes 0 to 255                    ``regime[7:0]``
-``u_kernel_fetch.u_bank0_high``     word 1 of regimes 0 to 255                    ``regime[7:0]``
-``u_kernel_fetch.u_bank1_low``      word 0 of regimes 256 to 511                  ``regime[7:0]``
-``u_kernel_fetch.u_bank1_high``     word 1 of regimes 256 to 511                  ``regime[7:0]``
-``u_survivor_memory.u_states_low``  survivor bytes of the first half of states    symbol mod 256
-``u_survivor_memory.u_states_high`` survivor bytes of the second half of states   symbol mod 256
-==================================  ============================================  =================
+====================================  ============================================  =================
+Instance                              Contents                                      Address
+====================================  ============================================  =================
+``u_kernel_fetch.u_bank0_low``        word 0 of regimes 0 to 255                    ``regime[7:0]``
+``u_kernel_fetch.u_bank0_high``       word 1 of regimes 0 to 255                    ``regime[7:0]``
+``u_kernel_fetch.u_bank1_low``        word 0 of regimes 256 to 511                  ``regime[7:0]``
+``u_kernel_fetch.u_bank1_high``       word 1 of regimes 256 to 511                  ``regime[7:0]``
+``u_survivor_memory.u_states_low``    survivor bytes of the first half of states    symbol mod 256
+``u_survivor_memory.u_states_high``   survivor bytes of the second half of states   symbol mod 256
+====================================  ============================================  =================
 
 A fetch reads both words of the selected bank and leaves the other bank
 deselected. The macro gives read data after the falling edge, so the data are
@@ -494,6 +494,28 @@ arrival reaches 65 on the continuous stream while a block traceback runs, but
 the entries rewritten then belong to the block that is being decided, whose
 ages are no longer read.
 
+7.3 Clock trees
+---------------
+
+Both trees are built by script from their pins in gap G2, ``core_clk`` from
+the south edge and ``fabric_clk`` from the north edge. A clock gate whose
+registers number more than 10 or spread over more than 60 um is copied, so
+that each copy drives a local group, and every free register and each SRAM
+clock pin gets a local ``clkbuf_8``. Three levels of ``clkbuf_16`` stand
+above them, then one root for each top buffer beside the pin, and one pin
+buffer. Port registers at the west and east edges are on the same levels as
+the rest, so they stay near the mean arrival. The insertion delay measured
+on the routed design is given below, at the latest sink of each clock.
+
+==============  ========  ========  ========
+Clock, mode     ss ns     tt ns     ff ns
+==============  ========  ========  ========
+core, func      2.79      1.54      1.02
+core, shift     2.84      1.57      1.04
+fabric, func    1.34      0.73      0.49
+fabric, shift   1.39      0.76      0.51
+==============  ========  ========  ========
+
 8. Floorplan
 ============
 
@@ -531,15 +553,26 @@ their rings.
 -----------
 
 Utilization is standard-cell area (logic, buffers, clock tree and taps, no
-fill) over the core area less the macros' area. The macro is 479.78 by
-397.50 um, so the six take 1,144,250 um2. The first synthesis gave 317,820 um2
-of cells and 33,202 um2 more once the flops are swapped for scan flops. With
-32% of growth for taps (4%), slew and fanout repair (12%), setup repair (13%)
-and the clock tree and hold repair (3%), the cells take 463,349 um2, which at
-45% needs 1,029,664 um2 beside the macros, so the core is 2,173,914 um2. At
-3:2 this gives a core of 1,804.58 by 1,204.96 um (443 rows) and a die of
-1,824.82 by 1,226.72 um (2,238,543 um2). The outline is fixed at the RTL
-freeze.
+fill or decap) over the core area less the macros' area. The macro is 479.78
+by 397.50 um, so the six take 1,144,275 um2. The first synthesis gave
+317,820 um2 of cells and 33,202 um2 more once the flops are swapped for scan
+flops. The first routed layout measured 46% of growth over that: taps (4%),
+slew and fanout repair (12%), setup repair at placement (13%), and the clock
+tree with its gate copies, hold repair and the routed repair rounds (17%).
+The cells then take 512,492 um2, which at 45% needs 1,139,336 um2 beside the
+macros. At 3:2 this gives the outline below, on 453 rows.
+
+=================  ==============================
+Item               Value
+=================  ==============================
+Core               1,853.34 x 1,232.16 um
+Die                1,873.58 x 1,253.92 um
+Die area           2,349,319 um2
+Gaps               G1 117.76 um, G2 235.52 um
+Netlist            first synthesis, 30,506 cells
+=================  ==============================
+
+The routed design measures 44.8% by this definition.
 
 9.2 Stage budget
 ----------------
@@ -563,3 +596,10 @@ write.
 The latency derivation is in section 3.2. With the age limit of 270 cycles
 the worst case, with a traceback already running when the limit is reached,
 is 394 cycles, 6 under the limit of 400.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at the commit that carries this section, with the outline
+of section 9.1. A later change to the RTL needs a reason from a report, a
+review or a failing test.
