@@ -6,18 +6,25 @@ HESSITE-PPMD slot demapper: table of runs
 =======
 
 Each run that decided something is listed below, newest last, with the commit
-of the RTL and scripts it ran on. Timing is at ``ss_100C_1v60`` with the
-functional constraints (5% OCV, 0.4 ns setup uncertainty on ``core_clk``, 0.6 ns
-on ``fabric_clk``). Placement figures use placement parasitics and ideal
-clocks. Area is standard-cell area without fill.
+it ran on. Timing is at ``ss_100C_1v60`` with the functional constraints (5%
+OCV, 0.4 ns setup uncertainty on ``core_clk``, 0.6 ns on ``fabric_clk``).
+Placement figures use placement parasitics and ideal clocks; routed figures
+are the sign-off's, with extracted parasitics and propagated clocks. Hold is
+the worst over the corners. Area is standard-cell area without fill.
 
-==========  ======  ==========  ===========  =========  =========  ==========  =========  =====  =============
-Run         Commit  Stage       core WNS ns  fabric ns  TNS ns     hold ns     Overflow   DRC    Area um2
-==========  ======  ==========  ===========  =========  =========  ==========  =========  =====  =============
-synth-4     d2efa0b synthesis   (estimate)   --         --         --          --         --     26,410 cells
-synth-8     d2efa0b synthesis   +0.02 (est.) +7.53      --         --          --         --     30,506 cells
-place-8     d2efa0b placement   +0.037       +6.823     0.000      +0.238      not run    --     443,381
-==========  ======  ==========  ===========  =========  =========  ==========  =========  =====  =============
+==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
+Run         Commit   Stage       core WNS ns  fabric ns  TNS ns  hold ns  Overflow  DRC   Area um2
+==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
+synth-4     d2efa0b  synthesis   (estimate)   --         --      --       --        --    26,410 cells
+synth-8     d2efa0b  synthesis   +0.02 est.   +7.53      --      --       --        --    30,506 cells
+place-8     d2efa0b  placement   +0.037       +6.823     0.000   +0.238   not run   --    443,381
+route-1     9794aab* routed      +0.168       (met)      0.000   +0.131   none      6     495,500
+route-4     b04eff1  routed      +0.312       (met)      0.000   +0.125   none      0     495,500
+route-5     b1e5710  routed      +0.145       (met)      0.000   +0.136   none      0     492,357
+==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
+
+The run marked * ran on the working tree that became that commit, before
+its last two fixes (section 2 of ``first_signoff.rst``).
 
 2. Records
 ==========
@@ -25,3 +32,8 @@ place-8     d2efa0b placement   +0.037       +6.823     0.000      +0.238      n
 - ``first_synthesis.rst``: first synthesis, cell count against the plan, and
   the choice of ``TRELLIS_STATES``.
 - ``first_placement.rst``: outline, utilization and placed timing.
+- ``first_signoff.rst``: clock trees, routing and the whole sign-off runs,
+  with the report of the passing run.
+- ``signoff.csv``: the figures of the passing run, written by the sign-off
+  command with ``--record``.
+- ``layout.png``: the routed layout of ``route-5``.
