@@ -20,6 +20,7 @@ synth-8     d2efa0b  synthesis   +0.02 est.   +7.53      --      --       --    
 place-8     d2efa0b  placement   +0.037       +6.823     0.000   +0.238   not run   --    443,381
 route-1     9794aab* routed      +0.168       (met)      0.000   +0.131   none      6     495,500
 route-4     b04eff1  routed      +0.312       (met)      0.000   +0.125   none      0     495,500
+place-5     b1e5710  placement   +0.015       +7.647     0.000   +0.238   not run   --    448,590
 route-5     b1e5710  routed      +0.145       (met)      0.000   +0.136   none      0     492,357
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
