@@ -104,3 +104,14 @@ ended undecided at its 1,800 s budget, with 355 compare points open. The
 sign-off's own ``equiv`` (routed against synthesized netlist) and ``rtl``
 checks passed. Density rules were not checked by the DRC run, and metal fill
 was not added.
+
+5. Rebuild from a clean checkout
+================================
+
+``make signoff`` was run in a fresh clone of commit ``b1e5710``, from an
+empty build folder. It rebuilt the netlist, layout and GDS, passed every
+project check and refused each bad input, and the whole sign-off run passed
+29 checks. It failed only on ``record``, because that commit did not yet
+carry ``runs/signoff.csv``, and on the project's equivalence run of the
+routed netlist, which is listed in ``signoff/pending``. ``lock`` was not
+applicable there, since the clone had no locked files beside it.
