@@ -49,7 +49,7 @@ CHECKS_DEF      ?= $(PLACED_DEF)
 CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
 CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
-PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization
+PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin
 
 .PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
 
@@ -152,6 +152,30 @@ utilization_test: $(CHECKS_DEF) $(CHECKS_LIBRARY)
 	@mkdir -p $(FAULTS_DIR)
 	sed -e '/^END COMPONENTS/,$$d' $(CHECKS_DEF) | head -n -100 > $(FAULTS_DIR)/truncated.def
 	$(call must_fail,utilization,truncated,CHECKS_DEF=$(FAULTS_DIR)/truncated.def,cannot be read)
+
+# -----------------------------------------------------------------------------
+# SRAM margin
+# -----------------------------------------------------------------------------
+
+CHECKS_SDC ?= $(SDC) $(SHIFT_SDC)
+
+sram_margin: $(CHECKS_SDC)
+	@mkdir -p $(CHECKS_DIR)
+	@$(SRAM_MARGIN) --sdc $(CHECKS_SDC) --report $(CHECKS_DIR)/sram_margin.txt > $(CHECKS_DIR)/sram_margin.log 2>&1; \
+	  status=$$?; grep -E '^sram_margin: (FAIL|PASS|slow ratio|constraints)' $(CHECKS_DIR)/sram_margin.log \
+	  || tail -5 $(CHECKS_DIR)/sram_margin.log; exit $$status
+
+# The functional constraints keep the old 10% SRAM derate.
+sram_margin_test: $(SDC)
+	@mkdir -p $(FAULTS_DIR)
+	sed -e '/sky130_sram/s/-late  *[0-9.]*/-late  1.10/' $(SDC) > $(FAULTS_DIR)/typical_derate.sdc
+	@grep -q -- '-late  1.10 -cell_delay \[get_lib_cells \*/sky130_sram' $(FAULTS_DIR)/typical_derate.sdc \
+	  || { echo "sram_margin_test: the derate to weaken is missing"; exit 1; }
+	$(call must_fail,sram_margin,typical_derate,CHECKS_SDC=$(FAULTS_DIR)/typical_derate.sdc,under the slow ratio)
+
+# Worst path of each SRAM class on the final layout, at the slow corner
+sram_paths: $(FLOW_RESULTS)/final.odb $(CHECKS_LIBRARY)
+	$(call layout_check,sram_paths,$(FLOW_RESULTS)/sram_paths_ss.log,SRAM_PATHS_CORNER=ss)
 
 # =============================================================================
 # Sign-off

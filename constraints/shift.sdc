@@ -49,9 +49,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros are characterized at the typical corner only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+# The SRAM macros have a typical view only. Their delays take the widest
+# slow-to-typical and fast-to-typical ratios of the kit's cells at the SRAM
+# pins' slews and loads (block specification, section 9.2), at every corner,
+# and their check arcs are scaled in the run-time view.
+set_timing_derate -early 0.53 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late  2.16 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # -----------------------------------------------------------------------------
 # Core clock ports

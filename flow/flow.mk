@@ -15,6 +15,7 @@ endif
 FLOW_RESULTS ?= build/flow
 NETLIST      ?= build/synth/ppm_demapper.v
 SDC          ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 SRAM_NAME    := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEW    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 
@@ -41,9 +42,15 @@ endef
 
 SRAM_LEF_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
 
-$(FLOW_RESULTS)/$(SRAM_NAME).lib: $(SRAM_VIEW)
+# The SRAM view loses its 0.04 ns pin slew limit, and its check arcs take
+# the slow ratio of the kit's cells (block specification, section 9.2).
+SRAM_MARGIN = $(PYTHON) scripts/sram_margin.py --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
+              --sram $(SRAM_VIEW)
+
+$(FLOW_RESULTS)/$(SRAM_NAME).lib: $(SRAM_VIEW) scripts/sram_margin.py $(SDC) $(SHIFT_SDC)
 	mkdir -p $(FLOW_RESULTS)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	$(SRAM_MARGIN) --sdc $(SDC) $(SHIFT_SDC) --report $(FLOW_RESULTS)/sram_margin.txt --view $@ > $(FLOW_RESULTS)/sram_margin.log \
+	  || { cat $(FLOW_RESULTS)/sram_margin.log; exit 1; }
 
 # Every input pin of the SRAM gets a gate area, which the kit's LEF lacks.
 $(FLOW_RESULTS)/$(SRAM_NAME).lef: $(SRAM_LEF_KIT)
@@ -76,7 +83,6 @@ $(eval $(call layout_stage,3_place,place,3_3_place,$(FLOW_RESULTS)/3_2_scan_stit
 
 # From the clock tree on, stages repair at the slow and fast corners.
 CORNER_INPUTS = flow/corners.tcl $(SDC) $(SHIFT_SDC)
-SHIFT_SDC    ?= constraints/shift.sdc
 
 $(eval $(call layout_stage,4_1_clock_tree,clock_tree,4_1_clock_tree,$(FLOW_RESULTS)/3_place.odb $(CORNER_INPUTS)))
 $(eval $(call layout_stage,4_cts,clock_repair,4_2_clock_repair,$(FLOW_RESULTS)/4_1_clock_tree.odb $(CORNER_INPUTS)))
