@@ -105,11 +105,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Cell count
 # -----------------------------------------------------------------------------
 
-PLANNED_CELLS := 36000
+# Planned size and tolerance of the block specification, section 9.5
+PLANNED_CELLS  := 30506
+CELL_TOLERANCE := 0.10
+COUNT_NETLIST  ?= $(SYNTH_NETLIST)
 
-.PHONY: count
-count: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/count_cells.py --planned $(PLANNED_CELLS) $(SYNTH_NETLIST)
+.PHONY: count count_test
+count: $(COUNT_NETLIST)
+	$(PYTHON) scripts/count_cells.py --planned $(PLANNED_CELLS) --tolerance $(CELL_TOLERANCE) $(COUNT_NETLIST)
+
+# The architecture's estimate of 36,000 lies 15% over the synthesis.
+count_test: $(SYNTH_NETLIST)
+	@if $(MAKE) --no-print-directory count PLANNED_CELLS=36000 > build/count_test.log 2>&1; then \
+	  echo "count passed a plan 15% off the netlist"; exit 1; fi
+	@grep 'count: FAIL' build/count_test.log
+	@echo "count refused the plan of 36,000, as it must"
 
 # -----------------------------------------------------------------------------
 # Equivalence
