@@ -194,7 +194,7 @@ SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) eqcheck
 
 # Every check runs, and the target fails if any of them or the verdict does.
 signoff:
-	$(MAKE) --no-print-directory synth count layout gds views
+	$(MAKE) --no-print-directory synth count count_test layout gds views
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) FLOW_NETLIST=$(FINAL_NETLIST) \
 	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); verdict=$$?; \

@@ -99,7 +99,7 @@ covers it. A run is named by its bench plusargs (``test=NAME``).
      - The locked cell limit of 72,000 lets 108,000 synthesized cells pass.
      - serious
      - None to the limit, which is a ceiling; the project's count script
-       holds each synthesis to the planned 36,000.
+       holds each synthesis within 10% of the planned 30,506 (section 9.5).
      - cell count script at every synthesis
    * - R13
      - The newest symbol of a burst had no margin under the fix of R1.

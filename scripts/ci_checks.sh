@@ -40,7 +40,7 @@ step bench      signoff_step build/ci/bench make bench
 
 # synthesis and layout through placement
 step synth      make synth
-step count      make count
+step count      make count count_test
 step place      make place_checks
 step eqcheck    make eqcheck-flow
 step early      signoff_step build/ci/early make early

@@ -69,6 +69,7 @@ def count(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--planned", type=int, required=True)
+    parser.add_argument("--tolerance", type=float, required=True, help="largest share off the planned count")
     parser.add_argument("netlist")
     arguments = parser.parse_args()
 
@@ -92,6 +93,13 @@ def main():
     print(f"physical       {physical}")
     for kind, number in sorted(macros.items()):
         print(f"macro          {number} x {kind}")
+
+    off = logic / arguments.planned - 1.0
+    if abs(off) > arguments.tolerance:
+        print(f"count: FAIL, {logic} cells are {100 * off:+.1f}% off the planned {arguments.planned}, "
+              f"beyond {100 * arguments.tolerance:.0f}%")
+        sys.exit(1)
+    print(f"count: PASS, {logic} cells, {100 * off:+.1f}% off the planned {arguments.planned}")
 
 
 if __name__ == "__main__":
