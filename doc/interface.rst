@@ -104,6 +104,8 @@ Offset  Register                  Access  Reset    Description
 
 Counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
 value (WC). ``STATUS.FLUSHED`` is 1 after reset, since nothing is stored.
+``DEAD_TIME`` and ``AVERAGE_SHIFT`` read back as written and reach the
+pipeline only when a stream starts (section 6).
 
 5. Transfers
 ============
@@ -155,7 +157,8 @@ counter event and clearing write, same      the write wins; the event is not cou
 cycle
 sticky status event and its W1C write,      the event wins; the bit stays set
 same cycle
-``CTRL.ENABLE`` set before ``FLUSHED``      the undecided tail is discarded
+``CTRL.ENABLE`` set before ``FLUSHED``      the undecided tail is discarded, and only
+                                            blocks already committed are sent (section 6)
 ==========================================  ===================================================
 
 5.3 Resets during a bridge transfer
@@ -182,3 +185,107 @@ acknowledge seen by the fabric        transfer already complete    transfer alre
 
 After either reset, each side ignores the other's request or acknowledge
 until it has seen it low.
+
+6. Stream start and stop
+========================
+
+6.1 Write cycle
+---------------
+
+A write to ``CTRL`` takes effect in the core in cycle E, the core cycle after
+the bridge performs it. When the first data-phase cycle of the write ends four
+or more fabric cycles after the rising edge of ``fabric_clk`` that completed
+the previous bridged transfer, E starts at the third rising edge of
+``core_clk`` after the rising edge of ``fabric_clk`` that ends that first
+data-phase cycle. In silicon a first core edge inside the setup window of the
+request synchronizer can delay E by one cycle. With the clocks of section 1 of
+the block specification, two bridged writes take effect at least 16 core
+cycles apart.
+
+A write that sets ``ENABLE`` while it is clear starts a stream, and one that
+clears it while it is set stops the stream. A write that leaves ``ENABLE``
+unchanged does not reach the pipeline. ``DEAD_TIME`` and ``AVERAGE_SHIFT``
+are passed to the pipeline by a start alone, so every symbol is processed
+with the values written by the start of its stream. Written at any other
+time, they take effect at the next start.
+
+A beat on the ports in cycle c is taken when the demapper is enabled in cycle
+c + 1. The first beat that a started stream can take is therefore the one on
+the ports in cycle E - 1, and the last beat of a stopped stream is the one in
+cycle E - 2. In the tables below, cycle a is the cycle in which a symbol's
+fifth beat is on the ports, as in section 3.1 of the block specification.
+
+6.2 Start
+---------
+
+At a start every stage discards what it still holds of the previous stream,
+so that no symbol, regime, row, metric, survivor word or decision of that
+stream is used from cycle E on. The effect at each stage is given in the
+following table.
+
+==========================  ===================================================
+Stage                       Start taking effect in cycle E
+==========================  ===================================================
+Framing                     Framing, dropped-beat count and slots -2 and -1
+                            are cleared before the beat of cycle E - 1 is
+                            taken, so that beat is an extra beat unless it
+                            carries a marker.
+Flux estimator              Accumulators and averages are cleared at the end
+                            of E, and ``FLUX`` reads zero until the first
+                            regime of the new stream is formed. A symbol with
+                            a of E - 4 or later forms no regime, and ``LINK``
+                            keeps the last regime formed before E.
+Kernel fetch                Fetches in progress are discarded, and the table
+                            port is not taken for a symbol with a of E - 5 or
+                            later.
+Correlator                  Held symbols, rows and metrics are discarded.
+Trellis                     Metrics and states in progress are discarded, and
+                            the survivor word of a symbol with a of E - 23 or
+                            later is not written. The first symbol of the new
+                            stream starts from zero path metrics, with no
+                            predecessor (block specification, section 2.5).
+Traceback                   Symbol index, ring address and undecided symbols
+                            restart at zero, and no trigger is evaluated in
+                            E. A block committed or dropped in E - 1 or
+                            earlier is kept and counted. A traceback that has
+                            not committed its block by then is abandoned, and
+                            none of its decisions is sent.
+FIFO and link               Kept with the credits. Decisions already in the
+                            FIFO are sent in order.
+Status                      ``STATUS.ENABLED`` rises and ``STATUS.FLUSHED``
+                            falls in E, which closes the survivor window.
+==========================  ===================================================
+
+A block is committed in the cycle after its last survivor read, and its
+decisions are in the FIFO from the next cycle (block specification, section
+3.1). Because a start takes effect at least 16 cycles after the stop before
+it, the symbols of the previous stream then have a of E - 18 or earlier, and
+only the trellis, the traceback and the FIFO can still hold them.
+
+6.3 Stop
+--------
+
+A stop ends the intake and lets every symbol already taken finish. The
+effect at each stage is given in the following table.
+
+==========================  ===================================================
+Stage                       Stop taking effect in cycle E
+==========================  ===================================================
+Framing                     Beats from cycle E - 1 on are ignored. The held
+                            beats of a symbol in progress are dropped without
+                            a framing fault or a count.
+Flux estimator to trellis   Unchanged. Every symbol taken goes on with the
+                            stream's own ``DEAD_TIME`` and ``AVERAGE_SHIFT``,
+                            on the schedule of section 3.1 of the block
+                            specification.
+Traceback                   Block and age triggers go on. The flush trigger
+                            holds from cycle a + 25 of the last symbol taken,
+                            when every symbol is stored.
+FIFO and link               Unchanged.
+Status                      ``STATUS.ENABLED`` falls in E.
+==========================  ===================================================
+
+``STATUS.FLUSHED`` reads 1 in every cycle in which the demapper is disabled,
+every symbol taken is stored, none is undecided and the traceback engine is
+idle. It therefore rises in E when nothing is left to decide, and otherwise
+in the cycle after the last block is committed or dropped.

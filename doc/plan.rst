@@ -280,15 +280,20 @@ decision is sent is counted as well.
 2.8 Enable, disable and flush
 -----------------------------
 
-Setting ``CTRL.ENABLE`` starts a new stream: framing, slots -2 and -1,
-dropped-beat count, flux accumulators, path metrics, symbol index, ring
-address and traceback state are cleared, and ``STATUS.FLUSHED`` falls. The
-output FIFO, the credits and the counters are kept. Clearing ``CTRL.ENABLE``
-stops the intake: a symbol in progress is abandoned without a framing fault,
-symbols already complete pass through the pipeline, and flush tracebacks then
-decide every stored symbol. ``STATUS.FLUSHED`` rises when the last of them has
-been written to the FIFO or dropped. Setting ``CTRL.ENABLE`` again before
-that discards the undecided tail.
+Setting ``CTRL.ENABLE`` starts a new stream: every stage discards what it
+still holds of the previous stream, framing, slots -2 and -1, dropped-beat
+count, flux accumulators, path metrics, symbol index, ring address and
+traceback state are cleared, and ``STATUS.FLUSHED`` falls. The stream takes
+``CTRL.DEAD_TIME`` and ``CTRL.AVERAGE_SHIFT`` from this write and keeps them
+to its end, since a write of these fields at any other time applies from the
+next start. The output FIFO, the credits and the counters are kept. Clearing
+``CTRL.ENABLE`` stops the intake: a symbol in progress is abandoned without a
+framing fault, symbols already complete pass through the pipeline, and flush
+tracebacks then decide every stored symbol. ``STATUS.FLUSHED`` rises when the
+last of them has been written to the FIFO or dropped. Setting
+``CTRL.ENABLE`` again before that discards the undecided tail, and only the
+blocks already committed to the FIFO are sent. The cycle of each effect is
+given in section 6 of the interface document.
 
 3. Pipeline and latency
 =======================
@@ -581,14 +586,39 @@ At the slow corner a stage has 12.5 ns, less 0.4 ns of uncertainty, about
 0.8 ns of clock-to-output and 0.7 ns of setup of ``sdfrtp``, and 5% of
 on-chip variation, which leaves about 10 ns of logic.
 
+The SRAM macros have a typical view only (``TT_1p8V_25C``). Their delays are
+therefore scaled by the widest corner ratios of the kit's own cells, taken
+from the standard-cell Liberty of the ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 corners at the transitions (0.00125 to 0.04 ns) and loads
+(1.7 to 27.6 fF) of the SRAM pins' tables. Twelve drivers and registers are
+measured (buffers, inverters, NAND and NOR gates and three flop types), and
+the extreme ratios are given in the following table.
+
+=============================  ==========  ===============================
+Ratio                          Value       Cell and arc
+=============================  ==========  ===============================
+Slow to typical, largest       2.153       ``sdfrtp_1``, clock to output
+Fast to typical, smallest      0.532       ``inv_4``, input to output
+=============================  ==========  ===============================
+
+The constraints derate every SRAM delay arc late by 2.16 and early by 0.53
+at every corner, since the macro's own corner is unknown. The run-time view
+of the macro scales its setup, hold, pulse-width and period checks by the
+slow ratio, and a negative hold (the view gives -0.056 ns) is taken as 0
+first, so that no check is smaller than the typical one scaled by the slow
+ratio. The ratios are measured by script at every layout build, and a
+project check fails the constraints if either derate lies inside them.
+
 9.3 Traceback step
 ------------------
 
 A survivor read is clocked at a rising edge, and the macro gives its data
-after the falling edge, at about 6.8 ns with the typical-only view derated by
-10%. The byte select by the current state then takes about 1.5 ns, which
-leaves about 2.5 ns to the next edge for the state register and the decision
-write.
+after the falling edge. With the slow ratio the data leave the macro about
+0.8 ns after the falling edge at its clock pin (0.38 ns in the view for the
+loads at hand, 0.48 ns at the largest load). The byte select by the current
+state then takes about 2 ns, and the state register keeps more than 2 ns of
+slack at ss. The worst path of each SRAM class on the routed layout is given
+in section 9.6.
 
 9.4 Latency
 -----------

@@ -87,8 +87,10 @@ module control_registers (
   // Control
   // ---------------------------------------------------------------------------
 
-  logic ctrl_write;
-  logic ctrl_clk;
+  logic       ctrl_write;
+  logic       ctrl_clk;
+  logic [5:0] ctrl_dead_time;
+  logic [2:0] ctrl_average_shift;
 
   assign ctrl_write = register_write & (offset == CTRL);
 
@@ -101,22 +103,48 @@ module control_registers (
 
   always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable        <= 1'b0;
-      dead_time     <= 6'd0;
-      average_shift <= 3'd4;
+      enable             <= 1'b0;
+      ctrl_dead_time     <= 6'd0;
+      ctrl_average_shift <= 3'd4;
     end else begin
-      enable        <= core_write_data[0];
-      dead_time     <= core_write_data[13:8];
-      average_shift <= core_write_data[18:16];
+      enable             <= core_write_data[0];
+      ctrl_dead_time     <= core_write_data[13:8];
+      ctrl_average_shift <= core_write_data[18:16];
     end
   end
 
   // start is high in the first enabled cycle
+  logic starting;
+
+  assign starting = ctrl_write & core_write_data[0] & ~enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= 1'b0;
     end else begin
-      start <= ctrl_write & core_write_data[0] & ~enable;
+      start <= starting;
+    end
+  end
+
+  // The pipeline takes the dead time and the average shift only at a start.
+  // A later write, the disabling one included, would otherwise reach the
+  // symbols of the stream still in flight.
+  logic stream_clk;
+
+  clock_gate u_stream_gate (
+    .clk      (clk),
+    .enable   (starting),
+    .scan_en  (scan_en),
+    .gated_clk(stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dead_time     <= 6'd0;
+      average_shift <= 3'd4;
+    end else begin
+      dead_time     <= core_write_data[13:8];
+      average_shift <= core_write_data[18:16];
     end
   end
 
@@ -199,7 +227,7 @@ module control_registers (
 
   always_comb begin
     case (offset)
-      CTRL:                register_value = {13'd0, average_shift, 2'd0, dead_time, 7'd0, enable};
+      CTRL:                register_value = {13'd0, ctrl_average_shift, 2'd0, ctrl_dead_time, 7'd0, enable};
       STATUS:              register_value = {20'd0, sticky, 6'd0, flushed, enable};
       SYMBOL_COUNT:        register_value = {16'd0, count[0]};
       DECISION_COUNT:      register_value = {16'd0, count[1]};

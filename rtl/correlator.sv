@@ -34,11 +34,13 @@ module correlator (
   logic [146:0] held_symbol [2];
   logic         write_select;
   logic         read_select;
-  logic [1:0]   held_count;
   logic         row_accept;
   logic [5:0]   stage;
 
-  assign row_accept = row_valid && held_count != 2'd0 && !start;
+  // Rows come in symbol order, one for each held symbol, because a start also
+  // clears the flux estimator and the fetch. A row in the start cycle itself
+  // still belongs to the old stream.
+  assign row_accept = row_valid && !start;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
 
@@ -69,11 +71,9 @@ module correlator (
     if (!rst_n) begin
       write_select <= 1'b0;
       read_select  <= 1'b0;
-      held_count   <= 2'd0;
     end else if (start) begin
       write_select <= 1'b0;
       read_select  <= 1'b0;
-      held_count   <= 2'd0;
     end else begin
       if (symbol_valid) begin
         write_select <= !write_select;
@@ -81,7 +81,6 @@ module correlator (
       if (stage[2]) begin
         read_select <= !read_select;
       end
-      held_count <= held_count + {1'b0, symbol_valid} - {1'b0, row_accept};
     end
   end
 

@@ -167,7 +167,7 @@ module flux_estimator (
       signal_average     <= '0;
       background_average <= '0;
     end else begin
-      if (levels_valid) begin
+      if (levels_valid && !start) begin
         regime <= {signal_level, background_level};
       end
       if (start) begin
@@ -184,8 +184,14 @@ module flux_estimator (
   // Valid flags
   // ---------------------------------------------------------------------------
 
+  // A start drops the symbols of the old stream still in flight, because the
+  // correlator pairs every row with its oldest held symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sums_valid   <= 1'b0;
+      levels_valid <= 1'b0;
+      regime_valid <= 1'b0;
+    end else if (start) begin
       sums_valid   <= 1'b0;
       levels_valid <= 1'b0;
       regime_valid <= 1'b0;

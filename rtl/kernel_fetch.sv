@@ -6,6 +6,7 @@ module kernel_fetch (
   input  logic        clk,
   input  logic        sram_rst_n,
   input  logic        scan_en,
+  input  logic        start,
 
   input  logic        regime_valid,
   input  logic [8:0]  regime,
@@ -24,11 +25,16 @@ module kernel_fetch (
   // Arbitration
   // ---------------------------------------------------------------------------
 
+  // a start drops the fetch of an old symbol, as the flux estimator does
+  logic fetch;
+
+  assign fetch = regime_valid & ~start;
+
   // host access: grant, port cycle, data cycle, done
   logic [2:0] host_stage;
   logic       host_grant;
 
-  assign host_grant = table_request & ~regime_valid & (host_stage == 3'b000);
+  assign host_grant = table_request & ~fetch & (host_stage == 3'b000);
 
   always_ff @(posedge clk or negedge sram_rst_n) begin
     if (!sram_rst_n) begin
@@ -59,7 +65,7 @@ module kernel_fetch (
       select       <= '0;
       write_enable <= 1'b0;
     end else begin
-      select       <= regime_valid ? fetch_select : (host_grant ? host_select : 4'b0000);
+      select       <= fetch ? fetch_select : (host_grant ? host_select : 4'b0000);
       write_enable <= host_grant & table_write;
     end
   end
@@ -68,7 +74,7 @@ module kernel_fetch (
   logic       address_clk;
   logic [7:0] address;
 
-  assign address_load = regime_valid | host_grant;
+  assign address_load = fetch | host_grant;
 
   clock_gate u_address_gate (
     .clk      (clk),
@@ -81,7 +87,7 @@ module kernel_fetch (
     if (!sram_rst_n) begin
       address <= '0;
     end else begin
-      address <= regime_valid ? regime[7:0] : table_address[8:1];
+      address <= fetch ? regime[7:0] : table_address[8:1];
     end
   end
 
@@ -199,6 +205,9 @@ module kernel_fetch (
       fetch_stage <= '0;
       row_valid   <= 1'b0;
       fetch_bank  <= 1'b0;
+    end else if (start) begin
+      fetch_stage <= '0;
+      row_valid   <= 1'b0;
     end else begin
       fetch_stage <= {fetch_stage[1:0], regime_valid};
       row_valid   <= fetch_stage[2];

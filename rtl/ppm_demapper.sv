@@ -153,6 +153,7 @@ module ppm_demapper #(
     .clk             (core_clk),
     .sram_rst_n      (sram_rst_n),
     .scan_en         (scan_en),
+    .start           (start),
     .regime_valid    (regime_valid),
     .regime          (regime),
     .row_valid       (row_valid),

@@ -121,7 +121,8 @@ module trellis #(
     end
   end
 
-  assign survivor_write = stage[7];
+  // the word of an old symbol still due at a start is not written
+  assign survivor_write = stage[7] & ~start;
 
   // ---------------------------------------------------------------------------
   // Cycle m: capture
