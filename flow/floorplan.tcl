@@ -201,23 +201,47 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Pins
 # =============================================================================
 
-# North and south pins stand over G2, the widest channel.
-array set edge_name {west left east right north top south bottom}
-foreach {edge patterns} $pin_plan {
+# Planned pins of one edge, in the order of their patterns and by bit
+proc planned_pins {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
+    set matches {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
       if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
+        lappend matches [$bterm getName]
       }
     }
+    lappend names {*}[lsort -dictionary $matches]
   }
-  if {$edge eq "north" || $edge eq "south"} {
-    set region "$edge_name($edge):[expr {$g2_x0 - $macro_halo}]-[expr {$g2_x1 + $macro_halo}]"
-  } else {
-    set region "$edge_name($edge):*"
+  return $names
+}
+
+# West and east pins stand in one run from south to north, centred on the
+# channel between the macro rows, where the registers that they meet lie.
+set channel_y0 [expr {$row_y(south) + $sram_height + $macro_halo}]
+set channel_y1 [expr {$row_y(north) - $macro_halo}]
+set channel_mid [expr {($channel_y0 + $channel_y1) / 2}]
+array set edge_x [list west 0 east $die_x1]
+foreach edge {west east} {
+  set names [planned_pins [dict get $pin_plan $edge]]
+  set pin_y [expr {$channel_mid - ([llength $names] - 1) * $channel_pin_pitch / 2}]
+  if {$pin_y < $channel_y0} {
+    error "[llength $names] $edge pins do not fit the channel at $channel_pin_pitch um"
   }
-  set_io_pin_constraint -pin_names $names -region $region
+  foreach name $names {
+    place_pin -pin_name $name -layer $pin_layer_horizontal -force_to_die_boundary \
+      -location [list $edge_x($edge) $pin_y]
+    set pin_y [expr {$pin_y + $channel_pin_pitch}]
+  }
+}
+puts [format "channel pins    %.2f um apart about y %.2f um, channel %.2f to %.2f um" \
+  $channel_pin_pitch $channel_mid $channel_y0 $channel_y1]
+
+# North and south pins stand over G2, the widest channel.
+array set edge_name {north top south bottom}
+foreach edge {north south} {
+  set region "$edge_name($edge):[expr {$g2_x0 - $macro_halo}]-[expr {$g2_x1 + $macro_halo}]"
+  set_io_pin_constraint -pin_names [planned_pins [dict get $pin_plan $edge]] -region $region
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

@@ -136,7 +136,8 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 check_floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ENV) CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR) scripts/check_floorplan.tcl
 
-# A macro turned the wrong way must fail the check.
+# A macro turned the wrong way must fail the check, and so must a west pin
+# moved beside a macro, both for its place and for its order.
 check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 	sed -e '/ $(SRAM_NAME) + FIXED /s/ ) N + HALO/ ) FS + HALO/' $(FLOW_RESULTS)/3_place.def \
 	  > $(FLOW_RESULTS)/bad_orientation.def
@@ -145,7 +146,15 @@ check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 	  echo "check_floorplan passed a macro in the wrong orientation"; exit 1; \
 	fi
 	grep FAIL $(FLOW_RESULTS)/bad_orientation.log
-	@echo "check_floorplan refused the bad floorplan, as it must"
+	sed -e '/^ *- slot_counts\[1\] /,/ ;$$/s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* )/\1 ( \2 200000 )/' \
+	    $(FLOW_RESULTS)/3_place.def > $(FLOW_RESULTS)/bad_pin.def
+	if $(FLOW_ENV) CHECK_DEF=$(FLOW_RESULTS)/bad_pin.def $(PNR) scripts/check_floorplan.tcl \
+	    > $(FLOW_RESULTS)/bad_pin.log 2>&1; then \
+	  echo "check_floorplan passed slot_counts[1] beside a macro"; exit 1; \
+	fi
+	grep 'FAIL slot_counts\[1\] lies at y 200.00 um, outside the channel' $(FLOW_RESULTS)/bad_pin.log
+	grep 'FAIL slot_counts\[1\] stands south of slot_counts\[0\]' $(FLOW_RESULTS)/bad_pin.log
+	@echo "check_floorplan refused both bad floorplans, as it must"
 
 place_image: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -exit -no_init scripts/place_image.tcl
@@ -202,3 +211,43 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sha
 	touch $@
 
 views: $(VIEWS_DIR)/views.done
+
+# ============================================================================
+# Power sources
+# ============================================================================
+
+POWER_SOURCES := $(FLOW_RESULTS)/power_sources.toml
+POWER_RUN      = $(FLOW_ENV) POWER_DEF=$(1) POWER_SOURCES=$(2) $(PNR) scripts/power_sources.tcl
+
+.PHONY: power_sources power_sources_test
+
+$(FLOW_RESULTS)/power_sources.sha: FORCE $(FLOW_RESULTS)/final.odb
+	$(call content_stamp,$@,scripts/power_sources.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/final.def,$(FLOW_ENV) $(PNR))
+
+$(POWER_SOURCES): $(FLOW_RESULTS)/power_sources.sha
+	@$(call POWER_RUN,$(FLOW_RESULTS)/final.def,$@) > $(FLOW_RESULTS)/power_sources.log 2>&1 \
+	  || { grep FAIL $(FLOW_RESULTS)/power_sources.log || tail -5 $(FLOW_RESULTS)/power_sources.log; exit 1; }
+	@grep '^power_sources: ' $(FLOW_RESULTS)/power_sources.log
+
+# Sign-off compares this list with the committed one, so it is made with the
+# layout.
+power_sources: $(POWER_SOURCES)
+layout: power_sources
+
+# Supply pins moved 5 um north of their straps, and a die moved 49 um east,
+# must each stop the list.
+power_sources_test: $(FLOW_RESULTS)/final.odb
+	awk '/^ *- (VPWR|VGND) \+ NET /{pin=1} pin && /FIXED \(/{$$5 += 5000; pin=0} 1' \
+	    $(FLOW_RESULTS)/final.def > $(FLOW_RESULTS)/bad_supply_pins.def
+	if $(call POWER_RUN,$(FLOW_RESULTS)/bad_supply_pins.def,$(FLOW_RESULTS)/bad_supply_pins.toml) \
+	    > $(FLOW_RESULTS)/bad_supply_pins.log 2>&1; then \
+	  echo "power_sources passed supply pins off their straps"; exit 1; \
+	fi
+	grep -m 1 'FAIL source .* of VPWR lies on no supply pin of VPWR' $(FLOW_RESULTS)/bad_supply_pins.log
+	awk '/^DIEAREA /{$$3 += 49000; $$7 += 49000} 1' $(FLOW_RESULTS)/final.def > $(FLOW_RESULTS)/bad_die.def
+	if $(call POWER_RUN,$(FLOW_RESULTS)/bad_die.def,$(FLOW_RESULTS)/bad_die.toml) \
+	    > $(FLOW_RESULTS)/bad_die.log 2>&1; then \
+	  echo "power_sources passed straps that miss the die edges"; exit 1; \
+	fi
+	grep -m 1 'FAIL met5 strap of VPWR ends 49.00 um from the east die edge' $(FLOW_RESULTS)/bad_die.log
+	@echo "power_sources refused both shifted layouts, as it must"

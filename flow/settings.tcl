@@ -84,13 +84,15 @@ set macro_plan {
   u_states_high east   south MX
 }
 
-# pins by edge, port patterns
+# Pins by edge and port pattern. West and east pins run in this order from
+# south to north, buses from bit 0, four met3 tracks apart.
 set pin_plan {
-  west  {slot_*}
-  east  {dec_*}
+  west  {slot_counts* slot_valid slot_first}
+  east  {dec_symbol* dec_margin* dec_erasure dec_valid dec_credit}
   north {ahb_* fabric_clk fabric_rst_n}
   south {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}
 }
+set channel_pin_pitch    2.72
 set pin_layer_horizontal met3
 set pin_layer_vertical   met2
 

@@ -218,9 +218,39 @@ proc pin_edge {bterm} {
   return inside
 }
 
+proc planned_pins {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matches {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matches [$bterm getName]
+      }
+    }
+    lappend names {*}[lsort -dictionary $matches]
+  }
+  return $names
+}
+
 set max_layer    [[[$block getTech] findLayer $max_signal_layer] getRoutingLevel]
 set g2_low       [expr {[info exists placed(middle,north)] ? [$placed(middle,north) xMax] : [$core xMin]}]
 set g2_high      [expr {[info exists placed(east,north)] ? [$placed(east,north) xMin] : [$core xMax]}]
+
+# channel between the macro rows, less the halos
+set channel_low  [$core yMin]
+set channel_high [$core yMax]
+foreach column {west middle east} {
+  if {[info exists placed($column,south)]} {
+    set channel_low [expr {max($channel_low, [$placed($column,south) yMax])}]
+  }
+  if {[info exists placed($column,north)]} {
+    set channel_high [expr {min($channel_high, [$placed($column,north) yMin])}]
+  }
+}
+set channel_low  [expr {$channel_low + round($macro_halo * $dbu)}]
+set channel_high [expr {$channel_high - round($macro_halo * $dbu)}]
+puts [format "west and east pins held to y %.2f to %.2f um" [um $channel_low] [um $channel_high]]
+
 set checked_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -245,6 +275,12 @@ foreach bterm [$block getBTerms] {
     if {[$box xMin] < $g2_low || [$box xMax] > $g2_high} {
       fail "[$bterm getName] is not over gap G2"
     }
+  } else {
+    set box [$bterm getBBox]
+    if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
+      fail [format "%s lies at y %.2f um, outside the channel from %.2f to %.2f um" [$bterm getName] \
+        [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um $channel_low] [um $channel_high]]
+    }
   }
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
@@ -255,6 +291,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "signal pins checked: $checked_pins"
+
+# West and east pins run from south to north in the planned order.
+foreach edge {west east} {
+  set last_y    ""
+  set last_name ""
+  foreach name [planned_pins [dict get $pin_plan $edge]] {
+    set box [[$block findBTerm $name] getBBox]
+    if {$last_y ne "" && [$box yMin] <= $last_y} {
+      fail "$name stands south of $last_name, against the planned order"
+    }
+    set last_y    [$box yMin]
+    set last_name $name
+  }
+}
 
 # =============================================================================
 # Routing layers and grid

@@ -1,4 +1,4 @@
-include = "signoff/ppm_demapper.limits.toml"
+include = ["signoff/ppm_demapper.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -107,101 +107,11 @@ reason = "a transfer is taken on htrans[1] alone, since IDLE and BUSY both get a
 # Power
 # -----------------------------------------------------------------------------
 
-# The grid is fed at both ends of every met5 strap, on the west and east die
-# edges, 0.8 um inside the die.
-[power]
-sources.VPWR = [
-  ["met5",     0.8,   38.08], ["met5",  1824.0,   38.08],
-  ["met5",     0.8,   65.28], ["met5",  1824.0,   65.28],
-  ["met5",     0.8,   92.48], ["met5",  1824.0,   92.48],
-  ["met5",     0.8,  119.68], ["met5",  1824.0,  119.68],
-  ["met5",     0.8,  146.88], ["met5",  1824.0,  146.88],
-  ["met5",     0.8,  174.08], ["met5",  1824.0,  174.08],
-  ["met5",     0.8,  201.28], ["met5",  1824.0,  201.28],
-  ["met5",     0.8,  228.48], ["met5",  1824.0,  228.48],
-  ["met5",     0.8,  255.68], ["met5",  1824.0,  255.68],
-  ["met5",     0.8,  282.88], ["met5",  1824.0,  282.88],
-  ["met5",     0.8,  310.08], ["met5",  1824.0,  310.08],
-  ["met5",     0.8,  337.28], ["met5",  1824.0,  337.28],
-  ["met5",     0.8,  364.48], ["met5",  1824.0,  364.48],
-  ["met5",     0.8,  391.68], ["met5",  1824.0,  391.68],
-  ["met5",     0.8,  418.88], ["met5",  1824.0,  418.88],
-  ["met5",     0.8,  446.08], ["met5",  1824.0,  446.08],
-  ["met5",     0.8,  473.28], ["met5",  1824.0,  473.28],
-  ["met5",     0.8,  500.48], ["met5",  1824.0,  500.48],
-  ["met5",     0.8,  527.68], ["met5",  1824.0,  527.68],
-  ["met5",     0.8,  554.88], ["met5",  1824.0,  554.88],
-  ["met5",     0.8,  582.08], ["met5",  1824.0,  582.08],
-  ["met5",     0.8,  609.28], ["met5",  1824.0,  609.28],
-  ["met5",     0.8,  636.48], ["met5",  1824.0,  636.48],
-  ["met5",     0.8,  663.68], ["met5",  1824.0,  663.68],
-  ["met5",     0.8,  690.88], ["met5",  1824.0,  690.88],
-  ["met5",     0.8,  718.08], ["met5",  1824.0,  718.08],
-  ["met5",     0.8,  745.28], ["met5",  1824.0,  745.28],
-  ["met5",     0.8,  772.48], ["met5",  1824.0,  772.48],
-  ["met5",     0.8,  799.68], ["met5",  1824.0,  799.68],
-  ["met5",     0.8,  826.88], ["met5",  1824.0,  826.88],
-  ["met5",     0.8,  854.08], ["met5",  1824.0,  854.08],
-  ["met5",     0.8,  881.28], ["met5",  1824.0,  881.28],
-  ["met5",     0.8,  908.48], ["met5",  1824.0,  908.48],
-  ["met5",     0.8,  935.68], ["met5",  1824.0,  935.68],
-  ["met5",     0.8,  962.88], ["met5",  1824.0,  962.88],
-  ["met5",     0.8,  990.08], ["met5",  1824.0,  990.08],
-  ["met5",     0.8, 1017.28], ["met5",  1824.0, 1017.28],
-  ["met5",     0.8, 1044.48], ["met5",  1824.0, 1044.48],
-  ["met5",     0.8, 1071.68], ["met5",  1824.0, 1071.68],
-  ["met5",     0.8, 1098.88], ["met5",  1824.0, 1098.88],
-  ["met5",     0.8, 1126.08], ["met5",  1824.0, 1126.08],
-  ["met5",     0.8, 1153.28], ["met5",  1824.0, 1153.28],
-  ["met5",     0.8, 1180.48], ["met5",  1824.0, 1180.48],
-  ["met5",     0.8, 1207.68], ["met5",  1824.0, 1207.68],
-]
-sources.VGND = [
-  ["met5",     0.8,   24.48], ["met5",  1824.0,   24.48],
-  ["met5",     0.8,   51.68], ["met5",  1824.0,   51.68],
-  ["met5",     0.8,   78.88], ["met5",  1824.0,   78.88],
-  ["met5",     0.8,  106.08], ["met5",  1824.0,  106.08],
-  ["met5",     0.8,  133.28], ["met5",  1824.0,  133.28],
-  ["met5",     0.8,  160.48], ["met5",  1824.0,  160.48],
-  ["met5",     0.8,  187.68], ["met5",  1824.0,  187.68],
-  ["met5",     0.8,  214.88], ["met5",  1824.0,  214.88],
-  ["met5",     0.8,  242.08], ["met5",  1824.0,  242.08],
-  ["met5",     0.8,  269.28], ["met5",  1824.0,  269.28],
-  ["met5",     0.8,  296.48], ["met5",  1824.0,  296.48],
-  ["met5",     0.8,  323.68], ["met5",  1824.0,  323.68],
-  ["met5",     0.8,  350.88], ["met5",  1824.0,  350.88],
-  ["met5",     0.8,  378.08], ["met5",  1824.0,  378.08],
-  ["met5",     0.8,  405.28], ["met5",  1824.0,  405.28],
-  ["met5",     0.8,  432.48], ["met5",  1824.0,  432.48],
-  ["met5",     0.8,  459.68], ["met5",  1824.0,  459.68],
-  ["met5",     0.8,  486.88], ["met5",  1824.0,  486.88],
-  ["met5",     0.8,  514.08], ["met5",  1824.0,  514.08],
-  ["met5",     0.8,  541.28], ["met5",  1824.0,  541.28],
-  ["met5",     0.8,  568.48], ["met5",  1824.0,  568.48],
-  ["met5",     0.8,  595.68], ["met5",  1824.0,  595.68],
-  ["met5",     0.8,  622.88], ["met5",  1824.0,  622.88],
-  ["met5",     0.8,  650.08], ["met5",  1824.0,  650.08],
-  ["met5",     0.8,  677.28], ["met5",  1824.0,  677.28],
-  ["met5",     0.8,  704.48], ["met5",  1824.0,  704.48],
-  ["met5",     0.8,  731.68], ["met5",  1824.0,  731.68],
-  ["met5",     0.8,  758.88], ["met5",  1824.0,  758.88],
-  ["met5",     0.8,  786.08], ["met5",  1824.0,  786.08],
-  ["met5",     0.8,  813.28], ["met5",  1824.0,  813.28],
-  ["met5",     0.8,  840.48], ["met5",  1824.0,  840.48],
-  ["met5",     0.8,  867.68], ["met5",  1824.0,  867.68],
-  ["met5",     0.8,  894.88], ["met5",  1824.0,  894.88],
-  ["met5",     0.8,  922.08], ["met5",  1824.0,  922.08],
-  ["met5",     0.8,  949.28], ["met5",  1824.0,  949.28],
-  ["met5",     0.8,  976.48], ["met5",  1824.0,  976.48],
-  ["met5",     0.8, 1003.68], ["met5",  1824.0, 1003.68],
-  ["met5",     0.8, 1030.88], ["met5",  1824.0, 1030.88],
-  ["met5",     0.8, 1058.08], ["met5",  1824.0, 1058.08],
-  ["met5",     0.8, 1085.28], ["met5",  1824.0, 1085.28],
-  ["met5",     0.8, 1112.48], ["met5",  1824.0, 1112.48],
-  ["met5",     0.8, 1139.68], ["met5",  1824.0, 1139.68],
-  ["met5",     0.8, 1166.88], ["met5",  1824.0, 1166.88],
-  ["met5",     0.8, 1194.08], ["met5",  1824.0, 1194.08],
-]
+# The feed points in signoff/power_sources.toml are written from the routed
+# grid, and the committed list must equal the one made from the layout.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"
 
 # -----------------------------------------------------------------------------
 # Faults
