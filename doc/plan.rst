@@ -508,18 +508,55 @@ registers number more than 10 or spread over more than 60 um is copied, so
 that each copy drives a local group, and every free register and each SRAM
 clock pin gets a local ``clkbuf_8``. Three levels of ``clkbuf_16`` stand
 above them, then one root for each top buffer beside the pin, and one pin
-buffer. Port registers at the west and east edges are on the same levels as
-the rest, so they stay near the mean arrival. The insertion delay measured
-on the routed design is given below, at the latest sink of each clock.
+buffer. The insertion delay measured on the routed design is given below, at
+the latest sink of each clock.
 
 ==============  ========  ========  ========
 Clock, mode     ss ns     tt ns     ff ns
 ==============  ========  ========  ========
-core, func      2.79      1.54      1.02
-core, shift     2.84      1.57      1.04
-fabric, func    1.34      0.73      0.49
-fabric, shift   1.39      0.76      0.51
+core, func      2.84      1.57      1.04
+core, shift     2.89      1.60      1.06
+fabric, func    1.35      0.73      0.49
+fabric, shift   1.40      0.76      0.51
 ==============  ========  ========  ========
+
+The chip clocks the slot binner and the decoder at one insertion figure, so
+the port registers of both links are built as two matched groups on
+``core_clk``. The binner group holds every flop whose data input a
+``slot_*`` port reaches through logic alone. The decoder group holds every
+flop that drives a ``dec_*`` output and every flop whose data input
+``dec_credit`` reaches. The tree script and the clock insertion check both find them by
+tracing from the ports, and both fail on an empty group.
+
+Each group is split into leaves of at most 4 registers within 40 um, and
+every leaf is an ``sdlclkp_4``. Gated registers get a copy of their own gate,
+and free registers get a gate held open by a tie cell, so that both kinds
+pass the same cell. The leaves of a group share one head ``clkbuf_16``. A
+split ``clkbuf_16`` on a root of its own stands midway between the two heads
+and drives one branch to each. The branches have the same length and the
+same number of ``clkbuf_16`` repeaters at the same spacing, as many as keep
+every segment within 600 um (one on the present 876 um branches). From
+the split on, both groups therefore see the same cells, loads and wire
+lengths at every corner, and their depth equals that of the rest of the tree.
+
+The two group means must lie within the tolerance below of each other, and
+every register within it of its own group mean. Because the chip sees the
+block through one figure, any such difference is skew on the binner or
+decoder link that the chip cannot balance away and must carry in its own
+uncertainty. At ss the tolerance is 100 ps, a quarter of the 0.4 ns setup
+uncertainty of ``core_clk``. At tt and ff it is scaled by the tree's mean
+insertion and rounded up to 10 ps. The tolerances and the figures measured
+on the routed design in functional mode are given below, with the offset of
+each group mean from the mean of all ``core_clk`` registers.
+
+======  =========  ===========  ============  ==========  ==========  ===============
+Corner  Tolerance  Binner mean  Decoder mean  Difference  Largest     Offset from
+        ps         ns           ns            ps          spread ps   tree mean ps
+======  =========  ===========  ============  ==========  ==========  ===============
+ss      100        2.679        2.670         8.8         39.9        +147, +138
+tt      60         1.469        1.461         8.0         22.3        +69, +61
+ff      40         0.967        0.959         7.6         15.0        +33, +26
+======  =========  ===========  ============  ==========  ==========  ===============
 
 8. Floorplan
 ============

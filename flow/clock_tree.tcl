@@ -95,6 +95,176 @@ proc is_clock_gate {inst} {
   return [string match *sdlclkp* [[$inst getMaster] getName]]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Roots stand side by side just inside the die from the pin.
+proc place_root {root pin_box index count} {
+  set offset [expr {round($::clock_root_offset * $::dbu)}]
+  set step   [expr {round($::clock_root_step * $::dbu)}]
+  set x [expr {[$pin_box xMin] + ($index - $count / 2) * $step}]
+  if {[$pin_box yMin] == 0} {
+    set y [expr {[$pin_box yMax] + $offset}]
+  } else {
+    set y [expr {[$pin_box yMin] - $offset - [[$root getMaster] getHeight]}]
+  }
+  place_at $root $x $y
+  return [list $x $y]
+}
+
+# flops whose data pins a group's inputs reach, and flops that drive its
+# outputs, through logic only
+proc group_registers {patterns} {
+  set inputs  {}
+  set outputs {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  if {[llength $inputs] > 0} {
+    set pins [concat $pins [get_fanout -from $inputs -endpoints_only -flat]]
+  }
+  if {[llength $outputs] > 0} {
+    set pins [concat $pins [get_fanin -to $outputs -startpoints_only -flat]]
+  }
+  set names {}
+  foreach pin $pins {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [is_flop [$inst getMaster]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# =============================================================================
+# Matched leaves
+# =============================================================================
+
+# Each group's registers are split into leaves. Gated registers keep their
+# gate, copied for each leaf, and ungated ones get a gate held open by a tie
+# cell, so that every leaf has the same cell and delay at every corner. A
+# gate that drives only the group's registers serves its first leaf itself.
+# The leaves of a group share a head buffer.
+lassign $clock_matched_leaf leaf_count leaf_span
+set tie_cell_master [$db findMaster $tie_master]
+set leaf_gates  {}
+set group_heads {}
+foreach {group patterns} $clock_matched_groups {
+  set names [group_registers $patterns]
+  if {[llength $names] == 0} {
+    error "matched group $group: no register found from the ports $patterns"
+  }
+
+  set port ""
+  set ungated {}
+  array unset gated
+  foreach name $names {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set reg_port  [clock_port_of $clock_pin]
+    if {$port eq ""} {
+      set port $reg_port
+    } elseif {$reg_port ne $port} {
+      error "matched group $group: registers on $port and $reg_port"
+    }
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "NULL"} {
+      lappend ungated [sink_of $clock_pin]
+    } elseif {[is_clock_gate [$driver getInst]]} {
+      lappend gated([[$driver getInst] getName]) [sink_of $clock_pin]
+    } else {
+      error "matched group $group: $name is clocked through [[$driver getInst] getName]"
+    }
+  }
+
+  set leaves {}
+  set index  0
+  set ungated_leaves {}
+  if {[llength $ungated] > 0} {
+    set ungated_leaves [split_sinks $ungated $leaf_count $leaf_span]
+  }
+  foreach sinks $ungated_leaves {
+    set gate [odb::dbInst_create $block $gate_master ${group}_leaf_gate_$index]
+    set tie  [odb::dbInst_create $block $tie_cell_master ${group}_leaf_tie_$index]
+    set open_net [odb::dbNet_create $block ${group}_leaf_open_$index]
+    set test_net [odb::dbNet_create $block ${group}_leaf_test_$index]
+    [$tie findITerm HI] connect $open_net
+    [$tie findITerm LO] connect $test_net
+    [$gate findITerm GATE] connect $open_net
+    [$gate findITerm SCE] connect $test_net
+    set net [clock_net ${group}_leaf_gate_${index}_net]
+    [$gate findITerm GCLK] connect $net
+    move_sinks $sinks $net
+    lassign [centre_of $sinks] x y
+    place_at $gate $x $y
+    place_at $tie [expr {$x + [$gate_master getWidth]}] $y
+    lappend leaves $gate
+    incr index
+  }
+
+  foreach name [lsort [array names gated]] {
+    set gate   [$block findInst $name]
+    set groups [split_sinks $gated($name) $leaf_count $leaf_span]
+    set others 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr others
+      }
+    }
+    incr others -[llength $gated($name)]
+    set reuse [expr {$others == 0}]
+    foreach sinks $groups {
+      if {$reuse} {
+        set leaf $gate
+        $leaf swapMaster $gate_master
+        set reuse 0
+      } else {
+        set leaf [odb::dbInst_create $block $gate_master ${name}_${group}_$index]
+        foreach pin {GATE SCE} {
+          [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [clock_net ${name}_${group}_${index}_net]
+        [$leaf findITerm GCLK] connect $net
+        move_sinks $sinks $net
+        incr index
+      }
+      place_at $leaf {*}[centre_of $sinks]
+      lappend leaves $leaf
+    }
+  }
+
+  # head buffer at the centre of the leaves, its input left for the branch
+  set head     [odb::dbInst_create $block $buffer_master ${group}_head]
+  set head_net [clock_net ${group}_head_net]
+  [$head findITerm X] connect $head_net
+  set leaf_pins {}
+  foreach leaf $leaves {
+    set clock_pin [$leaf findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $head_net
+    lappend leaf_pins [sink_of $clock_pin]
+    dict set leaf_gates [$leaf getName] 1
+  }
+  place_at $head {*}[centre_of $leaf_pins]
+  dict lappend group_heads $port $head
+  puts [format "%-10s  %4d registers, %3d leaf gates, on %s" $group [llength $names] [llength $leaves] $port]
+}
+
 # =============================================================================
 # Clock gates
 # =============================================================================
@@ -102,7 +272,7 @@ proc is_clock_gate {inst} {
 # Copies share the enable, test enable and clock of their original.
 set copies 0
 foreach gate [$block getInsts] {
-  if {![is_clock_gate $gate]} {
+  if {![is_clock_gate $gate] || [dict exists $leaf_gates [$gate getName]]} {
     continue
   }
   $gate swapMaster $gate_master
@@ -176,12 +346,12 @@ foreach port $clock_ports {
   [$pin_buffer findITerm A] connect $port_net
   [$pin_buffer findITerm X] connect $pin_net
 
-  # Roots stand side by side just inside the die from the pin, each driving
-  # its own trunk to the buffers of the top level.
+  # Each root drives its own trunk to a buffer of the top level, and the
+  # split buffer of the matched branches counts as one of them.
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set offset  [expr {round($clock_root_offset * $dbu)}]
-  set step    [expr {round($clock_root_step * $dbu)}]
   set groups  [split_sinks $level $clock_root_fanout 1e9]
+  set heads   [expr {[dict exists $group_heads $port] ? [dict get $group_heads $port] : {}}]
+  set count   [expr {[llength $groups] + ([llength $heads] > 0)}]
   set index   0
   foreach group $groups {
     set root  [odb::dbInst_create $block $buffer_master ${port}_root_$index]
@@ -189,15 +359,7 @@ foreach port $clock_ports {
     [$root findITerm X] connect $trunk
     move_sinks $group $trunk
     [$root findITerm A] connect $pin_net
-
-    set root_x [expr {[$pin_box xMin] + ($index - [llength $groups] / 2) * $step}]
-    if {[$pin_box yMin] == 0} {
-      set root_y [expr {[$pin_box yMax] + $offset}]
-    } else {
-      set root_y [expr {[$pin_box yMin] - $offset - [[$root getMaster] getHeight]}]
-    }
-    $root setLocation $root_x $root_y
-    $root setPlacementStatus PLACED
+    lassign [place_root $root $pin_box $index $count] root_x root_y
     incr index
 
     foreach sink $group {
@@ -210,9 +372,68 @@ foreach port $clock_ports {
                           [expr {round($y + ($root_y - $y) * $clock_top_pull)}]
     }
   }
+
+  # Matched branches. The split buffer stands midway between the two heads,
+  # so the paths to them have the same length, and each path gets the same
+  # number of repeaters at equal spacing, horizontal leg first.
+  if {[llength $heads] > 0} {
+    if {[llength $heads] != 2} {
+      error "$port: matched branches need exactly two groups, not [llength $heads]"
+    }
+    set ends {}
+    foreach head $heads {
+      lappend ends [$head getLocation]
+    }
+    lassign [centre_of [lmap end $ends {concat NULL $end}]] split_x split_y
+    set length 0
+    foreach end $ends {
+      lassign $end x y
+      set length [expr {max($length, abs($x - $split_x) + abs($y - $split_y))}]
+    }
+    set repeaters [expr {max(0, int(ceil($length / ($clock_branch_span * $dbu))) - 1)}]
+
+    set split     [odb::dbInst_create $block $buffer_master ${port}_split]
+    set split_net [clock_net ${port}_split_net]
+    [$split findITerm X] connect $split_net
+    place_at $split $split_x $split_y
+    foreach head $heads {
+      lassign [$head getLocation] head_x head_y
+      set across [expr {abs($head_x - $split_x)}]
+      set total  [expr {$across + abs($head_y - $split_y)}]
+      set name   [string map {_head {}} [$head getName]]
+      set net    $split_net
+      for {set step 1} {$step <= $repeaters} {incr step} {
+        set distance [expr {$total * $step / ($repeaters + 1.0)}]
+        if {$distance <= $across} {
+          set x [expr {$split_x + ($head_x > $split_x ? 1 : -1) * $distance}]
+          set y $split_y
+        } else {
+          set x $head_x
+          set y [expr {$split_y + ($head_y > $split_y ? 1 : -1) * ($distance - $across)}]
+        }
+        set repeater [odb::dbInst_create $block $buffer_master ${name}_branch_$step]
+        [$repeater findITerm A] connect $net
+        set net [clock_net ${name}_branch_${step}_net]
+        [$repeater findITerm X] connect $net
+        place_at $repeater $x $y
+      }
+      [$head findITerm A] connect $net
+    }
+
+    set root  [odb::dbInst_create $block $buffer_master ${port}_root_$index]
+    set trunk [clock_net ${port}_trunk_$index]
+    [$root findITerm X] connect $trunk
+    [$root findITerm A] connect $pin_net
+    [$split findITerm A] connect $trunk
+    lassign [place_root $root $pin_box $index $count] root_x root_y
+    incr index
+    puts [format "%-10s  split at %.0f %.0f um, branches of %.0f um with %d repeaters" $port \
+      [expr {$split_x / $dbu}] [expr {$split_y / $dbu}] [expr {$length / $dbu}] $repeaters]
+  }
+
   $pin_buffer setLocation [$pin_box xMin] $root_y
   $pin_buffer setPlacementStatus PLACED
-  puts [format "%-10s  %4d roots" $port [llength $groups]]
+  puts [format "%-10s  %4d roots" $port $index]
 }
 
 # =============================================================================

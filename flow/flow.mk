@@ -162,7 +162,8 @@ place_image: $(FLOW_RESULTS)/3_place.odb
 final_image: $(FLOW_RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE_STAGE=final $(OPENROAD) -exit -no_init scripts/place_image.tcl
 
-# Insertion delay at every register and macro clock pin, in both modes
+# Insertion delay at every register and macro clock pin, in both modes, and
+# the matched port groups in functional mode
 INSERTION_LIMIT ?= 3.5
 
 clock_insertion: $(FLOW_RESULTS)/final.odb
@@ -173,15 +174,46 @@ clock_insertion: $(FLOW_RESULTS)/final.odb
 	  grep -v '^\[' $(FLOW_RESULTS)/clock_insertion_$$mode.txt; \
 	done
 
-# A limit below the built tree must fail the check.
-clock_insertion_test: $(FLOW_RESULTS)/final.odb
-	if $(FLOW_ENV) INSERTION_ODB=$< INSERTION_MODE=func INSERTION_LIMIT=1.0 \
-	    INSERTION_REPORT=$(FLOW_RESULTS)/clock_insertion_low.txt \
-	    $(PNR) scripts/clock_insertion.tcl > $(FLOW_RESULTS)/clock_insertion_low.log 2>&1; then \
-	  echo "clock_insertion passed a limit of 1.0 ns"; exit 1; \
+# A copy of the placed tree with a delay cell before the clock pin of one
+# decoder launch register, found from the port dec_valid. The routed layout
+# would need the cell routed in, or extraction stops on the open net.
+define clock_insertion_fault_tcl
+source flow/settings.tcl
+read_liberty $$slow_lib
+read_liberty $$sram_lib
+read_db $(FLOW_RESULTS)/4_cts.odb
+set clock_pins [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $$pin}]
+foreach pin [get_fanin -to [get_ports dec_valid] -startpoints_only -flat] {
+  if {[get_full_name $$pin] in $$clock_pins} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins $$pin -buffer_name clock_insertion_fault
+    puts "clock_insertion_fault: delay cell before [get_full_name $$pin]"
+  }
+}
+write_db $(FLOW_RESULTS)/clock_insertion_fault.odb
+endef
+
+# $(call insertion_must_fail,NAME,VARIABLES,TEXT) runs the functional check
+# on a bad input, which passes only if the check fails and reports TEXT.
+define insertion_must_fail
+	if $(FLOW_ENV) INSERTION_MODE=func INSERTION_REPORT=$(FLOW_RESULTS)/clock_insertion_$(1).txt $(2) \
+	    $(PNR) scripts/clock_insertion.tcl > $(FLOW_RESULTS)/clock_insertion_$(1).log 2>&1; then \
+	  echo "clock_insertion passed the bad input $(1)"; exit 1; \
 	fi
-	grep FAIL $(FLOW_RESULTS)/clock_insertion_low.log
-	@echo "clock_insertion refused the low limit, as it must"
+	grep -m 3 -e '$(3)' $(FLOW_RESULTS)/clock_insertion_$(1).log \
+	  || { echo "clock_insertion failed on $(1) without '$(3)'"; tail -5 $(FLOW_RESULTS)/clock_insertion_$(1).log; exit 1; }
+	@echo "clock_insertion refused $(1), as it must"
+endef
+
+# A limit below the built tree, a tolerance of 1 ps and one delayed decoder
+# register must each fail the check.
+clock_insertion_test: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/4_cts.odb
+	$(call insertion_must_fail,low,INSERTION_ODB=$< INSERTION_LIMIT=1.0,FAIL)
+	$(call insertion_must_fail,tight,INSERTION_ODB=$< INSERTION_TOLERANCE=0.001,matched group means differ)
+	$(file > $(FLOW_RESULTS)/clock_insertion_fault.tcl,$(clock_insertion_fault_tcl))
+	$(FLOW_ENV) $(PNR) $(FLOW_RESULTS)/clock_insertion_fault.tcl > $(FLOW_RESULTS)/clock_insertion_fault.log 2>&1 \
+	  || { tail -5 $(FLOW_RESULTS)/clock_insertion_fault.log; exit 1; }
+	grep 'clock_insertion_fault: delay cell before' $(FLOW_RESULTS)/clock_insertion_fault.log
+	$(call insertion_must_fail,delayed,INSERTION_ODB=$(FLOW_RESULTS)/clock_insertion_fault.odb,from its group mean)
 
 # ============================================================================
 # Hand-off views

@@ -189,6 +189,28 @@ set clock_root_step     8.0
 # the pin, which splits each long trunk between its root and its buffer.
 set clock_top_pull      0.35
 
+# Port registers of each group, found from the ports, get branches of their
+# own. Every leaf is a clock gate of the one master, always enabled where the
+# registers have no gate, and both groups hang from one split buffer by
+# branches of equal length and depth, so that the chip can clock the binner
+# and the decoder at one insertion figure.
+set clock_matched_groups {
+  binner   {slot_*}
+  decoder  {dec_*}
+}
+
+# registers and span in um of each leaf gate, and longest branch segment
+set clock_matched_leaf  {4 40.0}
+set clock_branch_span   600.0
+
+# Greatest difference between the two group means, and of any register from
+# its group mean, in ns by corner
+set clock_match_tolerance {
+  ss  0.100
+  tt  0.060
+  ff  0.040
+}
+
 # =============================================================================
 # Clock tree repair
 # =============================================================================

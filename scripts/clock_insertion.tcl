@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_insertion.tcl : clock insertion delay limit at every sink
+# clock_insertion.tcl : clock insertion limit and matched port groups
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -8,6 +8,7 @@ set layout_file [setting_from_env INSERTION_ODB   $results_dir/final.odb]
 set mode        [setting_from_env INSERTION_MODE  func]
 set limit       [setting_from_env INSERTION_LIMIT 3.5]
 set report      [setting_from_env INSERTION_REPORT $results_dir/clock_insertion_$mode.txt]
+set tolerance   [setting_from_env INSERTION_TOLERANCE ""]
 set sdc_file    constraints/$mode.sdc
 
 set corner_names {ss tt ff}
@@ -56,7 +57,7 @@ foreach net [$block getNets] {
 if {$routed} {
   foreach corner $corner_names {
     extract_parasitics -ext_model_file $corner_rules($corner)
-    set spef $results_dir/clock_insertion_$corner.spef
+    set spef [file rootname $report]_$corner.spef
     write_spef $spef
     read_spef -corner $corner $spef
   }
@@ -115,6 +116,8 @@ foreach corner $corner_names {
     set found 0
     foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
       set found 1
+      set arrival($corner,[get_full_name $pin]) $late
+      set sink_clock([get_full_name $pin]) $clock
       if {![info exists latest($clock)] || $late > $latest($clock)} {
         set latest($clock)    $late
         set worst_pin($clock) [get_full_name $pin]
@@ -144,6 +147,154 @@ foreach corner $corner_names {
 }
 
 # =============================================================================
+# Matched port groups
+# =============================================================================
+
+# The chip clocks the binner and the decoder at one insertion figure, so the
+# port registers of both groups must arrive together in functional mode.
+# Registers are traced from the ports, through logic only.
+array set flop_clock_pin {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set flop_clock_pin([get_full_name [get_cells -of_objects $pin]]) [get_full_name $pin]
+}
+
+proc group_clock_pins {patterns} {
+  set inputs  {}
+  set outputs {}
+  foreach port [get_ports -quiet $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  if {[llength $inputs] > 0} {
+    set pins [concat $pins [get_fanout -from $inputs -endpoints_only -flat]]
+  }
+  if {[llength $outputs] > 0} {
+    set pins [concat $pins [get_fanin -to $outputs -startpoints_only -flat]]
+  }
+  set clock_pins {}
+  foreach pin $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[info exists ::flop_clock_pin($cell)]} {
+      lappend clock_pins $::flop_clock_pin($cell)
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Differences between the group means are listed ahead of single registers.
+set group_rows      {}
+set match_rows      {}
+set member_rows     {}
+set register_faults {}
+if {$mode eq "func"} {
+  set group_names {}
+  foreach {group patterns} $clock_matched_groups {
+    lappend group_names $group
+    set members($group) [group_clock_pins $patterns]
+    if {[llength $members($group)] == 0} {
+      lappend faults "$mode: matched group $group is empty, no register found from the ports $patterns"
+    }
+  }
+  if {[llength $group_names] != 2} {
+    lappend faults "$mode: [llength $group_names] matched groups in the settings, where two are compared"
+  }
+
+  # register clock pins of the groups' clock, for the tree mean
+  set group_clock ""
+  foreach group $group_names {
+    foreach pin $members($group) {
+      if {$group_clock eq "" && [info exists sink_clock($pin)]} {
+        set group_clock $sink_clock($pin)
+      }
+    }
+  }
+  set tree_pins {}
+  foreach cell [array names flop_clock_pin] {
+    set pin $flop_clock_pin($cell)
+    if {[info exists sink_clock($pin)] && $sink_clock($pin) eq $group_clock} {
+      lappend tree_pins $pin
+    }
+  }
+
+  foreach corner $corner_names {
+    if {$tolerance ne ""} {
+      set allowed $tolerance
+    } elseif {[dict exists $clock_match_tolerance $corner]} {
+      set allowed [dict get $clock_match_tolerance $corner]
+    } else {
+      lappend faults "$mode $corner: no matched group tolerance for this corner"
+      continue
+    }
+    set tree_values {}
+    foreach pin $tree_pins {
+      if {[info exists arrival($corner,$pin)]} {
+        lappend tree_values $arrival($corner,$pin)
+      }
+    }
+    if {[llength $tree_values] == 0} {
+      lappend faults "$mode $corner: no register of the matched groups' clock has an arrival"
+      continue
+    }
+    set tree_mean [mean_of $tree_values]
+
+    set means {}
+    foreach group $group_names {
+      set values {}
+      foreach pin $members($group) {
+        if {![info exists arrival($corner,$pin)]} {
+          lappend faults "$mode $corner: matched group $group has no clock arrival at $pin"
+          continue
+        }
+        lappend values $arrival($corner,$pin)
+      }
+      if {[llength $values] == 0} {
+        continue
+      }
+      set mean [mean_of $values]
+      lappend means $mean
+      set spread 0.0
+      foreach pin $members($group) {
+        if {![info exists arrival($corner,$pin)]} {
+          continue
+        }
+        set offset [expr {$arrival($corner,$pin) - $mean}]
+        set spread [expr {max($spread, abs($offset))}]
+        lappend member_rows [format "%-6s %-4s %-8s %9.3f %+8.1f  %s" $mode $corner $group \
+          $arrival($corner,$pin) [expr {1000 * $offset}] $pin]
+        if {abs($offset) > $allowed} {
+          lappend register_faults [format "%s %s: %s register %s lies %.1f ps from its group mean, over the %.1f ps tolerance" \
+            $mode $corner $group $pin [expr {1000 * $offset}] [expr {1000 * $allowed}]]
+        }
+      }
+      lappend group_rows [format "%-6s %-4s %-8s %5d %9.3f %9.3f %9.3f %9.1f %+10.1f" $mode $corner $group \
+        [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {1000 * $spread}] [expr {1000 * ($mean - $tree_mean)}]]
+    }
+
+    if {[llength $means] == 2} {
+      set difference [expr {[lindex $means 0] - [lindex $means 1]}]
+      lappend match_rows [format "%-6s %-4s %+10.1f %10.1f %9.3f" $mode $corner \
+        [expr {1000 * $difference}] [expr {1000 * $allowed}] $tree_mean]
+      if {abs($difference) > $allowed} {
+        lappend faults [format "%s %s: matched group means differ by %.1f ps (%s %.3f ns, %s %.3f ns), over the %.1f ps tolerance" \
+          $mode $corner [expr {1000 * $difference}] [lindex $group_names 0] [lindex $means 0] \
+          [lindex $group_names 1] [lindex $means 1] [expr {1000 * $allowed}]]
+      }
+    }
+  }
+}
+
+set faults [concat $faults $register_faults]
+
+# =============================================================================
 # Report
 # =============================================================================
 
@@ -151,14 +302,38 @@ set handle [open $report w]
 puts $handle "clock insertion, mode $mode, $parasitics, limit $limit ns, [llength $sinks] sinks"
 puts $handle [format "%-6s %-4s %-11s %6s %6s %9s %9s  %s" mode corner clock timed tied "early ns" "late ns" "latest sink"]
 puts $handle [join $rows \n]
+if {[llength $group_rows] > 0} {
+  puts $handle "\nmatched port groups, late arrival"
+  puts $handle [format "%-6s %-4s %-8s %5s %9s %9s %9s %9s %10s" mode corner group regs "mean ns" "min ns" "max ns" \
+    "spread ps" "tree ps"]
+  puts $handle [join $group_rows \n]
+  puts $handle [format "%-6s %-4s %10s %10s %9s" mode corner "diff ps" "limit ps" "tree ns"]
+  puts $handle [join $match_rows \n]
+}
 if {[llength $faults] > 0} {
   puts $handle "\n[llength $faults] faults:\n[join [lrange $faults 0 49] \n]"
 }
 close $handle
 
+if {[llength $member_rows] > 0} {
+  set handle [open [file rootname $report]_registers.txt w]
+  puts $handle "matched port registers, mode $mode, $parasitics"
+  puts $handle [format "%-6s %-4s %-8s %9s %8s  %s" mode corner group "late ns" "mean ps" "clock pin"]
+  puts $handle [join $member_rows \n]
+  close $handle
+}
+
 puts [join $rows \n]
+if {[llength $group_rows] > 0} {
+  puts [join $group_rows \n]
+  puts [join $match_rows \n]
+}
 if {[llength $faults] > 0} {
   puts "FAIL: [llength $faults] faults, such as:\n[join [lrange $faults 0 9] \n]"
   exit 1
 }
-puts "clock insertion within $limit ns at every sink, report in $report"
+if {$mode eq "func"} {
+  puts "clock insertion within $limit ns at every sink, matched groups within tolerance, report in $report"
+} else {
+  puts "clock insertion within $limit ns at every sink, report in $report"
+}
