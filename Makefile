@@ -199,3 +199,5 @@ signoff:
 	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
+
+include flow/views.mk

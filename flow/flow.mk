@@ -216,35 +216,6 @@ clock_insertion_test: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/4_cts.odb
 	$(call insertion_must_fail,delayed,INSERTION_ODB=$(FLOW_RESULTS)/clock_insertion_fault.odb,from its group mean)
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-VIEWS_DIR := build/views
-VIEW_SDC  := $(VIEWS_DIR)/func_views.sdc
-
-.PHONY: views
-
-$(VIEW_SDC): $(SDC)
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS_DIR)/views.sha: FORCE $(FLOW_RESULTS)/final.odb $(VIEW_SDC)
-	$(call content_stamp,$@,flow/views.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/final.odb $(VIEW_SDC),$(PNR))
-
-# Each corner is written in a session of its own.
-$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sha
-	for corner in slow typical fast; do \
-	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
-	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -15 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_RESULTS)/final.gds $(FLOW_RESULTS)/final.def $(VIEWS_DIR)/
-	cp $(SDC) constraints/shift.sdc $(VIEWS_DIR)/
-	touch $@
-
-views: $(VIEWS_DIR)/views.done
-
-# ============================================================================
 # Power sources
 # ============================================================================
 

@@ -114,6 +114,16 @@ committed = "signoff/power_sources.toml"
 built = "build/flow/power_sources.toml"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The timing models in lib/ are copies of those that make views writes from
+# the routed layout, one for each mode and corner.
+[[rebuilt]]
+committed = "lib/ppm_demapper.*.lib"
+built = "build/views/ppm_demapper.*.lib"
+
+# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 

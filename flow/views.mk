@@ -1,0 +1,185 @@
+# -----------------------------------------------------------------------------
+# views.mk : hand-off views of the routed layout and their checks
+# -----------------------------------------------------------------------------
+
+VIEWS_DIR    ?= build/views
+VIEW_WORK     = $(VIEWS_DIR)/work
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES   := func shift
+VIEW_TOP     := ppm_demapper
+VIEW_MODELS  := lib
+VIEW_ENV      = RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR)
+
+VIEW_BASE     = $(VIEWS_DIR)/$(VIEW_TOP)
+VIEW_PAIRS    = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode).,$(VIEW_CORNERS)))
+VIEW_LIBS     = $(foreach pair,$(VIEW_PAIRS),$(VIEW_BASE).$(pair).lib)
+VIEW_SDCS     = $(foreach pair,$(VIEW_PAIRS),$(VIEW_BASE).$(pair).sdc)
+VIEW_SPEFS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE).$(corner).spef)
+VIEW_FILES    = $(VIEW_BASE).gds $(VIEW_BASE).def $(VIEW_BASE).v $(VIEW_BASE).pg.v $(VIEW_BASE).lef \
+                $(VIEW_BASE).pins.rst $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+
+VIEW_TECH_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+VIEW_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_KIT)
+
+.PHONY: views copy_models check_lef check_lef_test check_timing_model check_timing_model_test
+
+views: $(VIEW_FILES)
+
+# $(call view_session,SCRIPT,LOG,VARIABLES) runs one session of the layout
+# tool and shows the end of its log if it fails.
+define view_session
+	@mkdir -p $(VIEW_WORK)
+	@echo "views: $(notdir $(2))"
+	@$(VIEW_ENV) $(3) $(PNR) $(1) > $(2) 2>&1 || { tail -15 $(2); exit 1; }
+endef
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# The views take the layout that FLOW_RESULTS holds and never remake it, so
+# make layout gds comes first, as in the sign-off target. A content stamp
+# of the layout decides whether the views are written again.
+VIEW_LAYOUT = $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.gds \
+              $(FLOW_RESULTS)/$(SRAM_NAME).lib
+
+$(VIEW_WORK)/layout.sha: FORCE
+	@for file in $(VIEW_LAYOUT); do \
+	  [ -r $$file ] || { echo "views: $$file is missing, make layout gds first"; exit 1; }; \
+	done
+	$(call content_stamp,$@,$(VIEW_LAYOUT) flow/views.tcl $(FLOW_COMMON),$(PNR))
+
+$(VIEW_BASE).gds: $(VIEW_WORK)/layout.sha
+	cp $(FLOW_RESULTS)/final.gds $@
+
+$(VIEW_BASE).def: $(VIEW_WORK)/layout.sha
+	cp $(FLOW_RESULTS)/final.def $@
+
+# =============================================================================
+# Abstract and netlists
+# =============================================================================
+
+$(VIEW_WORK)/$(VIEW_TOP).blocked.lef $(VIEW_BASE).v $(VIEW_BASE).pg.v &: $(VIEW_WORK)/layout.sha
+	$(call view_session,flow/views.tcl,$(VIEW_WORK)/abstract.log,VIEW_PART=abstract)
+
+$(VIEW_BASE).lef: $(VIEW_WORK)/$(VIEW_TOP).blocked.lef scripts/views_lef.py
+	$(PYTHON) scripts/views_lef.py $< $@
+
+$(VIEW_BASE).pins.rst: $(VIEW_BASE).def scripts/views_pins.py scripts/views_def.py
+	$(PYTHON) scripts/views_pins.py $< $@
+
+# =============================================================================
+# Parasitics and timing
+# =============================================================================
+
+$(VIEW_BASE).%.spef: $(VIEW_WORK)/layout.sha
+	$(call view_session,flow/views.tcl,$(VIEW_WORK)/parasitics.$*.log,VIEW_PART=parasitics VIEW_CORNER=$*)
+
+# The views are timed on the built tree and read no driving cell, which the
+# model would count into every arc.
+$(VIEW_WORK)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_WORK)
+	@echo "views: $(notdir $@) from $<"
+	@{ echo 'set ::clock_tree_built 1'; \
+	  sed -e '/^[[:space:]]*set_driving_cell/{' -e ':more' -e '/\\$$/{N;b more' -e '}' -e 'd' -e '}' $<; \
+	  echo 'set_propagated_clock [all_clocks]'; } > $@
+	@! grep -q '^[[:space:]]*set_driving_cell' $@ || { echo "views: $@ still drives its inputs"; exit 1; }
+
+# $(call view_timing,MODE,CORNER) writes the model and the chip constraints
+# of one mode at one corner, each in a session of its own.
+define view_timing
+$(VIEW_BASE).$(1).$(2).lib: $(VIEW_BASE).$(2).spef $(VIEW_WORK)/$(1).sdc
+	$$(call view_session,flow/views.tcl,$(VIEW_WORK)/model.$(1).$(2).log,VIEW_PART=model VIEW_MODE=$(1) VIEW_CORNER=$(2))
+
+$(VIEW_BASE).$(1).$(2).sdc: $(VIEW_BASE).$(2).spef $(VIEW_WORK)/$(1).sdc scripts/views_sdc.tcl
+	$$(call view_session,scripts/views_sdc.tcl,$(VIEW_WORK)/sdc.$(1).$(2).log,VIEW_MODE=$(1) VIEW_CORNER=$(2))
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
+
+# The committed models are compared with the built ones at sign-off, so
+# they are copied over after each layout that changes them.
+copy_models: $(VIEW_LIBS)
+	mkdir -p $(VIEW_MODELS)
+	cp $(VIEW_LIBS) $(VIEW_MODELS)/
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+PROJECT_CHECKS += check_lef check_timing_model
+VIEW_CHECKS     = $(CHECKS_DIR)/views
+VIEW_FAULTS     = $(FAULTS_DIR)/views
+
+# $(call view_refused,CHECK,COMMAND,LOG,TEXT) passes only if COMMAND fails
+# and its log holds TEXT.
+define view_refused
+	@mkdir -p $(dir $(3))
+	@if $(2) > $(3) 2>&1; then echo "$(1) passed a bad input, log in $(3)"; exit 1; fi
+	@grep -m 3 -e '$(4)' $(3) || { echo "$(1) failed without '$(4)', log in $(3)"; tail -5 $(3); exit 1; }
+	@echo "$(1): refused $(notdir $(basename $(3))), as it must"
+endef
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+
+CHECK_LEF_FILE ?= $(VIEW_BASE).lef
+check_lef_command = $(PYTHON) scripts/check_lef.py --lef $(1) --def $(VIEW_BASE).def \
+                    --tech-lef $(VIEW_TECH_LEF) --cell-lef $(VIEW_CELL_LEFS)
+
+check_lef: $(CHECK_LEF_FILE) $(VIEW_BASE).def
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call check_lef_command,$(CHECK_LEF_FILE)) > $(VIEW_CHECKS)/check_lef.log 2>&1; status=$$?; \
+	  cat $(VIEW_CHECKS)/check_lef.log; exit $$status
+
+# The abstract as the layout tool writes it, blocked over its own pins, and
+# the abstract with one pin moved off its place in the DEF
+check_lef_test: $(VIEW_WORK)/$(VIEW_TOP).blocked.lef $(VIEW_BASE).lef $(VIEW_BASE).def
+	@mkdir -p $(VIEW_FAULTS)
+	$(call view_refused,check_lef,$(call check_lef_command,$<),$(VIEW_FAULTS)/blocked_pins.log,covers pin)
+	sed -e '/^  PIN slot_valid$$/,/^  END slot_valid$$/s/RECT  0 /RECT  0.46 /' $(VIEW_BASE).lef \
+	  > $(VIEW_FAULTS)/moved_pin.lef
+	@! cmp -s $(VIEW_BASE).lef $(VIEW_FAULTS)/moved_pin.lef || { echo "check_lef_test: slot_valid was not moved"; exit 1; }
+	$(call view_refused,check_lef,$(call check_lef_command,$(VIEW_FAULTS)/moved_pin.lef),$(VIEW_FAULTS)/moved_pin.log,pin slot_valid shapes differ)
+
+# -----------------------------------------------------------------------------
+# Timing models
+# -----------------------------------------------------------------------------
+
+# Each mode and corner is timed three times: the bare block under its own
+# constraints, the block in the chip under the chip constraints, and the
+# model in its place. Each run is compared with the one before.
+TIMING_CHECK_PAIRS ?= $(VIEW_PAIRS)
+TIMING_CHECK_MODEL ?=
+
+# $(call timing_model_check,PAIRS,MODEL,DIR) is one shell command, which
+# stops at the first run that fails.
+timing_model_check = ( mkdir -p $(3) && for pair in $(1); do \
+	  mode=$${pair%%.*}; corner=$${pair\#*.}; \
+	  for design in block flat model; do \
+	    log=$(3)/$$pair.$$design.log; \
+	    $(VIEW_ENV) CHECK_DIR=$(3) CHECK_DESIGN=$$design CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      $(if $(2),CHECK_MODEL=$(2)) $(PNR) scripts/check_timing_model.tcl > $$log 2>&1; \
+	    status=$$?; grep '^check_timing_model: ' $$log || tail -5 $$log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	  done; \
+	done )
+
+check_timing_model: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEW_BASE).v $(VIEW_BASE).lef $(TIMING_CHECK_MODEL)
+	@$(call timing_model_check,$(TIMING_CHECK_PAIRS),$(TIMING_CHECK_MODEL),$(VIEW_CHECKS)/timing_model)
+
+# A model written with ideal clocks carries none of the insertion of the
+# interface registers, and must fail at the slow corner.
+VIEW_IDEAL_SDC   = $(VIEW_FAULTS)/ideal_clocks.sdc
+VIEW_IDEAL_MODEL = $(VIEW_FAULTS)/ideal_clocks.lib
+
+check_timing_model_test: $(VIEW_WORK)/func.sdc $(VIEW_BASE).ss_100C_1v60.spef $(VIEW_BASE).func.ss_100C_1v60.sdc \
+                         $(VIEW_BASE).v $(VIEW_BASE).lef
+	@mkdir -p $(VIEW_FAULTS)
+	{ cat $(VIEW_WORK)/func.sdc; echo 'unset_propagated_clock [all_clocks]'; } > $(VIEW_IDEAL_SDC)
+	$(call view_session,flow/views.tcl,$(VIEW_FAULTS)/ideal_clocks_model.log,\
+	  VIEW_PART=model VIEW_MODE=func VIEW_CORNER=ss_100C_1v60 VIEW_SDC=$(VIEW_IDEAL_SDC) VIEW_LIB=$(VIEW_IDEAL_MODEL))
+	$(call view_refused,check_timing_model,\
+	  $(call timing_model_check,func.ss_100C_1v60,$(VIEW_IDEAL_MODEL),$(VIEW_FAULTS)/timing_model),\
+	  $(VIEW_FAULTS)/ideal_clocks.log,missing from the model)
