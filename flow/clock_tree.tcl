@@ -14,7 +14,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 set buffer_master       [$db findMaster $clock_buffer]
-set local_buffer_master [$db findMaster $clock_local_buffer]
 set gate_master         [$db findMaster $clock_gate_master]
 lassign $clock_local_group local_count local_span
 
@@ -86,6 +85,33 @@ proc drive_groups {groups master prefix} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend inputs [list [$inst findITerm A] $x $y]
+    incr index
+  }
+  return $inputs
+}
+
+# One clock gate held open by a tie cell for each group, at its centre, so
+# that free registers and SRAM clock pins pass the same cell as gated ones.
+# Returns the gate clock inputs as the sinks of the next level.
+proc open_gate_groups {groups prefix} {
+  set inputs {}
+  set index  0
+  foreach group $groups {
+    set gate     [odb::dbInst_create $::block $::gate_master ${prefix}_$index]
+    set tie      [odb::dbInst_create $::block $::tie_cell_master ${prefix}_tie_$index]
+    set open_net [odb::dbNet_create $::block ${prefix}_open_$index]
+    set test_net [odb::dbNet_create $::block ${prefix}_test_$index]
+    [$tie findITerm HI] connect $open_net
+    [$tie findITerm LO] connect $test_net
+    [$gate findITerm GATE] connect $open_net
+    [$gate findITerm SCE] connect $test_net
+    set net [clock_net ${prefix}_${index}_net]
+    [$gate findITerm GCLK] connect $net
+    move_sinks $group $net
+    lassign [centre_of $group] x y
+    place_at $gate $x $y
+    place_at $tie [expr {$x + [$::gate_master getWidth]}] $y
+    lappend inputs [list [$gate findITerm CLK] $x $y]
     incr index
   }
   return $inputs
@@ -322,9 +348,9 @@ foreach port $clock_ports {
     }
   }
 
-  set locals [drive_groups [split_sinks $others $local_count $local_span] $local_buffer_master ${port}_local]
+  set locals [open_gate_groups [split_sinks $others $local_count $local_span] ${port}_local]
   set level  [concat $gates $locals]
-  puts [format "%-10s  %4d gates and %4d local buffers" $port [llength $gates] [llength $locals]]
+  puts [format "%-10s  %4d gates and %4d open local gates" $port [llength $gates] [llength $locals]]
 
   # A level that would hold one buffer is left out, and the root drives it.
   set depth 0

@@ -60,6 +60,10 @@ set core_aspect         1.5
 # routed repair rounds.
 set cell_allowance      0.46
 
+# Core of the RTL freeze outline in sites and rows, die 1,873.58 x 1,253.92 um
+# (block specification, section 9.1). Empty to size the core from the netlist.
+set frozen_core         {4029 453}
+
 # die margin in y and x, 4 rows and 22 sites
 set core_margin         {10.88 10.12}
 
@@ -162,13 +166,13 @@ set rc_rules(typical) $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
 
 set clock_ports         {core_clk fabric_clk}
 set clock_buffer        sky130_fd_sc_hd__clkbuf_16
-set clock_local_buffer  sky130_fd_sc_hd__clkbuf_8
 set clock_gate_master   sky130_fd_sc_hd__sdlclkp_4
 
 # The tree is built level by level from the sinks up. A clock gate drives its
 # own registers, so a gate whose registers exceed the local group limit is
 # copied once per group. Registers without a gate, and the SRAM clock pins,
-# get a local buffer per group, which stands in for the gate delay.
+# get a gate per group held open by a tie cell, because a local buffer was
+# 140 ps faster than a gate at ss and left its registers early.
 set clock_local_group   {10 60.0}
 
 # sinks and span in um of each level above the local one, leaves first
