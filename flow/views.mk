@@ -97,11 +97,13 @@ endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
 
-# The committed models are compared with the built ones at sign-off, so
-# they are copied over after each layout that changes them.
-copy_models: $(VIEW_LIBS)
+# The committed models and the pin table of the integration notes are
+# compared with the built ones at sign-off, so they are copied over after
+# each layout that changes them.
+copy_models: $(VIEW_LIBS) $(VIEW_BASE).pins.rst
 	mkdir -p $(VIEW_MODELS)
 	cp $(VIEW_LIBS) $(VIEW_MODELS)/
+	cp $(VIEW_BASE).pins.rst doc/pins.rst
 
 # =============================================================================
 # Checks

@@ -123,6 +123,11 @@ built = "build/flow/power_sources.toml"
 committed = "lib/ppm_demapper.*.lib"
 built = "build/views/ppm_demapper.*.lib"
 
+# pin table of the integration notes, written from the routed DEF
+[[rebuilt]]
+committed = "doc/pins.rst"
+built = "build/views/ppm_demapper.pins.rst"
+
 # -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
