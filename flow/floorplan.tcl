@@ -63,6 +63,14 @@ set sram_width  [expr {double([$sram_master_obj getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_obj getHeight]) / $dbu}]
 
 set row_target [expr {int(round($core_width / $core_aspect / $row_height))}]
+set step_limit 24
+
+# The outline frozen with the RTL keeps its rows and sites, whatever the
+# netlist area, and the derivation above is only reported.
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core frozen_sites row_target
+  set step_limit 0
+}
 
 # Both SRAM rows must end on a good track phase: the north row at the core
 # top, the south row at the core bottom plus one macro height.
@@ -75,7 +83,7 @@ proc edge_phase_ok {edge} {
 set margin_y   [lindex $core_margin 0]
 set margin_x   [lindex $core_margin 1]
 set margin_set 0
-for {set step 0} {$step <= 24 && !$margin_set} {incr step} {
+for {set step 0} {$step <= $step_limit && !$margin_set} {incr step} {
   set row_count [expr {$row_target + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
   for {set shift 0} {$shift < 8} {incr shift} {
     set core_y0 [expr {$margin_y + $shift * $row_height}]
@@ -93,6 +101,9 @@ if {!$margin_set} {
 # The width takes up what the rounded height leaves of the core area.
 set core_height [expr {$row_count * $row_height}]
 set site_count  [expr {int(ceil($core_area / $core_height / $site_width))}]
+if {[llength $frozen_core] == 2} {
+  set site_count $frozen_sites
+}
 set core_width  [expr {$site_count * $site_width}]
 
 set core_x0 $margin_x

@@ -62,6 +62,19 @@ if {$utilization < $low || $utilization > $high} {
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um" [um [$core dx]] [um [$core dy]] \
   [um [$die dx]] [um [$die dy]]]
 
+# frozen outline
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core frozen_sites frozen_rows
+  set site_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double([$block getDbUnitsPerMicron])}]
+  set row_height [expr {[[[ord::get_db] findMaster $tap_master] getHeight] / double([$block getDbUnitsPerMicron])}]
+  set frozen_width  [expr {$frozen_sites * $site_width}]
+  set frozen_height [expr {$frozen_rows * $row_height}]
+  if {abs([um [$core dx]] - $frozen_width) > 0.001 || abs([um [$core dy]] - $frozen_height) > 0.001} {
+    fail [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" [um [$core dx]] [um [$core dy]] \
+      $frozen_width $frozen_height]
+  }
+}
+
 # =============================================================================
 # Macros
 # =============================================================================
