@@ -188,6 +188,7 @@ FINAL_NETLIST  := $(FLOW_RESULTS)/final.v
 FINAL_DEF      := $(FLOW_RESULTS)/final.def
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    ?= build/signoff/full
+SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) eqcheck-flow
 
 .PHONY: signoff
@@ -197,7 +198,22 @@ signoff:
 	$(MAKE) --no-print-directory synth count count_test layout gds views
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) FLOW_NETLIST=$(FINAL_NETLIST) \
 	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); verdict=$$?; \
-	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
+	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	verdict=$$?; cat $(SIGNOFF_OUT).log; \
+	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log
+
+# =============================================================================
+# Release
+# =============================================================================
+
+# The release is built from a clean checkout into an empty build folder, and
+# passes only on the release verdict with nothing open.
+.PHONY: release
+
+release:
+	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has local changes"; exit 1; }
+	@test -z "$$(ls -A build/ 2>/dev/null)" || { echo "release: build/ is not empty"; exit 1; }
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_OUT=build/signoff/release
 
 include flow/views.mk
