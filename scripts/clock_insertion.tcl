@@ -111,6 +111,8 @@ foreach corner $corner_names {
   array unset earliest
   array unset latest
   array unset worst_pin
+  array unset late_sum
+  array unset late_count
   foreach pin $sinks {
     tee -quiet -variable text [list report_arrival -scene $corner -digits 4 $pin]
     set found 0
@@ -118,6 +120,8 @@ foreach corner $corner_names {
       set found 1
       set arrival($corner,[get_full_name $pin]) $late
       set sink_clock([get_full_name $pin]) $clock
+      set late_sum($clock)   [expr {[info exists late_sum($clock)] ? $late_sum($clock) + $late : $late}]
+      set late_count($clock) [expr {[info exists late_count($clock)] ? $late_count($clock) + 1 : 1}]
       if {![info exists latest($clock)] || $late > $latest($clock)} {
         set latest($clock)    $late
         set worst_pin($clock) [get_full_name $pin]
@@ -138,8 +142,8 @@ foreach corner $corner_names {
     }
   }
   foreach clock [lsort [array names latest]] {
-    lappend rows [format "%-6s %-4s %-11s %6d %6d %9.3f %9.3f  %s" $mode $corner $clock $count $tied \
-      $earliest($clock) $latest($clock) $worst_pin($clock)]
+    lappend rows [format "%-6s %-4s %-11s %6d %6d %9.3f %9.3f %9.3f  %s" $mode $corner $clock $count $tied \
+      $earliest($clock) [expr {$late_sum($clock) / $late_count($clock)}] $latest($clock) $worst_pin($clock)]
   }
   if {[array size latest] == 0} {
     lappend faults "$mode $corner: no sink has a clock arrival"
@@ -246,6 +250,7 @@ if {$mode eq "func"} {
     set tree_mean [mean_of $tree_values]
 
     set means {}
+    set port_values {}
     foreach group $group_names {
       set values {}
       foreach pin $members($group) {
@@ -274,6 +279,7 @@ if {$mode eq "func"} {
             $mode $corner $group $pin [expr {1000 * $offset}] [expr {1000 * $allowed}]]
         }
       }
+      lappend port_values {*}$values
       lappend group_rows [format "%-6s %-4s %-8s %5d %9.3f %9.3f %9.3f %9.1f %+10.1f" $mode $corner $group \
         [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [expr {1000 * $spread}] [expr {1000 * ($mean - $tree_mean)}]]
@@ -281,8 +287,9 @@ if {$mode eq "func"} {
 
     if {[llength $means] == 2} {
       set difference [expr {[lindex $means 0] - [lindex $means 1]}]
-      lappend match_rows [format "%-6s %-4s %+10.1f %10.1f %9.3f" $mode $corner \
-        [expr {1000 * $difference}] [expr {1000 * $allowed}] $tree_mean]
+      set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
+      lappend match_rows [format "%-6s %-4s %+10.1f %10.1f %9.3f %9.3f" $mode $corner \
+        [expr {1000 * $difference}] [expr {1000 * $allowed}] $port_mean $tree_mean]
       if {abs($difference) > $allowed} {
         lappend faults [format "%s %s: matched group means differ by %.1f ps (%s %.3f ns, %s %.3f ns), over the %.1f ps tolerance" \
           $mode $corner [expr {1000 * $difference}] [lindex $group_names 0] [lindex $means 0] \
@@ -300,14 +307,14 @@ set faults [concat $faults $register_faults]
 
 set handle [open $report w]
 puts $handle "clock insertion, mode $mode, $parasitics, limit $limit ns, [llength $sinks] sinks"
-puts $handle [format "%-6s %-4s %-11s %6s %6s %9s %9s  %s" mode corner clock timed tied "early ns" "late ns" "latest sink"]
+puts $handle [format "%-6s %-4s %-11s %6s %6s %9s %9s %9s  %s" mode corner clock timed tied "early ns" "mean ns" "late ns" "latest sink"]
 puts $handle [join $rows \n]
 if {[llength $group_rows] > 0} {
   puts $handle "\nmatched port groups, late arrival"
   puts $handle [format "%-6s %-4s %-8s %5s %9s %9s %9s %9s %10s" mode corner group regs "mean ns" "min ns" "max ns" \
     "spread ps" "tree ps"]
   puts $handle [join $group_rows \n]
-  puts $handle [format "%-6s %-4s %10s %10s %9s" mode corner "diff ps" "limit ps" "tree ns"]
+  puts $handle [format "%-6s %-4s %10s %10s %9s %9s" mode corner "diff ps" "limit ps" "ports ns" "tree ns"]
   puts $handle [join $match_rows \n]
 }
 if {[llength $faults] > 0} {
