@@ -49,7 +49,7 @@ CHECKS_DEF      ?= $(PLACED_DEF)
 CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
 CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
-PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin
+PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring
 
 .PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
 
@@ -139,6 +139,35 @@ reset_known_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	patch -s -p1 -d $(FAULTS_DIR)/output_reset < tests/faults/output_reset.patch
 	$(call must_fail,reset_known,output_reset_run,\
 	  CHECKS_RTL="$(addprefix $(FAULTS_DIR)/output_reset/,$(DESIGN_FILES))",dec_symbol is)
+
+# -----------------------------------------------------------------------------
+# Timestamp ring
+# -----------------------------------------------------------------------------
+
+# Every bench run again, with the ring checker bound into the traceback,
+# which the sign-off's bench may not reach inside.
+RING_RTL   ?= $(DESIGN_FILES)
+RING_RUNS  := $(call design_key," ".join(d["bench"]["plusargs"]))
+RING_BENCH := $(BENCH_FILES) tb/stamp_ring_check.sv
+
+stamp_ring: $(RING_RTL) $(RING_BENCH) $(MEMORY_LIST)
+	$(call sim_file_list,$(CHECKS_DIR)/stamp_ring.f,$(RING_RTL) $(RING_BENCH))
+	@for run in $(RING_RUNS); do \
+	  $(call simulate,$(CHECKS_DIR)/stamp_ring.f,$(BENCH_TOP),$$run) > $(CHECKS_DIR)/stamp_ring.$${run#+test=}.log 2>&1; \
+	  status=$$?; grep -m 2 'can still be read' $(CHECKS_DIR)/stamp_ring.$${run#+test=}.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(CHECKS_DIR)/stamp_ring.$${run#+test=}.log; then \
+	    echo "stamp_ring: FAIL in $$run"; exit 1; fi; \
+	done
+	@echo "stamp_ring: PASS, $(words $(RING_RUNS)) runs with the ring checker"
+
+# The ring is cut to 48 entries.
+stamp_ring_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(FAULTS_DIR)/short_ring
+	mkdir -p $(FAULTS_DIR)/short_ring
+	cp -r rtl $(FAULTS_DIR)/short_ring/
+	patch -s -p1 -d $(FAULTS_DIR)/short_ring < tests/faults/short_stamp_ring.patch
+	$(call must_fail,stamp_ring,short_ring_run,\
+	  RING_RTL="$(addprefix $(FAULTS_DIR)/short_ring/,$(DESIGN_FILES))",while its age can still be read)
 
 # -----------------------------------------------------------------------------
 # Utilization

@@ -136,3 +136,13 @@ built = "build/views/ppm_demapper.pins.rst"
 patch = "tests/faults/withdrawn_macro.patch"
 command = "make -f tools/tools.mk synth"
 says = "not in the memory list"
+
+[[fault]]
+patch = "tests/faults/short_stamp_ring.patch"
+command = 'make -f tools/tools.mk sim SIM_DIR=build/sim_tb SIM_PLUSARGS=+test=workload BENCH_FILES="model/ppm_model.sv tb/ppm_demapper_tb.sv tb/stamp_ring_check.sv"'
+says = "while its age can still be read"
+
+[[fault]]
+name = "short_stamp_ring_ages"
+patch = "tests/faults/short_stamp_ring.patch"
+fails = "bench:run/test=ages"
