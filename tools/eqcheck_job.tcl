@@ -4,8 +4,9 @@
 # -----------------------------------------------------------------------------
 
 proc usage {} {
-  puts stderr "usage: eqcheck_job.tcl -work DIR -top T -reference REF.v -netlist NET.v \[-stages DIR\]"
-  puts stderr "         -lib LIB.. -clock NAME.. \[-constant NAME=VALUE..\] \[-remove-port NAME..\] \[-budget SECONDS\]"
+  puts stderr "usage: eqcheck_job.tcl -work DIR -top T -reference REF.v \[-reference-form words|cells\]"
+  puts stderr "         -netlist NET.v \[-stages DIR\] -lib LIB.. -clock NAME.. \[-constant NAME=VALUE..\]"
+  puts stderr "         \[-remove-port NAME..\] \[-budget SECONDS\]"
   exit 2
 }
 
@@ -13,7 +14,7 @@ proc usage {} {
 # Arguments
 # -----------------------------------------------------------------------------
 
-set options {work "" top "" reference "" netlist "" stages "" budget 1800}
+set options {work "" top "" reference "" form words netlist "" stages "" budget 1800}
 set libraries {}
 set clocks {}
 set constants {}
@@ -21,17 +22,18 @@ set removed_ports {}
 
 foreach {flag value} $argv {
   switch -- $flag {
-    -work        { dict set options work $value }
-    -top         { dict set options top $value }
-    -reference   { dict set options reference $value }
-    -netlist     { dict set options netlist $value }
-    -stages      { dict set options stages $value }
-    -budget      { dict set options budget $value }
-    -lib         { lappend libraries $value }
-    -clock       { lappend clocks $value }
-    -constant    { lappend constants $value }
-    -remove-port { lappend removed_ports $value }
-    default      { usage }
+    -work           { dict set options work $value }
+    -top            { dict set options top $value }
+    -reference      { dict set options reference $value }
+    -reference-form { dict set options form $value }
+    -netlist        { dict set options netlist $value }
+    -stages         { dict set options stages $value }
+    -budget         { dict set options budget $value }
+    -lib            { lappend libraries $value }
+    -clock          { lappend clocks $value }
+    -constant       { lappend constants $value }
+    -remove-port    { lappend removed_ports $value }
+    default         { usage }
   }
 }
 foreach key {work top reference netlist} {
@@ -40,6 +42,9 @@ foreach key {work top reference netlist} {
   }
 }
 if {[llength $libraries] == 0 || [llength $clocks] == 0} {
+  usage
+}
+if {[dict get $options form] ni {words cells}} {
   usage
 }
 
@@ -67,12 +72,17 @@ set work [file normalize [dict get $options work]]
 file delete -force $work
 file mkdir $work/in
 
+# A word-level reference brings the ports of its black boxes, which both
+# sides read. A reference of library cells is read as it stands.
 set reference [dict get $options reference]
+set form [dict get $options form]
 file copy $reference $work/in/reference.v
-if {[file exists $reference.boxes]} {
-  file copy $reference.boxes $work/in/reference.v.boxes
-} else {
-  write_text $work/in/reference.v.boxes ""
+if {$form eq "words"} {
+  if {[file exists $reference.boxes]} {
+    file copy $reference.boxes $work/in/reference.v.boxes
+  } else {
+    write_text $work/in/reference.v.boxes ""
+  }
 }
 
 # Ports that only the netlist has, such as scan outputs, become plain wires.
@@ -119,14 +129,21 @@ proc quoted {items} {
 set top [dict get $options top]
 set job {}
 lappend job "input_paths:"
-lappend job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-lappend job "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
+if {$form eq "words"} {
+  lappend job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
+  lappend job "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
+} else {
+  lappend job "  - 'in/reference.v'"
+  lappend job "  - 'in/netlist.v'"
+}
 lappend job "verilog_design1_top: '$top'"
 lappend job "verilog_design2_top: '$top'"
 lappend job "liberty_files: [quoted [lmap library $libraries {file normalize $library}]]"
 lappend job "mode: replace"
 lappend job "golden_x: $golden_x"
-lappend job "coarse_cells: true"
+if {$form eq "words"} {
+  lappend job "coarse_cells: true"
+}
 lappend job "clock: [quoted $clocks]"
 if {[llength $clocks] > 1} {
   lappend job "control_rule: off"

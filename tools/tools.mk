@@ -125,11 +125,16 @@ count_test: $(SYNTH_NETLIST)
 # Equivalence
 # -----------------------------------------------------------------------------
 
-EQ_DIR        := build/eq
-EQ_BUDGET     := 1800
-FLOW_NETLIST  ?= build/flow/final.v
-SCAN_ENABLE   := scan_en
-SCAN_OUTPUTS  := scan_out
+EQ_DIR         := build/eq
+EQ_BUDGET      := 1800
+FLOW_RESULTS   ?= build/flow
+PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+ROUTED_NETLIST ?= $(FLOW_RESULTS)/final.v
+FLOW_NETLIST   ?= $(PLACED_NETLIST)
+SCAN_ENABLE    := scan_en
+SCAN_OUTPUTS   := scan_out
+EQ_LIBRARIES    = -lib $(SLOW_LIB) $(call memory_column,3,-lib)
+EQ_CLOCKS       = $(foreach clock,$(DESIGN_CLOCKS),-clock $(clock))
 
 # $(call equivalence,NAME,NETLIST,REFERENCE_FLAGS,JOB_FLAGS)
 define equivalence
@@ -140,33 +145,87 @@ define equivalence
 	    $(DESIGN_FILES)
 	$(TCLSH) tools/eqcheck_job.tcl -work $(EQ_DIR)/$(1) -top $(DESIGN_TOP) \
 	    -reference $(EQ_DIR)/$(1).reference.v -netlist $(2) -stages $(SYNTH_STAGES) \
-	    -lib $(SLOW_LIB) $(call memory_column,3,-lib) $(foreach clock,$(DESIGN_CLOCKS),-clock $(clock)) \
-	    -budget $(EQ_BUDGET) $(4)
+	    $(EQ_LIBRARIES) $(EQ_CLOCKS) -budget $(EQ_BUDGET) $(4)
 	cd -P $(EQ_DIR)/$(1) && $(EQCHECK) --config job.yaml
 	@echo "$(2) equals the RTL" > $(EQ_DIR)/$(1).pass
 endef
 
-EQ_SYNTH_INPUTS = $(SYNTH_NETLIST) $(SYNTH_STAGES)/ladder.txt $(DESIGN_FILES) $(MEMORY_LIST) tools/eqcheck_job.tcl
-EQ_FLOW_INPUTS  = $(FLOW_NETLIST) $(EQ_SYNTH_INPUTS)
+# $(call layout_job,NAME,GOLDEN,NETLIST) lays out a job of one netlist of
+# library cells against another.
+define layout_job
+	@rm -rf $(EQ_DIR)/$(1).pass $(EQ_DIR)/$(1)
+	@mkdir -p $(EQ_DIR)
+	$(TCLSH) tools/eqcheck_job.tcl -work $(EQ_DIR)/$(1) -top $(DESIGN_TOP) \
+	    -reference $(2) -reference-form cells -netlist $(3) \
+	    $(EQ_LIBRARIES) $(EQ_CLOCKS) -budget $(EQ_BUDGET)
+endef
 
-.PHONY: eqcheck-synth eqcheck-flow
+EQ_SYNTH_INPUTS  = $(SYNTH_NETLIST) $(SYNTH_STAGES)/ladder.txt $(DESIGN_FILES) $(MEMORY_LIST) tools/eqcheck_job.tcl
+EQ_FLOW_INPUTS   = $(FLOW_NETLIST) $(EQ_SYNTH_INPUTS)
+EQ_PLACED_INPUTS = $(PLACED_NETLIST) $(EQ_SYNTH_INPUTS)
+EQ_FINAL_INPUTS  = $(PLACED_NETLIST) $(ROUTED_NETLIST) $(MEMORY_LIST) tools/eqcheck_job.tcl
+
+# The layout adds scan, so the checks against the RTL hold the shift enable
+# low and leave the chain outputs out on both sides.
+EQ_SCAN_REFERENCE = $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port))
+EQ_SCAN_JOB       = -constant $(SCAN_ENABLE)=0 $(foreach port,$(SCAN_OUTPUTS),-remove-port $(port))
+
+.PHONY: eqcheck-synth eqcheck-flow eqcheck-final eqcheck-final_test
 eqcheck-synth: $(EQ_DIR)/synth.pass
 eqcheck-flow: $(EQ_DIR)/flow.pass
+eqcheck-final: $(EQ_DIR)/final.pass
 
+# RTL to synthesis netlist
 $(EQ_DIR)/synth.sha: FORCE $(SYNTH_NETLIST)
 	$(call content_stamp,$@,$(EQ_SYNTH_INPUTS),$(shell $(EQCHECK) --version))
 
 $(EQ_DIR)/synth.pass: $(EQ_DIR)/synth.sha
 	$(call equivalence,synth,$(SYNTH_NETLIST),,)
 
-# The layout adds scan, so the check holds the shift enable low and leaves
-# the chain outputs out on both sides.
+# RTL to layout netlist
 $(EQ_DIR)/flow.sha: FORCE $(SYNTH_NETLIST)
 	$(call content_stamp,$@,$(EQ_FLOW_INPUTS),$(shell $(EQCHECK) --version))
 
 $(EQ_DIR)/flow.pass: $(EQ_DIR)/flow.sha
-	$(call equivalence,flow,$(FLOW_NETLIST),$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)),\
-	    -constant $(SCAN_ENABLE)=0 $(foreach port,$(SCAN_OUTPUTS),-remove-port $(port)))
+	$(call equivalence,flow,$(FLOW_NETLIST),$(EQ_SCAN_REFERENCE),$(EQ_SCAN_JOB))
+
+# RTL to placed netlist
+$(EQ_DIR)/placed.sha: FORCE $(SYNTH_NETLIST)
+	$(call content_stamp,$@,$(EQ_PLACED_INPUTS),$(shell $(EQCHECK) --version))
+
+$(EQ_DIR)/placed.pass: $(EQ_DIR)/placed.sha
+	$(call equivalence,placed,$(PLACED_NETLIST),$(EQ_SCAN_REFERENCE),$(EQ_SCAN_JOB))
+
+# Placed to routed netlist
+$(EQ_DIR)/final.sha: FORCE
+	$(call content_stamp,$@,$(EQ_FINAL_INPUTS),$(shell $(EQCHECK) --version))
+
+# The routed netlist is proved against the placed one, because against the
+# RTL its clock gate copies leave the synthesis stage hints unused and the
+# adder cones stay undecided at the budget. Both layout netlists carry the
+# same scan chains, so scan_en and test_mode stay free and scan_out is
+# compared.
+$(EQ_DIR)/final.pass: $(EQ_DIR)/final.sha $(EQ_DIR)/placed.pass
+	$(call layout_job,final,$(PLACED_NETLIST),$(ROUTED_NETLIST))
+	cd -P $(EQ_DIR)/final && $(EQCHECK) --config job.yaml
+	@echo "$(ROUTED_NETLIST) equals $(PLACED_NETLIST), which equals the RTL" > $@
+
+# One routed NAND becomes a NOR in a copy of the netlist. The target passes
+# only on exit 1, since an undecided proof (exit 2) has found nothing.
+EQ_FAULT_NETLIST := $(EQ_DIR)/final_fault.v
+
+eqcheck-final_test: $(PLACED_NETLIST) $(ROUTED_NETLIST) $(MEMORY_LIST)
+	@mkdir -p $(EQ_DIR)
+	sed -e '0,/ sky130_fd_sc_hd__nand2_1 /s// sky130_fd_sc_hd__nor2_1 /' $(ROUTED_NETLIST) > $(EQ_FAULT_NETLIST)
+	@test "$$(diff $(ROUTED_NETLIST) $(EQ_FAULT_NETLIST) | grep -c '^>')" = 1 \
+	  || { echo "eqcheck-final_test: the routed netlist has no NAND gate to swap"; exit 1; }
+	$(call layout_job,final_fault,$(PLACED_NETLIST),$(EQ_FAULT_NETLIST))
+	@cd -P $(EQ_DIR)/final_fault && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -m 1 'suspect: ' eqcheck.out; grep 'Verdict:' eqcheck.out; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "eqcheck-final_test: the swapped gate ended in exit $$status, log in $(EQ_DIR)/final_fault"; exit 1; \
+	  fi
+	@echo "eqcheck-final_test: refused the swapped gate, as it must"
 
 # -----------------------------------------------------------------------------
 # Simulation
