@@ -257,6 +257,44 @@ foreach edge {north south} {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # =============================================================================
+# Port unit fences
+# =============================================================================
+
+# The units that meet the slot and decoder pins are fenced at the ends of
+# the channel beside their pins. Without the fence the placer put the
+# decision link 1,600 um west of its pins.
+set fence_x0 [expr {$core_x0 + $fence_edge_gap}]
+set fence_x1 [expr {$core_x1 - $fence_edge_gap}]
+foreach {unit edge depth} $port_fences {
+  if {$edge eq "west"} {
+    set box [list $fence_x0 $channel_y0 [expr {$fence_x0 + $depth}] $channel_y1]
+  } else {
+    set box [list [expr {$fence_x1 - $depth}] $channel_y0 $fence_x1 $channel_y1]
+  }
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block ${unit}_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region ${unit}_cells]
+  set members 0
+  set area    0.0
+  foreach inst [$block getInsts] {
+    if {[string match "$unit.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  set density [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
+  if {$members == 0 || $density > $fence_density_limit} {
+    error [format "fence of %s holds %d cells at %.0f %% density" $unit $members [expr {100 * $density}]]
+  }
+  puts [format "fence           %-16s %4d cells, %.1f x %.1f um at x %.1f, %.0f %% density" $unit $members \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 [expr {100 * $density}]]
+}
+
+# =============================================================================
 # Ties
 # =============================================================================
 

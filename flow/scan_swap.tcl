@@ -16,7 +16,8 @@ if {$scan_enable_net eq "NULL"} {
 }
 
 # The twin has extra pins, so the master cannot be swapped in place: the
-# flop is rebuilt under its own name with its nets moved across.
+# flop is rebuilt under its own name, in its own fence group, with its nets
+# moved across.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,6 +37,7 @@ foreach inst [$block getInsts] {
     }
   }
   set dont_touch [$inst isDoNotTouch]
+  set group      [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set twin_inst [odb::dbInst_create $block $twin $name]
@@ -45,6 +47,9 @@ foreach inst [$block getInsts] {
   [$twin_inst findITerm SCE] connect $scan_enable_net
   if {$dont_touch} {
     $twin_inst setDoNotTouch 1
+  }
+  if {$group ne "NULL"} {
+    $group addInst $twin_inst
   }
   incr swapped
 }

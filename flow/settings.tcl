@@ -97,6 +97,15 @@ set pin_plan {
   south {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}
 }
 set channel_pin_pitch    2.72
+
+# units fenced at the channel ends beside their pins, edge and depth in um,
+# clear of the tie cells and port buffers at the core edge
+set port_fences {
+  u_slot_input     west  70.0
+  u_decision_link  east  70.0
+}
+set fence_edge_gap       20.0
+set fence_density_limit  0.40
 set pin_layer_horizontal met3
 set pin_layer_vertical   met2
 
