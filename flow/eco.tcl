@@ -20,6 +20,14 @@ proc worst_slack {side} {
 
 set block [ord::get_db_block]
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 # =============================================================================
 # Repair rounds
 # =============================================================================
@@ -38,6 +46,12 @@ proc repair_round {round} {
   array set master_before {}
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
+  }
+  array set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set pins_before([$net getName]) [net_pins $net]
+    }
   }
 
   remove_fillers
@@ -84,6 +98,18 @@ proc repair_round {round} {
         odb::dbWire_destroy $wire
         incr rerouted
       }
+    }
+  }
+  # Repair can also move pins between nets and take buffers out again, which
+  # leaves a routed net with pins that its wires do not reach.
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne [net_pins $net]} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
   puts "ECO round $round: wires of $rerouted nets removed"

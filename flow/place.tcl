@@ -26,4 +26,17 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# The port unit fences guide placement alone. They are taken off once the
+# cells stand, so that the clock tree and the repair buffers are free.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 save_stage 3_place
