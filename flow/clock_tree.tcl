@@ -15,6 +15,7 @@ set db    [ord::get_db]
 
 set buffer_master       [$db findMaster $clock_buffer]
 set gate_master         [$db findMaster $clock_gate_master]
+set leaf_buffer_master  [$db findMaster $clock_leaf_buffer]
 lassign $clock_local_group local_count local_span
 
 # =============================================================================
@@ -90,33 +91,6 @@ proc drive_groups {groups master prefix} {
   return $inputs
 }
 
-# One clock gate held open by a tie cell for each group, at its centre, so
-# that free registers and SRAM clock pins pass the same cell as gated ones.
-# Returns the gate clock inputs as the sinks of the next level.
-proc open_gate_groups {groups prefix} {
-  set inputs {}
-  set index  0
-  foreach group $groups {
-    set gate     [odb::dbInst_create $::block $::gate_master ${prefix}_$index]
-    set tie      [odb::dbInst_create $::block $::tie_cell_master ${prefix}_tie_$index]
-    set open_net [odb::dbNet_create $::block ${prefix}_open_$index]
-    set test_net [odb::dbNet_create $::block ${prefix}_test_$index]
-    [$tie findITerm HI] connect $open_net
-    [$tie findITerm LO] connect $test_net
-    [$gate findITerm GATE] connect $open_net
-    [$gate findITerm SCE] connect $test_net
-    set net [clock_net ${prefix}_${index}_net]
-    [$gate findITerm GCLK] connect $net
-    move_sinks $group $net
-    lassign [centre_of $group] x y
-    place_at $gate $x $y
-    place_at $tie [expr {$x + [$::gate_master getWidth]}] $y
-    lappend inputs [list [$gate findITerm CLK] $x $y]
-    incr index
-  }
-  return $inputs
-}
-
 proc is_clock_gate {inst} {
   return [string match *sdlclkp* [[$inst getMaster] getName]]
 }
@@ -183,12 +157,10 @@ proc group_registers {patterns} {
 # =============================================================================
 
 # Each group's registers are split into leaves. Gated registers keep their
-# gate, copied for each leaf, and ungated ones get a gate held open by a tie
-# cell, so that every leaf has the same cell and delay at every corner. A
-# gate that drives only the group's registers serves its first leaf itself.
-# The leaves of a group share a head buffer.
+# gate, copied for each leaf, and ungated ones get a leaf buffer. A gate that
+# drives only the group's registers serves its first leaf itself. The leaves
+# of a group share a head buffer.
 lassign $clock_matched_leaf leaf_count leaf_span
-set tie_cell_master [$db findMaster $tie_master]
 set leaf_gates  {}
 set group_heads {}
 foreach {group patterns} $clock_matched_groups {
@@ -225,21 +197,12 @@ foreach {group patterns} $clock_matched_groups {
     set ungated_leaves [split_sinks $ungated $leaf_count $leaf_span]
   }
   foreach sinks $ungated_leaves {
-    set gate [odb::dbInst_create $block $gate_master ${group}_leaf_gate_$index]
-    set tie  [odb::dbInst_create $block $tie_cell_master ${group}_leaf_tie_$index]
-    set open_net [odb::dbNet_create $block ${group}_leaf_open_$index]
-    set test_net [odb::dbNet_create $block ${group}_leaf_test_$index]
-    [$tie findITerm HI] connect $open_net
-    [$tie findITerm LO] connect $test_net
-    [$gate findITerm GATE] connect $open_net
-    [$gate findITerm SCE] connect $test_net
-    set net [clock_net ${group}_leaf_gate_${index}_net]
-    [$gate findITerm GCLK] connect $net
+    set leaf [odb::dbInst_create $block $leaf_buffer_master ${group}_leaf_buffer_$index]
+    set net  [clock_net ${group}_leaf_buffer_${index}_net]
+    [$leaf findITerm X] connect $net
     move_sinks $sinks $net
-    lassign [centre_of $sinks] x y
-    place_at $gate $x $y
-    place_at $tie [expr {$x + [$gate_master getWidth]}] $y
-    lappend leaves $gate
+    place_at $leaf {*}[centre_of $sinks]
+    lappend leaves $leaf
     incr index
   }
 
@@ -280,7 +243,7 @@ foreach {group patterns} $clock_matched_groups {
   [$head findITerm X] connect $head_net
   set leaf_pins {}
   foreach leaf $leaves {
-    set clock_pin [$leaf findITerm CLK]
+    set clock_pin [$leaf findITerm [expr {[is_clock_gate $leaf] ? "CLK" : "A"}]]
     $clock_pin disconnect
     $clock_pin connect $head_net
     lappend leaf_pins [sink_of $clock_pin]
@@ -288,7 +251,7 @@ foreach {group patterns} $clock_matched_groups {
   }
   place_at $head {*}[centre_of $leaf_pins]
   dict lappend group_heads $port $head
-  puts [format "%-10s  %4d registers, %3d leaf gates, on %s" $group [llength $names] [llength $leaves] $port]
+  puts [format "%-10s  %4d registers, %3d leaves, on %s" $group [llength $names] [llength $leaves] $port]
 }
 
 # =============================================================================
@@ -348,9 +311,9 @@ foreach port $clock_ports {
     }
   }
 
-  set locals [open_gate_groups [split_sinks $others $local_count $local_span] ${port}_local]
+  set locals [drive_groups [split_sinks $others $local_count $local_span] $leaf_buffer_master ${port}_local]
   set level  [concat $gates $locals]
-  puts [format "%-10s  %4d gates and %4d open local gates" $port [llength $gates] [llength $locals]]
+  puts [format "%-10s  %4d gates and %4d local buffers" $port [llength $gates] [llength $locals]]
 
   # A level that would hold one buffer is left out, and the root drives it.
   set depth 0

@@ -177,11 +177,16 @@ set clock_ports         {core_clk fabric_clk}
 set clock_buffer        sky130_fd_sc_hd__clkbuf_16
 set clock_gate_master   sky130_fd_sc_hd__sdlclkp_4
 
+# Free registers and SRAM clock pins take a clkbuf_4 leaf, whose delay comes
+# nearest a clock gate's among the clock buffers (65 ps faster at ss, equal
+# at ff). A gate held open by a tie cell matched better, but its latch has no
+# partner in the placed netlist and left the equivalence proof undecided.
+set clock_leaf_buffer   sky130_fd_sc_hd__clkbuf_4
+
 # The tree is built level by level from the sinks up. A clock gate drives its
 # own registers, so a gate whose registers exceed the local group limit is
 # copied once per group. Registers without a gate, and the SRAM clock pins,
-# get a gate per group held open by a tie cell, because a local buffer was
-# 140 ps faster than a gate at ss and left its registers early.
+# get a leaf buffer per group.
 set clock_local_group   {10 60.0}
 
 # sinks and span in um of each level above the local one, leaves first
@@ -203,8 +208,8 @@ set clock_root_step     8.0
 set clock_top_pull      0.35
 
 # Port registers of each group, found from the ports, get branches of their
-# own. Every leaf is a clock gate of the one master, always enabled where the
-# registers have no gate, and both groups hang from one split buffer by
+# own. Every leaf is a clock gate of the one master, or the leaf buffer where
+# the registers have no gate, and both groups hang from one split buffer by
 # branches of equal length and depth, so that the chip can clock the binner
 # and the decoder at one insertion figure.
 set clock_matched_groups {
@@ -233,9 +238,10 @@ set clock_match_tolerance {
 set setup_margin        0.0
 set hold_margin         0.10
 
-# Slew is repaired 5% inside the 0.5 ns limit, because a repeater left at the
-# limit before routing can end a few picoseconds over it once extracted.
-set slew_margin         5
+# Slew is repaired 10% inside the 0.5 ns limit, because the sign-off's
+# extraction gives about 7% more capacitance than the flow's, and a repeater
+# left near the limit ended 18 ps over it at sign-off.
+set slew_margin         10
 
 # and2_0 breaks the DRC deck's npc.2 at its own left edge, whatever stands
 # beside it, so from the clock tree on it is swapped for and2_1, which has
