@@ -218,14 +218,14 @@ FINAL_DEF      := $(FLOW_RESULTS)/final.def
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    ?= build/signoff/full
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) eqcheck-flow
+SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) eqcheck-final eqcheck-final_test
 
 .PHONY: signoff
 
 # Every check runs, and the target fails if any of them or the verdict does.
 signoff:
 	$(MAKE) --no-print-directory synth count count_test layout gds views
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) FLOW_NETLIST=$(FINAL_NETLIST) \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) \
 	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
