@@ -218,7 +218,8 @@ FINAL_DEF      := $(FLOW_RESULTS)/final.def
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    ?= build/signoff/full
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) eqcheck-final eqcheck-final_test
+SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) eqcheck-final eqcheck-final_test \
+                  check_floorplan check_floorplan_test power_sources_test
 
 .PHONY: signoff
 

@@ -162,3 +162,108 @@ are settled in the block specification and the reference model.
        complete symbol, saturating at 7 beats; slots -2 and -1 are the last
        two slots received, dropped beats included (2.1, 2.5).
      - ``test=blocking``
+
+3. Findings of the layout review
+================================
+
+The constraints, floorplan scripts, run records and layout picture of the
+first signed-off layout (commit ``b1e5710``) were read as a chip integrator
+reads a hand-off. The findings below are fixed in the constraints, the
+layout scripts or the RTL, and the run named last in each row shows the
+fix. ``closure`` is the run recorded in ``runs/closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The typical-only SRAM view was derated by the 10% minimum, while the
+       kit's cells are 1.9 to 2.2 times slower at ss and 0.53 to 0.80 times
+       as fast at ff, so SRAM paths were timed about 0.5 ns too kindly at ss
+       and SRAM output hold too kindly at ff.
+     - serious
+     - A script measures the widest ratios of twelve kit cells at the SRAM
+       pins' slews and loads (2.153 and 0.532). The constraints derate the
+       SRAM delays late by 2.16 and early by 0.53, and the run-time view
+       scales the check arcs by 2.153 with negative holds at 0 (9.2, 9.3).
+     - ``sram_margin`` check (fails on the old 10% derate); worst SRAM
+       paths at ss in ``runs/sram_paths_ss.txt``; ``closure``
+   * - L2
+     - The binner and decoder port registers were on the common levels of
+       the core tree and lay up to 158 ps apart at ss, so the chip would
+       have had to balance two figures.
+     - serious
+     - Both groups are found from the ports and put on leaves of their own
+       under matched branches from one split buffer. The check fails beyond
+       100, 60 and 40 ps at ss, tt and ff (7.3).
+     - ``clock_insertion`` (three bad inputs); groups 51.8, 8.0 and 2.0 ps
+       apart at ss, tt and ff; ``closure``
+   * - L3
+     - The slot and decoder pins seemed spread along the whole west and
+       east edges. The picture's triangles along those edges are the met5
+       supply pins; the signal pins already lay between the macro rows, in
+       fields of 186 and 333 um, but in no order.
+     - serious
+     - The pins stand in bit order, 2.72 um apart, in one run centred on
+       the channel (fields of 90 and 27 um), and check_floorplan fails a
+       pin outside the channel or out of order. The port units are fenced
+       at the channel ends during placement, since the placer otherwise put
+       the decision link 1,600 um from its pins. The longest pin to register
+       distance is 230 um for the decoder (284 um before) and 131 um for the
+       slot inputs (59 um before).
+     - ``check_floorplan_test`` (a pin moved beside a macro); ``closure``
+   * - L4
+     - The IR-drop feed points were typed for an older outline, 49 um
+       inside the east edge and missing the straps above 1,207.68 um.
+     - serious
+     - A script writes a feed point at each end of every met5 supply strap
+       from the routed DEF and fails a point on no supply pin; sign-off
+       compares the committed list with the rebuilt one.
+     - ``power_sources_test`` (shifted pins and die); IR drop 0.160%
+       with 180 feeds; ``closure``
+   * - L5
+     - A kernel row or regime of the old stream could reach the correlator
+       after a start and be paired with the first new symbol, and CTRL
+       dead time and average shift reached symbols in flight at any write.
+     - serious
+     - A start clears the flux estimator's and fetch's valid flags, the
+       correlator takes no row in the start cycle, no old survivor word is
+       written, and dead time and shift reach the pipeline only at a start
+       (interface 6).
+     - enable and disable sweep over every offset in ``test=framing``
+   * - L6
+     - The 64-entry timestamp ring rested on a written argument.
+     - moderate
+     - A checker bound into the traceback fails where an arrival rewrites
+       the stamp of a symbol whose age can still be read.
+     - ``stamp_ring`` over all twelve runs; a 48-entry ring makes it fire
+       and fails ``test=ages``
+   * - L7
+     - The proof of the routed netlist against the RTL stayed undecided at
+       1,800 s, because the clock gate copies have no partner in the RTL.
+     - serious
+     - The RTL is proved against the placed netlist, and the placed netlist
+       against the routed one. Leaves of clock gates held open by a tie cell
+       left that proof undecided too, so free registers take a
+       ``clkbuf_4`` leaf.
+     - ``eqcheck-final`` and ``eqcheck-final_test`` (a swapped gate)
+   * - L8
+     - Eight mutants survived the first full pass, 26 of 30 and 16 of 20
+       in control logic caught.
+     - moderate
+     - Tests for the SRAM reset stage, the drop counter's saturation and
+       the level flag. The five left are equivalent, with the reasons in
+       the README.
+     - ``mutants``: 28 of 30, 17 of 20 in control logic
+   * - L9
+     - The planned 36,000 cells was an estimate, 15% over the synthesis at
+       8 states.
+     - moderate
+     - The planned size is 30,506 cells, and the count script fails a
+       synthesis more than 10% off it (9.5).
+     - ``count`` and ``count_test``

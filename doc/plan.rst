@@ -505,19 +505,20 @@ ages are no longer read.
 Both trees are built by script from their pins in gap G2, ``core_clk`` from
 the south edge and ``fabric_clk`` from the north edge. A clock gate whose
 registers number more than 10 or spread over more than 60 um is copied, so
-that each copy drives a local group, and every free register and each SRAM
-clock pin gets a local ``clkbuf_8``. Three levels of ``clkbuf_16`` stand
-above them, then one root for each top buffer beside the pin, and one pin
-buffer. The insertion delay measured on the routed design is given below, at
-the latest sink of each clock.
+that each copy drives a local group. Every group of free registers and each
+SRAM clock pin gets a local ``clkbuf_4``, the clock buffer whose delay comes
+nearest a gate's. Three levels of ``clkbuf_16`` stand above the leaves, then
+one root for each top buffer beside the pin, and one pin buffer. The
+insertion delay measured on the routed design is given below, at the latest
+sink of each clock.
 
 ==============  ========  ========  ========
 Clock, mode     ss ns     tt ns     ff ns
 ==============  ========  ========  ========
-core, func      2.84      1.57      1.04
-core, shift     2.89      1.60      1.06
-fabric, func    1.35      0.73      0.49
-fabric, shift   1.40      0.76      0.51
+core, func      2.73      1.51      1.01
+core, shift     2.78      1.54      1.03
+fabric, func    1.34      0.73      0.49
+fabric, shift   1.39      0.76      0.51
 ==============  ========  ========  ========
 
 The chip clocks the slot binner and the decoder at one insertion figure, so
@@ -528,16 +529,19 @@ flop that drives a ``dec_*`` output and every flop whose data input
 ``dec_credit`` reaches. The tree script and the clock insertion check both find them by
 tracing from the ports, and both fail on an empty group.
 
-Each group is split into leaves of at most 4 registers within 40 um, and
-every leaf is an ``sdlclkp_4``. Gated registers get a copy of their own gate,
-and free registers get a gate held open by a tie cell, so that both kinds
-pass the same cell. The leaves of a group share one head ``clkbuf_16``. A
+Each group is split into leaves of at most 4 registers within 40 um. Gated
+registers get a copy of their own ``sdlclkp_4`` gate, and free registers a
+``clkbuf_4``, which is 65 ps faster at ss and as fast at ff. A gate held open
+by a tie cell would match the gated leaves exactly, but its latch has no
+partner in the placed netlist and left the equivalence proof of the routed
+netlist undecided. The leaves of a group share one head ``clkbuf_16``. A
 split ``clkbuf_16`` on a root of its own stands midway between the two heads
 and drives one branch to each. The branches have the same length and the
 same number of ``clkbuf_16`` repeaters at the same spacing, as many as keep
-every segment within 600 um (one on the present 876 um branches). From
-the split on, both groups therefore see the same cells, loads and wire
-lengths at every corner, and their depth equals that of the rest of the tree.
+every segment within 600 um (one on the present 913 um branches). From
+the split to the leaves, both groups therefore see the same cells, loads and
+wire lengths at every corner, and their depth equals that of the rest of the
+tree.
 
 The two group means must lie within the tolerance below of each other, and
 every register within it of its own group mean. Because the chip sees the
@@ -553,9 +557,9 @@ each group mean from the mean of all ``core_clk`` registers.
 Corner  Tolerance  Binner mean  Decoder mean  Difference  Largest     Offset from
         ps         ns           ns            ps          spread ps   tree mean ps
 ======  =========  ===========  ============  ==========  ==========  ===============
-ss      100        2.679        2.670         8.8         39.9        +147, +138
-tt      60         1.469        1.461         8.0         22.3        +69, +61
-ff      40         0.967        0.959         7.6         15.0        +33, +26
+ss      100        2.546        2.598         51.8        67.4        +51, +103
+tt      60         1.412        1.420         8.0         23.2        +34, +42
+ff      40         0.937        0.935         2.0         16.2        +16, +14
 ======  =========  ===========  ============  ==========  ==========  ===============
 
 8. Floorplan
@@ -587,6 +591,17 @@ north edge over G2, and ``core_clk``, ``core_rst_n`` and the test pins on the
 south edge over G2. Signals use met1 to met4, and the power grid uses met4
 straps (vertical) and met5 straps (horizontal) that cross the macros and join
 their rings.
+
+The slot and decision pins stand on met3 in one run each, 2.72 um (four
+tracks) apart and centred on the channel between the macro rows, in bit
+order from south to north: ``slot_counts[0]`` to ``slot_counts[31]``,
+``slot_valid`` and ``slot_first`` on the west edge, and ``dec_symbol``,
+``dec_margin``, ``dec_erasure``, ``dec_valid`` and ``dec_credit`` on the
+east edge. During placement the slot input and decision link units are
+fenced in regions 70 um wide at the two ends of the channel, 20 um in from
+the core edge, because the placer otherwise put the decision link's
+registers 1,600 um from their pins. The fences are taken off once the cells
+are placed.
 
 9. Sizes and margins
 ====================
@@ -684,6 +699,22 @@ Architecture estimate               36,000
 Planned size (first synthesis)      30,506
 Ceiling of the sign-off limits      72,000
 ==================================  ==========
+
+9.6 SRAM paths
+--------------
+
+The worst setup path of each SRAM class on the routed design at ss, with
+the derates of section 9.2, is given in the following table. The paths are
+reported by ``make sram_paths``.
+
+==========================================  ==========
+Path class                                  Slack ns
+==========================================  ==========
+Kernel read to bank multiplexer register    3.634
+Survivor read to traceback state            2.242
+Host test read                              3.411
+SRAM input setup                            8.361
+==========================================  ==========
 
 10. RTL freeze
 ==============

@@ -22,6 +22,8 @@ route-1     9794aab* routed      +0.168       (met)      0.000   +0.131   none  
 route-4     b04eff1  routed      +0.312       (met)      0.000   +0.125   none      0     495,500
 place-5     b1e5710  placement   +0.015       +7.647     0.000   +0.238   not run   --    448,590
 route-5     b1e5710  routed      +0.145       (met)      0.000   +0.136   none      0     492,357
+synth-c     82b25cd  synthesis   +0.06 est.   --         --      --       --        --    30,528 cells
+closure     32f9299  routed      +0.195       (met)      0.000   +0.130   none      0     481,750
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
@@ -37,4 +39,10 @@ its last two fixes (section 2 of ``first_signoff.rst``).
   with the report of the passing run.
 - ``signoff.csv``: the figures of the passing run, written by the sign-off
   command with ``--record``.
-- ``layout.png``: the routed layout of ``route-5``.
+- ``closure.rst``: the layout with the fixes of the layout review, its
+  trial layouts and the whole sign-off run on it.
+- ``release-1.0.rst``: the release run from a clean checkout.
+- ``sram_margin.txt``, ``sram_paths_ss.txt``, ``pin_nets.txt``: generated
+  reports named in ``closure.rst``.
+- ``layout.png``: the routed layout of ``closure``, which the release run
+  rebuilt.

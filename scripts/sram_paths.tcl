@@ -58,6 +58,7 @@ set classes [list \
   "survivor read to traceback state"         [list -from $survivor_outputs -to [get_cells u_traceback.*]] \
   "host test read"                           [list -from $survivor_outputs -to [get_cells u_survivor_memory.test_read_data*]] \
   "SRAM input setup"                         [list -to $macro_inputs] \
+  "bank multiplexer register to row register" [list -from [get_cells u_kernel_fetch.g_read*] -to [get_cells u_kernel_fetch.row*]] \
 ]
 
 set out [open $report w]

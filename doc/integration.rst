@@ -1,0 +1,171 @@
+=================================================
+HESSITE-PPMD slot demapper: integration notes
+=================================================
+
+1. Block
+========
+
+``ppm_demapper`` is a flat hard block of 1,873.58 by 1,253.92 um on sky130hd,
+with six ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Signals use met1
+to met4, and the supplies are met5 straps that run to the west and east die
+edges. The views for the chip are built by ``make views`` in
+``build/views`` and are listed below. Figures in these notes come from the
+release run of ``runs/release-1.0.rst`` unless another run is named.
+
+=====================================  ==============================================
+View                                   File in ``build/views``
+=====================================  ==============================================
+GDS and DEF                            ``ppm_demapper.gds``, ``ppm_demapper.def``
+Netlist, without and with supplies     ``ppm_demapper.v``, ``ppm_demapper.pg.v``
+LEF abstract                           ``ppm_demapper.lef``
+Liberty models by mode and corner      ``ppm_demapper.MODE.CORNER.lib`` (also in
+                                       ``lib/``)
+Parasitics by corner                   ``ppm_demapper.CORNER.spef``
+Constraints by mode and corner         ``ppm_demapper.MODE.CORNER.sdc``
+=====================================  ==============================================
+
+The modes are ``func`` and ``shift``, and the corners are ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95. ``check_lef`` holds the abstract to the DEF,
+and ``check_timing_model`` times every port on each model against the flat
+routed block with its parasitics, within 10 ps.
+
+2. Pins
+=======
+
+The slot inputs are on the west edge and the decision link on the east edge,
+both on met3 in one run of 2.72 um pitch centred on the channel between the
+macro rows, in bit order from south to north. The AHB-Lite pins,
+``fabric_clk`` and ``fabric_rst_n`` are on the north edge on met2, and
+``core_clk``, ``core_rst_n`` and the test pins on the south edge, both over
+the gap between the middle and east macro columns. The pin table below is
+written from the routed DEF.
+
+.. include:: pins.rst
+
+3. Clocks
+=========
+
+``core_clk`` (12.5 ns) and ``fabric_clk`` (20 ns) are asynchronous. Both
+trees are built inside the block. The chip balances the slot binner and the
+decoder at one insertion figure, the mean over the binner and decoder port
+registers, which are built as two matched groups (block specification,
+section 7.3). The fabric side is balanced at the mean of ``fabric_clk``. The
+figures of the clock insertion check in functional mode are given below.
+
+==========  ============================  ==================  ==================
+Corner      Binner and decoder, ns        Groups apart, ps    ``fabric_clk``, ns
+==========  ============================  ==================  ==================
+ss          2.559                         51.8                1.267
+tt          1.414                         8.0                 0.694
+ff          0.936                         2.0                 0.466
+==========  ============================  ==================  ==================
+
+Every register of both groups lies within the 100 ps tolerance of its
+group mean at ss (block specification, section 7.3).
+The Liberty models carry these insertions in their port arcs, so a chip
+that times with the models needs no latency of its own for the block.
+
+4. Resets
+=========
+
+Each domain has its own active-low reset, asserted asynchronously and
+released synchronously to its own clock by the chip (block specification,
+section 5.2). Both must be held low for at least 16 cycles of the slower
+clock in their path, 320 ns. They can be asserted and released in any
+order. A core reset alone clears the whole core domain and returns the
+credits to 8, and the AHB slave answers every transfer with ERROR until it
+ends. A fabric reset alone clears the AHB slave and the fabric side of the
+bridge, and an access that the core has not yet taken is never performed.
+For up to three ``fabric_clk`` cycles around a core reset edge a host access
+can still get OKAY or wait states, and any such write is done whole and any
+such read is correct.
+
+5. Scan
+=======
+
+Scan uses ``sky130_fd_sc_hd__sdfrtp`` flops in eight chains, seven on
+``core_clk`` and one on ``fabric_clk``, so that no chain crosses clocks. The
+chains are given below.
+
+=========  ============  ==========
+Chain      Clock         Flops
+=========  ============  ==========
+0 to 6     core_clk      739 or 740
+7          fabric_clk    135
+=========  ============  ==========
+
+To shift, ``test_mode`` and ``scan_en`` are set to 1 and both resets are held
+at 1. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` forces
+every SRAM chip select inactive and opens every clock gate. Shift runs at
+40 ns on both clocks, and a chain is shifted by as many cycles as it has
+flops. Capture takes one cycle with ``scan_en`` at 0 and ``test_mode`` kept
+at 1. The ``scan_shift`` check shifts a pattern through each chain of the
+routed netlist and sees it come out after exactly the chain length.
+
+6. Modes and constraints
+========================
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1 and the resets are held inactive. Each mode has a constraint file for
+each corner, which sources no other file and gives the clocks, the
+uncertainties, the case analysis, and the port budgets as figures that
+already include the block's insertion at that corner. Its header states
+what it assumes. The port budgets of the specification are given below.
+
+==================================  ================  ================
+Ports (func)                        Input, ns         Output, ns
+==================================  ================  ================
+``slot_*``                          0 to 4.4          --
+``dec_*``                           0 to 6.2          0 to 6.2
+``ahb_*``                           0 to 9.0          0 to 10.0
+``core_rst_n``                      0 to 6.2          --
+``fabric_rst_n``                    0 to 9.0          --
+``scan_in``, ``scan_out``           0 to 6.2 (core),  0 to 6.2 (core),
+                                    0 to 9.0 (fabric) 0 to 10.0 (fabric)
+==================================  ================  ================
+
+In shift mode every port has 16 ns. The models' delay arcs are nominal and
+their check arcs hold the block's own derates, so the chip applies its 5%
+on-chip variation to the models as it does to its own cells.
+
+7. Power
+========
+
+The block takes its supplies on met5 only, as 45 ``VPWR`` and 45 ``VGND``
+straps 1.6 um wide on a 27.2 um pitch (``VGND`` from y = 24.48 um, ``VPWR``
+from y = 38.08 um), which run the full width of the die. The chip must join
+every strap at both ends on met5 at the west and east die edges. The static
+IR-drop run feeds the grid at exactly these 180 points, which are written
+from the routed layout into ``signoff/power_sources.toml``. The block used
+0.16% (2.9 mV) of the 3% budget at the sign-off's workload. There are no
+supply pins on the north or south edges or on met4.
+
+8. SRAM timing
+==============
+
+The SRAM macros have a typical view only. The block times them with delays
+derated late by 2.16 and early by 0.53 at every corner, the widest corner
+ratios of the kit's own cells at the SRAM pins, and with setup, hold and
+pulse checks scaled by 2.153 and negative holds taken as 0 (block
+specification, section 9.2). Paths through the SRAMs remain estimates. The
+chip sees no SRAM pin, since every SRAM is inside the block.
+
+9. Density, fill and antennas
+=============================
+
+The free sites of the core hold filler cells (``fill_1`` to ``fill_8``), and
+no decap cells. No metal fill was added, and the sign-off's DRC run did not
+check density. The chip must add metal fill over the block and check the
+density rules of the kit on the whole die. Antenna rules are repaired inside
+the block with ``diode_2`` cells and pass the sign-off's antenna check. The
+LEF abstract gives the gate and metal areas of every pin, so that the chip's
+router can repair the nets that it brings to the pins.
+
+10. Not checked
+===============
+
+The following were not checked by any run: density and metal fill, timing
+with the SRAMs at other than their typical view, the GDS, DEF and pin table
+of the views against the layout (they are copies), the netlist with
+supplies, and the switch of ``scan_en`` between shift and capture, which is
+timed in neither mode.
