@@ -237,13 +237,17 @@ signoff:
 # Release
 # =============================================================================
 
-# The release is built from a clean checkout into an empty build folder, and
-# passes only on the release verdict with nothing open.
+# The release is built from a clean checkout into an empty build folder. The
+# sign-off records its figures in one run, since a release run may not, and
+# the release run then compares with them and must pass with nothing open.
+RELEASE_OUT := build/signoff/release
+
 .PHONY: release
 
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has local changes"; exit 1; }
 	@test -z "$$(ls -A build/ 2>/dev/null)" || { echo "release: build/ is not empty"; exit 1; }
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_OUT=build/signoff/release
-
-include flow/views.mk
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_OUT=build/signoff/record
+	$(SIGNOFF) run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1; \
+	verdict=$$?; cat $(RELEASE_OUT).log; \
+	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
