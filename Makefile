@@ -251,3 +251,5 @@ release:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1; \
 	verdict=$$?; cat $(RELEASE_OUT).log; \
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
+
+include flow/views.mk
