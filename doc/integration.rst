@@ -112,17 +112,17 @@ uncertainties, the case analysis, and the port budgets as figures that
 already include the block's insertion at that corner. Its header states
 what it assumes. The port budgets of the specification are given below.
 
-==================================  ================  ================
-Ports (func)                        Input, ns         Output, ns
-==================================  ================  ================
-``slot_*``                          0 to 4.4          --
-``dec_*``                           0 to 6.2          0 to 6.2
-``ahb_*``                           0 to 9.0          0 to 10.0
-``core_rst_n``                      0 to 6.2          --
-``fabric_rst_n``                    0 to 9.0          --
-``scan_in``, ``scan_out``           0 to 6.2 (core),  0 to 6.2 (core),
-                                    0 to 9.0 (fabric) 0 to 10.0 (fabric)
-==================================  ================  ================
+==================================  ==================  ==================
+Ports (func)                        Input, ns           Output, ns
+==================================  ==================  ==================
+``slot_*``                          0 to 4.4            --
+``dec_*``                           0 to 6.2            0 to 6.2
+``ahb_*``                           0 to 9.0            0 to 10.0
+``core_rst_n``                      0 to 6.2            --
+``fabric_rst_n``                    0 to 9.0            --
+``scan_in``, ``scan_out``           0 to 6.2 (core),    0 to 6.2 (core),
+                                    0 to 9.0 (fabric)   0 to 10.0 (fabric)
+==================================  ==================  ==================
 
 In shift mode every port has 16 ns. The models' delay arcs are nominal and
 their check arcs hold the block's own derates, so the chip applies its 5%

@@ -24,6 +24,7 @@ place-5     b1e5710  placement   +0.015       +7.647     0.000   +0.238   not ru
 route-5     b1e5710  routed      +0.145       (met)      0.000   +0.136   none      0     492,357
 synth-c     82b25cd  synthesis   +0.06 est.   --         --      --       --        --    30,528 cells
 closure     32f9299  routed      +0.195       (met)      0.000   +0.130   none      0     481,750
+release     a072994  routed      +0.195       (met)      0.000   +0.130   none      0     481,750
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
