@@ -137,7 +137,8 @@ check_floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ENV) CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR) scripts/check_floorplan.tcl
 
 # A macro turned the wrong way must fail the check, and so must a west pin
-# moved beside a macro, both for its place and for its order.
+# moved beside a macro, both for its place and for its order, and a frozen
+# outline one site wider than the placed core.
 check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 	sed -e '/ $(SRAM_NAME) + FIXED /s/ ) N + HALO/ ) FS + HALO/' $(FLOW_RESULTS)/3_place.def \
 	  > $(FLOW_RESULTS)/bad_orientation.def
@@ -154,7 +155,12 @@ check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 	fi
 	grep 'FAIL slot_counts\[1\] lies at y 200.00 um, outside the channel' $(FLOW_RESULTS)/bad_pin.log
 	grep 'FAIL slot_counts\[1\] stands south of slot_counts\[0\]' $(FLOW_RESULTS)/bad_pin.log
-	@echo "check_floorplan refused both bad floorplans, as it must"
+	if $(FLOW_ENV) FROZEN_CORE="4030 453" CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR) scripts/check_floorplan.tcl \
+	    > $(FLOW_RESULTS)/bad_outline.log 2>&1; then \
+	  echo "check_floorplan passed a core one site off the frozen outline"; exit 1; \
+	fi
+	grep 'FAIL core .* is not the frozen' $(FLOW_RESULTS)/bad_outline.log
+	@echo "check_floorplan refused the three bad floorplans, as it must"
 
 place_image: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -exit -no_init scripts/place_image.tcl

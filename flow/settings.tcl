@@ -62,7 +62,8 @@ set cell_allowance      0.46
 
 # Core of the RTL freeze outline in sites and rows, die 1,873.58 x 1,253.92 um
 # (block specification, section 9.1). Empty to size the core from the netlist.
-set frozen_core         {4029 453}
+# The floorplan check's bad-input test overrides it from the environment.
+set frozen_core         [setting_from_env FROZEN_CORE {4029 453}]
 
 # die margin in y and x, 4 rows and 22 sites
 set core_margin         {10.88 10.12}
