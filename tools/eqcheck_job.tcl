@@ -6,7 +6,7 @@
 proc usage {} {
   puts stderr "usage: eqcheck_job.tcl -work DIR -top T -reference REF.v \[-reference-form words|cells\]"
   puts stderr "         -netlist NET.v \[-stages DIR\] -lib LIB.. -clock NAME.. \[-constant NAME=VALUE..\]"
-  puts stderr "         \[-remove-port NAME..\] \[-budget SECONDS\]"
+  puts stderr "         \[-remove-port NAME..\] \[-remove-reference-port NAME..\] \[-budget SECONDS\]"
   exit 2
 }
 
@@ -19,6 +19,7 @@ set libraries {}
 set clocks {}
 set constants {}
 set removed_ports {}
+set removed_reference_ports {}
 
 foreach {flag value} $argv {
   switch -- $flag {
@@ -33,6 +34,7 @@ foreach {flag value} $argv {
     -clock          { lappend clocks $value }
     -constant       { lappend constants $value }
     -remove-port    { lappend removed_ports $value }
+    -remove-reference-port { lappend removed_reference_ports $value }
     default         { usage }
   }
 }
@@ -86,20 +88,31 @@ if {$form eq "words"} {
 }
 
 # Ports that only the netlist has, such as scan outputs, become plain wires.
-set netlist [read_text [dict get $options netlist]]
-foreach port $removed_ports {
-  if {![regexp -line "^\\s*output\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;" $netlist]} {
-    puts stderr "eqcheck_job: the netlist has no output $port"
+# A reference of library cells may lose such ports too.
+proc remove_ports {text ports} {
+  foreach port $ports {
+    if {![regexp -line "^\\s*output\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;" $text]} {
+      puts stderr "eqcheck_job: the netlist has no output $port"
+      exit 1
+    }
+    regsub -line "^(\\s*)output(\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;)" $text {\1wire\2} text
+    set header_end [string first ";" $text]
+    set header [string range $text 0 $header_end]
+    regsub "\[(,\]\\s*$port\\s*(?=\[,)\])" $header {} header
+    regsub {\(\s*,} $header ( header
+    set text $header[string range $text [expr {$header_end + 1}] end]
+  }
+  return $text
+}
+
+write_text $work/in/netlist.v [remove_ports [read_text [dict get $options netlist]] $removed_ports]
+if {[llength $removed_reference_ports] > 0} {
+  if {$form ne "cells"} {
+    puts stderr "eqcheck_job: only a reference of library cells can lose ports"
     exit 1
   }
-  regsub -line "^(\\s*)output(\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;)" $netlist {\1wire\2} netlist
-  set header_end [string first ";" $netlist]
-  set header [string range $netlist 0 $header_end]
-  regsub "\[(,\]\\s*$port\\s*(?=\[,)\])" $header {} header
-  regsub {\(\s*,} $header ( header
-  set netlist $header[string range $netlist [expr {$header_end + 1}] end]
+  write_text $work/in/reference.v [remove_ports [read_text $work/in/reference.v] $removed_reference_ports]
 }
-write_text $work/in/netlist.v $netlist
 
 set hints {}
 if {[dict get $options stages] ne ""} {
