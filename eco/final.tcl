@@ -1,0 +1,17 @@
+# -----------------------------------------------------------------------------
+# final.tcl : ECO database, DEF and netlist with their checks
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_physical
+read_def $eco_dir/eco_3_splice.def
+
+check_placement -verbose
+check_antennas -report_file $eco_dir/final_antennas.rpt
+drt::check_drc -output_file $eco_dir/final_drc.rpt
+
+write_db  $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
