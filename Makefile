@@ -255,6 +255,8 @@ decap: $(FLOW_RESULTS)/final.odb
 
 # Nine decap cells in ten taken out, the layout before decap, and a DEF
 # that is not there must each fail the check.
+DECAP_BARE_DEF ?= $(FLOW_RESULTS)/6_1_eco.def
+
 decap_test: $(FLOW_RESULTS)/final.odb
 	@mkdir -p $(FAULTS_DIR)
 	awk 'NR == FNR { if ($$1 == "-" && $$2 ~ /^decap_/ && ++seen % 10) dropped++; next } \
@@ -262,7 +264,7 @@ decap_test: $(FLOW_RESULTS)/final.odb
 	     $$1 == "-" && $$2 ~ /^decap_/ && ++count % 10 { next } 1' \
 	    $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.def > $(FAULTS_DIR)/thinned_decap.def
 	$(call must_fail,decap,thinned_decap,DECAP_DEF=$(FAULTS_DIR)/thinned_decap.def,FAIL total .* is under)
-	$(call must_fail,decap,no_decap,DECAP_DEF=$(FLOW_RESULTS)/6_1_eco.def,FAIL no decap cells)
+	$(call must_fail,decap,no_decap,DECAP_DEF=$(DECAP_BARE_DEF),FAIL no decap cells)
 	$(call must_fail,decap,missing_def,DECAP_DEF=$(FAULTS_DIR)/missing.def,FAIL DEF cannot be read)
 
 # =============================================================================

@@ -62,6 +62,11 @@ $(FLOW_RESULTS)/$(SRAM_NAME).lef: $(SRAM_LEF_KIT)
 # Stages
 # ============================================================================
 
+# A layout made elsewhere, such as an ECO of the routed database, is taken
+# as it stands with LAYOUT_FIXED set: no stage rule is defined then, and the
+# views, GDS and checks read what FLOW_RESULTS holds.
+ifeq ($(LAYOUT_FIXED),)
+
 # $(call layout_stage,RESULT,SCRIPT,LOG,INPUTS) makes RESULT.odb from SCRIPT.
 # A content stamp of the script, the shared settings and the inputs decides
 # whether the stage runs again, so a touched file alone starts nothing.
@@ -100,6 +105,8 @@ $(FLOW_RESULTS)/report_place.sha: FORCE $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/report_place.txt: $(FLOW_RESULTS)/report_place.sha
 	$(call run_stage,report_place,report_place)
+
+endif
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -147,15 +154,19 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 # Checks and pictures
 # ============================================================================
 
-check_floorplan: $(FLOW_RESULTS)/3_place.odb
-	$(FLOW_ENV) CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR) scripts/check_floorplan.tcl
+# The placed DEF, or the final one of a layout taken as it stands
+FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
+PLACED_STAGE   = $(if $(LAYOUT_FIXED),,$(FLOW_RESULTS)/3_place.odb)
+
+check_floorplan: $(PLACED_STAGE)
+	$(FLOW_ENV) CHECK_DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
 # A macro turned the wrong way must fail the check, and so must a west pin
 # moved beside a macro, both for its place and for its order, a frozen
 # outline one site wider than the placed core, and the spare group nearest
 # the die centre moved into the south-west corner.
-check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
-	sed -e '/ $(SRAM_NAME) + FIXED /s/ ) N + HALO/ ) FS + HALO/' $(FLOW_RESULTS)/3_place.def \
+check_floorplan_test: $(PLACED_STAGE)
+	sed -e '/ $(SRAM_NAME) + FIXED /s/ ) N + HALO/ ) FS + HALO/' $(FLOORPLAN_DEF) \
 	  > $(FLOW_RESULTS)/bad_orientation.def
 	if $(FLOW_ENV) CHECK_DEF=$(FLOW_RESULTS)/bad_orientation.def $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_RESULTS)/bad_orientation.log 2>&1; then \
@@ -163,14 +174,14 @@ check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 	fi
 	grep FAIL $(FLOW_RESULTS)/bad_orientation.log
 	sed -e '/^ *- slot_counts\[1\] /,/ ;$$/s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* )/\1 ( \2 200000 )/' \
-	    $(FLOW_RESULTS)/3_place.def > $(FLOW_RESULTS)/bad_pin.def
+	    $(FLOORPLAN_DEF) > $(FLOW_RESULTS)/bad_pin.def
 	if $(FLOW_ENV) CHECK_DEF=$(FLOW_RESULTS)/bad_pin.def $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_RESULTS)/bad_pin.log 2>&1; then \
 	  echo "check_floorplan passed slot_counts[1] beside a macro"; exit 1; \
 	fi
 	grep 'FAIL slot_counts\[1\] lies at y 200.00 um, outside the channel' $(FLOW_RESULTS)/bad_pin.log
 	grep 'FAIL slot_counts\[1\] stands south of slot_counts\[0\]' $(FLOW_RESULTS)/bad_pin.log
-	if $(FLOW_ENV) FROZEN_CORE="4030 453" CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR) scripts/check_floorplan.tcl \
+	if $(FLOW_ENV) FROZEN_CORE="4030 453" CHECK_DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_RESULTS)/bad_outline.log 2>&1; then \
 	  echo "check_floorplan passed a core one site off the frozen outline"; exit 1; \
 	fi
@@ -181,7 +192,7 @@ check_floorplan_test: $(FLOW_RESULTS)/3_place.odb
 	     NR == FNR { next } \
 	     $$1 == "-" && $$5 == "FIXED" && index($$2, group) == 1 { $$7 = 20000; $$8 = 20000; moved++ } { print } \
 	     END { if (moved == 0) exit 1 }' \
-	    $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.def > $(FLOW_RESULTS)/bad_spares.def \
+	    $(FLOORPLAN_DEF) $(FLOORPLAN_DEF) > $(FLOW_RESULTS)/bad_spares.def \
 	  || { echo "check_floorplan_test: no spare group to move"; exit 1; }
 	if $(FLOW_ENV) CHECK_DEF=$(FLOW_RESULTS)/bad_spares.def $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_RESULTS)/bad_spares.log 2>&1; then \
@@ -199,12 +210,15 @@ SPARE_PLAN   := $(strip $(call setting,spare_planned_cells))
 COUNT_SPARES  = $(PYTHON) scripts/count_cells.py --planned $(SPARE_PLAN) --spare-prefix $(SPARE_PREFIX) \
                 --spare-share $(SPARE_SHARE)
 
-count_spares: $(FLOW_RESULTS)/3_place.odb
-	$(COUNT_SPARES) $(FLOW_RESULTS)/3_place.v
+SPARES_NETLIST    ?= $(FLOW_RESULTS)/3_place.v
+NO_SPARES_NETLIST ?= $(FLOW_RESULTS)/3_1_global_place.v
+
+count_spares: $(PLACED_STAGE)
+	$(COUNT_SPARES) $(SPARES_NETLIST)
 
 # The netlist before the spare stage holds none and must fail.
-count_spares_test: $(FLOW_RESULTS)/3_place.odb
-	if $(COUNT_SPARES) $(FLOW_RESULTS)/3_1_global_place.v > $(FLOW_RESULTS)/no_spares.log 2>&1; then \
+count_spares_test: $(PLACED_STAGE)
+	if $(COUNT_SPARES) $(NO_SPARES_NETLIST) > $(FLOW_RESULTS)/no_spares.log 2>&1; then \
 	  echo "count_spares passed a netlist without spares"; exit 1; \
 	fi
 	grep 'spares: FAIL, no instance named $(SPARE_PREFIX)' $(FLOW_RESULTS)/no_spares.log
@@ -235,7 +249,7 @@ define clock_insertion_fault_tcl
 source flow/settings.tcl
 read_liberty $$slow_lib
 read_liberty $$sram_lib
-read_db $(FLOW_RESULTS)/4_cts.odb
+read_db $(INSERTION_TREE_ODB)
 set clock_pins [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $$pin}]
 foreach pin [get_fanin -to [get_ports dec_valid] -startpoints_only -flat] {
   if {[get_full_name $$pin] in $$clock_pins} {
@@ -260,7 +274,9 @@ endef
 
 # A limit below the built tree, a tolerance of 1 ps and one delayed decoder
 # register must each fail the check.
-clock_insertion_test: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/4_cts.odb
+INSERTION_TREE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+
+clock_insertion_test: $(FLOW_RESULTS)/final.odb $(INSERTION_TREE_ODB)
 	$(call insertion_must_fail,low,INSERTION_ODB=$< INSERTION_LIMIT=1.0,FAIL)
 	$(call insertion_must_fail,tight,INSERTION_ODB=$< INSERTION_TOLERANCE=0.001,matched group means differ)
 	$(file > $(FLOW_RESULTS)/clock_insertion_fault.tcl,$(clock_insertion_fault_tcl))
