@@ -317,3 +317,4 @@ release:
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
 
 include flow/views.mk
+include eco/eco.mk

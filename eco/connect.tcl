@@ -6,10 +6,26 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 # The routed database of release 1.1 by default. The placed one, with the
-# scan link that the routed one took, serves the equivalence proof.
+# scan link from the gate map of the routed one, serves the equivalence
+# proof.
 set start_stage [setting_from_env ECO_START final]
 set output      [setting_from_env ECO_OUTPUT eco_1_connect]
-set scan_before [setting_from_env ECO_SCAN_BEFORE ""]
+set scan_from   [setting_from_env ECO_SCAN_FROM ""]
+
+set scan_before ""
+if {$scan_from ne ""} {
+  set file [open $scan_from]
+  foreach line [split [read $file] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "scan link"} {
+      set scan_before [string map {\\ ""} [lindex $fields 1]]
+    }
+  }
+  close $file
+  if {$scan_before eq ""} {
+    error "$scan_from holds no scan link"
+  }
+}
 
 read_libraries
 read_db $results_dir/$start_stage.odb
@@ -105,15 +121,43 @@ proc repeated_nets {net} {
   return $found
 }
 
-# The copy of a net in true polarity whose driver stands nearest to inst
+# Every net that carries the value of net, or its complement, upstream and
+# downstream through buffers and inverters, as {net polarity}.
+proc equal_nets {net} {
+  set polarity 1
+  set depth 0
+  while {1} {
+    set inst [[driver_of $net] getInst]
+    if {![is_repeater $inst] || [string match *dly* [master_of $inst]] || [incr depth] > 16} {
+      break
+    }
+    set polarity [expr {[is_inverter $inst] ? !$polarity : $polarity}]
+    set net [pin_net $inst A]
+  }
+  return [lmap entry [repeated_nets $net] {
+    lassign $entry copy sense
+    list $copy [expr {$sense == $polarity}]
+  }]
+}
+
+# The copy of a net in true polarity whose driver stands nearest to inst,
+# leaving out nets on a port where there is another
 proc nearest_copy {net inst} {
   set best ""
   set best_distance 0
-  foreach entry [repeated_nets $net] {
+  set copies [lmap entry [repeated_nets $net] {
     lassign $entry copy polarity
-    if {!$polarity} {
-      continue
-    }
+    if {!$polarity} continue
+    set copy
+  }]
+  set inside [lmap copy $copies {
+    if {[llength [$copy getBTerms]] > 0} continue
+    set copy
+  }]
+  if {[llength $inside] > 0} {
+    set copies $inside
+  }
+  foreach copy $copies {
     set length [distance [[driver_of $copy] getInst] $inst]
     if {$best eq "" || $length < $best_distance} {
       set best $copy
@@ -233,19 +277,67 @@ dict for {name flags} $pending_free {
 if {$pending_gate eq ""} {
   error "no and gate joins the inverted table and survivor request flags"
 }
-set register_off ""
+set pending [lmap entry [repeated_nets [pin_net $pending_gate X]] {
+  lassign $entry copy polarity
+  if {$polarity} continue
+  $copy getName
+}]
+
+# The register window is the other input of the or gate that joins the
+# pending term, inverted.
+set window_off ""
 foreach entry [repeated_nets [pin_net $pending_gate X]] {
   lassign $entry copy polarity
   foreach iterm [signal_loads $copy] {
-    if {!$polarity && [string match *__or2_* [master_of [$iterm getInst]]]} {
-      lappend register_off [pin_net [$iterm getInst] X]
+    set inst [$iterm getInst]
+    if {!$polarity && [string match *__or2_* [master_of $inst]]} {
+      foreach pin {A B} {
+        if {[[pin_net $inst $pin] getName] ni $pending} {
+          lappend window_off [pin_net $inst $pin]
+        }
+      }
     }
   }
 }
-if {[llength $register_off] != 1} {
-  error "[llength $register_off] or gates take the inverted pending term"
+if {[llength $window_off] != 1} {
+  error "[llength $window_off] or gates join the pending term with the window"
 }
-set register_off [lindex $register_off 0]
+set window [lmap entry [equal_nets [lindex $window_off 0]] {
+  lassign $entry copy polarity
+  if {$polarity} continue
+  $copy getName
+}]
+
+# STATUS selected in the register window: the and gate of the select and the
+# window, which also reads sticky bits 9 to 11
+set status_window ""
+foreach iterm [signal_loads $status_select] {
+  set inst [$iterm getInst]
+  if {[string match *__and2_* [master_of $inst]]} {
+    foreach pin {A B} {
+      if {[[pin_net $inst $pin] getName] in $window} {
+        lappend status_window [pin_net $inst X]
+      }
+    }
+  }
+}
+if {[llength $status_window] != 1} {
+  error "[llength $status_window] and gates join the STATUS select with the window"
+}
+set status_window [lindex $status_window 0]
+
+# The strobe of a STATUS write is the and of the select with the register
+# write, whose copy nearest to the next-state group is tapped.
+set strobe_gate [[driver_of $status_write] getInst]
+set register_write ""
+foreach pin {A B} {
+  if {[pin_net $strobe_gate $pin] ne $status_select} {
+    set register_write [pin_net $strobe_gate $pin]
+  }
+}
+if {$register_write eq ""} {
+  error "the STATUS write strobe is not the and of the select with a write"
+}
 
 # Read data bit 12 leaves its last logic gate and passes repeaters on its way
 # to the response register of the bridge.
@@ -264,11 +356,19 @@ while {[is_repeater [[driver_of $read_data] getInst]]} {
 if {$inverted} {
   error "read data bit 12 reaches the response register inverted"
 }
-set read_data_loads [signal_loads $read_data]
-if {[llength $read_data_loads] != 1} {
-  error "read data bit 12 has [llength $read_data_loads] loads before its repeaters"
+
+# The last gate is an o21ai whose A1 input is the pending term, so that its
+# output is ~((pending | A2) & B1). With A2 held low by the STATUS term, the
+# output rises only while no table or survivor read is pending, which adds
+# the bit under the full select without loading the gate's weak output.
+set read_gate [[driver_of $read_data] getInst]
+if {![string match *__o21ai_* [master_of $read_gate]]} {
+  error "read data bit 12 leaves [master_of $read_gate], not an o21ai"
 }
-set read_data_load [lindex $read_data_loads 0]
+if {[[pin_net $read_gate A1] getName] ni $pending} {
+  error "read data bit 12 is not gated by the pending term on A1"
+}
+set read_term [pin_net $read_gate A2]
 
 # =============================================================================
 # Spare cells
@@ -297,8 +397,12 @@ if {$clock_port ne "core_clk"} {
   error "spare flop [$flop getName] is on $clock_port, not core_clk"
 }
 
-set wire_data [nearest_copy [pin_net [register "u_host_bridge.core_write_data\[12\]\$_DFF_P_"] Q] \
+# the copies of the decision and write data bits nearest to their gates
+set dec_valid   [nearest_copy $dec_valid [spare $event_group nand]]
+set dec_erasure [nearest_copy $dec_erasure [spare $event_group nand]]
+set wire_data   [nearest_copy [pin_net [register "u_host_bridge.core_write_data\[12\]\$_DFF_P_"] Q] \
   [spare $next_group nand]]
+set register_write [nearest_copy $register_write [spare $next_group nand]]
 
 # =============================================================================
 # Gate map
@@ -374,72 +478,92 @@ foreach {group kind} $event_repeaters {
   set event_net $next
 }
 
-set event [new_net ${net_prefix}event]
+# The STATUS decode nets are driven by small gates, so only one of them is
+# tapped, by the gate of the flop's group that stands nearest, and repeated
+# copies travel on.
+set state        [new_net ${net_prefix}state]
+set state_copy   [new_net ${net_prefix}state_copy]
+set selected_n   [new_net ${net_prefix}selected_n]
+set selected     [new_net ${net_prefix}selected]
+set read_n       [new_net ${net_prefix}read_n]
+set read_term_gated [new_net ${net_prefix}read_term]
+set event        [new_net ${net_prefix}event]
+set keep         [new_net ${net_prefix}keep]
+set clear        [new_net ${net_prefix}clear]
+set held         [new_net ${net_prefix}held]
+set next_n       [new_net ${net_prefix}next_n]
+set next         [new_net ${net_prefix}next]
+
+set gate [spare $flop_group inv0]
+hook $gate A $status_window
+hook $gate Y $selected_n
+record "STATUS selected, inverted" $gate {A Y}
+
+# The xor with one input tied high serves as an inverter.
+set gate [spare $flop_group xor]
+hook $gate A $selected_n
+hook $gate B [pin_net [spare $flop_group tie] HI]
+hook $gate X $selected
+record "STATUS selected" $gate {A B X}
+
+set gate [spare $flop_group buf]
+hook $gate A $state
+hook $gate X $state_copy
+record "bit 12 repeated" $gate {A X}
+
+# read: bit 12 set and STATUS selected holds the read term low
+set gate [spare $flop_group nand]
+hook $gate A $state
+hook $gate B $selected
+hook $gate Y $read_n
+record "bit 12 read, inverted" $gate {A B Y}
+
+set gate [spare $read_group mux]
+hook $gate A1 $read_term
+hook $gate S $read_n
+hook $gate X $read_term_gated
+hook $read_gate A2 $read_term_gated
+record "read term" $gate {A0 A1 S X}
+
+# next state: event | (bit & ~(STATUS selected & register write & data 12))
 set gate [spare $next_group inv0]
 hook $gate A $event_net
 hook $gate Y $event
 record event $gate {A Y}
 
-# next state: event | (bit & ~(status write & write data 12))
-set state [new_net ${net_prefix}state]
-set keep  [new_net ${net_prefix}keep]
-set held  [new_net ${net_prefix}held]
-set next_n [new_net ${net_prefix}next_n]
-set next  [new_net ${net_prefix}next]
-
 set gate [spare $next_group nand]
-hook $gate A $status_write
+hook $gate A $register_write
 hook $gate B $wire_data
 hook $gate Y $keep
-record keep $gate {A B Y}
+record "write of data 12, inverted" $gate {A B Y}
+
+set gate [spare $next_group nor]
+hook $gate A $selected_n
+hook $gate B $keep
+hook $gate Y $clear
+record clear $gate {A B Y}
 
 set gate [spare $next_group mux]
-hook $gate A1 $state
-hook $gate S $keep
+hook $gate A0 $state_copy
+hook $gate S $clear
 hook $gate X $held
 record held $gate {A0 A1 S X}
 
-set gate [spare $next_group nor]
+set gate [spare $flop_group nor]
 hook $gate A $event
 hook $gate B $held
 hook $gate Y $next_n
-record next_n $gate {A B Y}
+record "next state, inverted" $gate {A B Y}
 
-set gate [spare $next_group inv1]
+set gate [spare $flop_group inv1]
 hook $gate A $next_n
 hook $gate Y $next
-record next $gate {A Y}
+record "next state" $gate {A Y}
 
 # register, reset with the other sticky bits
 hook $flop D $next
 hook $flop RESET_B $sticky_reset
 hook $flop Q $state
-
-# read: bit 12 of STATUS joins read data bit 12 under the full select
-set read_n [new_net ${net_prefix}read_n]
-set read   [new_net ${net_prefix}read]
-set data   [new_net ${net_prefix}read_data]
-
-set gate [spare $flop_group nand]
-hook $gate A $state
-hook $gate B $status_select
-hook $gate Y $read_n
-record read_n $gate {A B Y}
-
-set gate [spare $flop_group nor]
-hook $gate A $read_n
-hook $gate B $register_off
-hook $gate Y $read
-record read $gate {A B Y}
-
-set gate [spare $read_group mux]
-set high [pin_net [spare $read_group tie] HI]
-hook $gate A0 $read_data
-hook $gate A1 $high
-hook $gate S $read
-hook $gate X $data
-hook [$read_data_load getInst] [[$read_data_load getMTerm] getName] $data
-record "read data" $gate {A0 A1 S X}
 
 # =============================================================================
 # Scan

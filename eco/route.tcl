@@ -171,7 +171,8 @@ if {[llength [$block getInsts]] != $cells} {
 
 set unrouted {}
 dict for {name flag} $changed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted $name
   }
 }

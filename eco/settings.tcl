@@ -6,18 +6,17 @@ set eco_dir        [setting_from_env ECO_DIR build/eco/flow]
 set net_prefix     erasure_sent_
 
 # Groups along the channel from the decision link to the STATUS registers.
-# The first forms the event, and each later one repeats it, so that no
-# segment is longer than the route limit below. The buffer output of group
-# 45 has no free access under the held wiring, so its inverters serve.
-set event_group     47
-set event_repeaters {45 inverters 44 buffer 43 buffer}
+# The first forms the event beside the erasure register, and each later one
+# repeats it, so that no segment is longer than the route limit below.
+set event_group     34
+set event_repeaters {33 buffer 32 buffer 31 buffer 30 buffer 29 buffer}
 
 # next state, on the way of the event
-set next_group     42
+set next_group      42
 
-# flop and read term, beside the STATUS registers
-set flop_group     41
-set read_group     41
+# flop and STATUS read term, beside the STATUS registers and their decode
+set flop_group      41
+set read_group      41
 
 # longest route from a driver to the next gate of the event, in um
 set segment_limit  250.0

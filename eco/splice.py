@@ -69,7 +69,7 @@ def main():
             sys.exit(f"splice: FAIL net {name} is missing from a DEF")
         first, last = routed_entries[name]
         entry = routed[first:last + 1]
-        if not any("ROUTED" in line for line in entry):
+        if not any("ROUTED" in line for line in entry) and pins(entry).count("(") > 1:
             sys.exit(f"splice: FAIL net {name} has no wiring in {options.routed}")
         base_first, base_last = base_entries[name]
         if any("ROUTED" in line for line in base[base_first:base_last + 1]):
