@@ -136,13 +136,14 @@ SCAN_OUTPUTS   := scan_out
 EQ_LIBRARIES    = -lib $(SLOW_LIB) $(call memory_column,3,-lib)
 EQ_CLOCKS       = $(foreach clock,$(DESIGN_CLOCKS),-clock $(clock))
 
-# $(call equivalence,NAME,NETLIST,REFERENCE_FLAGS,JOB_FLAGS)
+# $(call equivalence,NAME,NETLIST,REFERENCE_FLAGS,JOB_FLAGS[,RTL]) proves a
+# netlist equal to the RTL, the design's own unless RTL names other files.
 define equivalence
 	@rm -rf $(EQ_DIR)/$(1).pass $(EQ_DIR)/$(1)
 	@mkdir -p $(EQ_DIR)
 	$(GATESYN) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) $(call memory_column,3,--lib) $(3) \
 	    --threads $(THREADS) -o $(EQ_DIR)/$(1).reference.v --findings $(EQ_DIR)/$(1).reference.v.findings \
-	    $(DESIGN_FILES)
+	    $(if $(5),$(5),$(DESIGN_FILES))
 	$(TCLSH) tools/eqcheck_job.tcl -work $(EQ_DIR)/$(1) -top $(DESIGN_TOP) \
 	    -reference $(EQ_DIR)/$(1).reference.v -netlist $(2) -stages $(SYNTH_STAGES) \
 	    $(EQ_LIBRARIES) $(EQ_CLOCKS) -budget $(EQ_BUDGET) $(4)
@@ -158,6 +159,20 @@ define layout_job
 	$(TCLSH) tools/eqcheck_job.tcl -work $(EQ_DIR)/$(1) -top $(DESIGN_TOP) \
 	    -reference $(2) -reference-form cells -netlist $(3) \
 	    $(EQ_LIBRARIES) $(EQ_CLOCKS) -budget $(EQ_BUDGET)
+endef
+
+# $(call eq_prove,NAME) runs a laid-out job, which passes only on exit 0.
+eq_prove = cd -P $(EQ_DIR)/$(1) && $(EQCHECK) --config job.yaml
+
+# $(call eq_refuse,NAME,CHECK) runs a laid-out job on a bad input, which
+# passes only on exit 1, since an undecided proof (exit 2) has found nothing.
+define eq_refuse
+	@cd -P $(EQ_DIR)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -m 1 'suspect: ' eqcheck.out; grep 'Verdict:' eqcheck.out; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "$(2): the bad input ended in exit $$status, log in $(EQ_DIR)/$(1)"; exit 1; \
+	  fi
+	@echo "$(2): refused the bad input, as it must"
 endef
 
 EQ_SYNTH_INPUTS  = $(SYNTH_NETLIST) $(SYNTH_STAGES)/ladder.txt $(DESIGN_FILES) $(MEMORY_LIST) tools/eqcheck_job.tcl
