@@ -25,7 +25,7 @@ ECO_CHECK_VARS  = $(ECO_LAYOUT_VARS) CHECKS_NETLIST=$(ECO_RESULTS)/final.v CHECK
                   SPARES_NETLIST=$(ECO_RESULTS)/final.v NO_SPARES_NETLIST=$(FLOW_RESULTS)/3_1_global_place.v \
                   DECAP_BARE_DEF=$(FLOW_RESULTS)/6_1_eco.def INSERTION_TREE_ODB=$(FLOW_RESULTS)/4_cts.odb
 
-.PHONY: eco eco_sources eco_synth eco_layout eco_views eco_copy_views equivalence-eco equivalence-eco_test
+.PHONY: eco eco_sources eco_synth eco_layout eco_copy_views eco_paths equivalence-eco equivalence-eco_test
 
 eco: eco_synth eco_layout
 	$(MAKE) --no-print-directory gds views power_sources $(ECO_LAYOUT_VARS)
@@ -95,6 +95,18 @@ $(ECO_RESULTS)/final.odb: $(ECO_BUILD)/layout.sha
 endif
 
 eco_layout: $(ECO_RESULTS)/final.odb
+
+# Paths of the change on the sign-off's parasitics, setup side at ss and
+# hold side at ff
+ECO_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics
+
+eco_paths:
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  $(ECO_ENV) ECO_PATHS_SPEF=$(ECO_PATHS_SPEF) ECO_PATHS_CORNER=$$corner $(PNR) eco/paths.tcl \
+	    > $(ECO_RESULTS)/eco_paths_$$corner.log 2>&1; status=$$?; \
+	  grep '^eco_paths: ' $(ECO_RESULTS)/eco_paths_$$corner.log || tail -5 $(ECO_RESULTS)/eco_paths_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 # The views of release 1.2 in eco/views are compared with the built ones at
 # sign-off, so they are copied over after each ECO layout that changes them.

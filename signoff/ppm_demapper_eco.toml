@@ -14,12 +14,15 @@ gds = "build/eco/flow/final.gds"
 # -----------------------------------------------------------------------------
 
 # The change is made in metal alone on the rebuilt routed database of
-# release 1.1, on spare cells that stand in it.
+# release 1.1, on spare cells that stand in it. The check holds the layers
+# listed here unchanged. The change is wired in met1, met2 and met3 with
+# their vias, and each new contact onto a cell pin brings its li1 pad, so
+# li1 is left out of the list; the cells' own li1 is held by base_layers.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
-reason = "ERASURE_SENT is wired on spare cells in met1 to met3 and their contacts and vias, so that met4, met5, the grid and every layer below met1 stay as in release 1.1"
+layers = ["via3", "met4", "via4", "met5"]
+reason = "ERASURE_SENT is wired on spare cells in met1 to met3 with their contacts and vias, so that met4, met5, the grid and every cell stay as in release 1.1"
 
 # No cell comes, goes, moves or changes size.
 [[goal]]
@@ -38,11 +41,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Nets of the gate map in the block specification: 14 new nets, 9 nets
-# that lose a pin and are routed anew, and 8 nets tapped by a branch.
+# Nets of the gate map in the block specification: 18 new nets, 11 nets
+# that lose a pin and are routed anew (nine spare tie nets, the read term
+# and one scan link), and 7 nets tapped by a branch of new wire.
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 36
 
 # -----------------------------------------------------------------------------
 # Power
