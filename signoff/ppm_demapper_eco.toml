@@ -76,3 +76,20 @@ built = "build/eco/views/ppm_demapper.pins.rst"
 [[rebuilt]]
 committed = "eco/views/spares.rst"
 built = "build/eco/views/ppm_demapper.spares.rst"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/withdrawn_macro.patch"
+command = "make -f tools/tools.mk synth"
+says = "not in the memory list"
+
+# The bench runs on the patched copy of the RTL, which is made again from
+# the faulty RTL.
+[[fault]]
+name = "short_stamp_ring_ages"
+patch = "tests/faults/short_stamp_ring.patch"
+build = "make eco_sources"
+fails = "bench:run/test=ages"
