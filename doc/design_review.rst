@@ -396,3 +396,62 @@ team. The findings below are fixed on the frozen RTL and outline in release
        fabric reset shared the removal repair's delay cells and fell to
        0.167 ns.
      - ``worst_paths``: crossings 2.4 ns and more at ss; ``release-1.1``
+
+6. Findings on the release 1.2 plan
+===================================
+
+The plan for release 1.2 (``STATUS.ERASURE_SENT`` as a metal-only change on
+the spare cells of release 1.1) was read against the requirements before
+the ECO was written. The findings below are fixed in the plan, and the
+test or run named last in each row covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``dec_erasure`` holds its value between decisions, so an event taken
+       from it alone sets the bit on an idle link; and one gate cannot
+       carry the event some 900 um across the channel within the slew
+       limit and the antenna ratio, with no diode to add.
+     - serious
+     - The event is ``dec_valid`` and ``dec_erasure``, formed beside the
+       decision link and repeated in every group along the channel, no
+       more than 250 um apart (11.5).
+     - bench run ``resets``: erasure decisions, an idle link and then a
+       clear that takes; the ECO sign-off's ``electrical`` and
+       ``antenna``; ``release-1.2``
+   * - M2
+     - A read term ORed into read data bit 12 under the STATUS select
+       alone sets the bit in a table or survivor read whose low address
+       bits equal those of STATUS (0x1004, say), a case that the proof
+       compares from every start state.
+     - serious
+     - The term enters only with the register window and the STATUS
+       offset selected and no table or survivor read pending, through the
+       A2 input of the last gate of read data bit 12, whose A1 is the
+       pending term (11.3).
+     - ``equivalence-eco`` and ``equivalence-eco_test`` (one spare
+       connection swapped); the sign-off's ``equiv`` and ``rtl``
+   * - M3
+     - One set of committed views cannot equal both the rebuilt 1.1 layout
+       and the ECO layout, so one configuration would fail ``rebuilt``.
+     - moderate
+     - Release 1.1 keeps its views in ``lib/``, ``doc/pins.rst`` and
+       ``doc/spares.rst``, and release 1.2 has its own in ``eco/views``,
+       each named by the ``[[rebuilt]]`` entries of its configuration.
+     - ``make signoff`` and ``make signoff-1.1`` in the release session;
+       ``release-1.2``
+   * - M4
+     - A spare flop taken into use and stitched into a chain changes that
+       chain's length, which the chip's test program must know.
+     - moderate
+     - The integration notes give the chain lengths of both releases:
+       chain 3 grows from 739 to 740 flops in release 1.2 (section 5).
+     - ``scan_shift`` on the ECO netlist, and ``scan_shift_test`` (a cut
+       link); ``release-1.2``

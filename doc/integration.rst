@@ -87,14 +87,19 @@ such read is correct.
 
 Scan uses ``sky130_fd_sc_hd__sdfrtp`` flops in eight chains, seven on
 ``core_clk`` and one on ``fabric_clk``, so that no chain crosses clocks. The
-chains are given below.
+chains of each release are given below. In release 1.2 the spare flop that
+holds ``STATUS.ERASURE_SENT`` joins chain 3, which the chip's test program
+must shift one cycle longer.
 
-=========  ============  ==========
-Chain      Clock         Flops
-=========  ============  ==========
-0 to 6     core_clk      739 or 740
-7          fabric_clk    135
-=========  ============  ==========
+=========  ============  ============  ============
+Chain      Clock         Flops, 1.1    Flops, 1.2
+=========  ============  ============  ============
+0          core_clk      739           739
+1, 2       core_clk      740           740
+3          core_clk      739           740
+4 to 6     core_clk      740           740
+7          fabric_clk    135           135
+=========  ============  ============  ============
 
 To shift, ``test_mode`` and ``scan_en`` are set to 1 and both resets are held
 at 1. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` forces
@@ -229,15 +234,20 @@ brings to the pins.
 Spare groups stand fixed over the logic for metal-only changes. Each holds
 a scan flop, two inverters, a NAND, a NOR, a multiplexer, an XOR and a
 buffer, with a tie cell that holds their inputs. The spare flops hang on
-leaf buffers of the clock trees but stand on no scan chain, so a change
-that takes one leaves the chains and their lengths as they are. Every
-register lies within 100 um of a group (block specification, section 7.4).
-A metal-only change takes a spare's inputs off its tie net and wires them
-and its output in metal and vias alone, so the base layers stay as they
-are. The groups, their clocks and their places in the routed layout are
-given below.
+leaf buffers of the clock trees. A spare flop not in use stands on no scan
+chain, and a change that takes one stitches it into the nearest chain,
+which lengthens that chain by one (section 5). Every register lies within
+100 um of a group (block specification, section 7.4). A metal-only change
+takes a spare's inputs off its tie net and wires them and its output in
+metal and vias alone, so the base layers stay as they are.
 
-.. include:: spares.rst
+Release 1.2 takes 17 gates and one flop in groups 29 to 34, 41 and 42 for
+``STATUS.ERASURE_SENT`` (block specification, section 11). The groups, their
+clocks, their places in the routed layout and the cells in use in release
+1.2 are given below. The spare table of release 1.1, with no cell in use,
+is kept beside the views of that release.
+
+.. include:: ../eco/views/spares.rst
 
 11. Not checked
 ===============
@@ -245,6 +255,5 @@ given below.
 The following were not checked by any run: timing with the chip's own
 metal fill, crosstalk, timing with the SRAMs at other than their typical
 view, the GDS, DEF and pin table of the views against the layout (they are
-copies), the netlist with supplies, a metal-only change made with the spare
-cells, and the switch of ``scan_en`` between shift and capture, which is
-timed in neither mode.
+copies), the netlist with supplies, and the switch of ``scan_en`` between
+shift and capture, which is timed in neither mode.

@@ -89,8 +89,8 @@ Offset  Register                  Access  Reset    Description
                                                    [18:16] AVERAGE_SHIFT k
 0x04    ``STATUS``                RO/W1C  0x2      [0] ENABLED, [1] FLUSHED (RO); [8]
                                                    SHORT_SYMBOL, [9] EXTRA_BEAT, [10]
-                                                   CREDIT_OVERFLOW, [11] BLOCK_DROPPED (sticky,
-                                                   write 1 to clear)
+                                                   CREDIT_OVERFLOW, [11] BLOCK_DROPPED, [12]
+                                                   ERASURE_SENT (sticky, write 1 to clear)
 0x08    ``SYMBOL_COUNT``          RO/WC   0        complete symbols taken
 0x0C    ``DECISION_COUNT``        RO/WC   0        decisions sent on ``dec_valid``
 0x10    ``SHORT_COUNT``           RO/WC   0        short symbols
@@ -104,6 +104,21 @@ Offset  Register                  Access  Reset    Description
 
 Counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
 value (WC). ``STATUS.FLUSHED`` is 1 after reset, since nothing is stored.
+
+The sticky bits of ``STATUS`` are set by their events, cleared by a write of
+1 to the bit and by ``core_rst_n``, and kept through ``fabric_rst_n``.
+``STATUS.ERASURE_SENT`` (bit 12, from release 1.2) is set by every decision
+that leaves on the decision link with its erasure flag, that is every core
+cycle in which ``dec_valid`` and ``dec_erasure`` are both 1. Because
+``dec_erasure`` holds its value between decisions, it sets nothing alone,
+and the decisions of a dropped block never leave the link. The host can
+read the bit as a link-quality alarm without reading the counters.
+
+A sticky bit is loaded at the core clock edge that ends the cycle of its
+event. A register read samples the register in the core cycle after the
+core takes the request from the bridge, so a read that the core takes in
+the cycle of the decision's ``dec_valid``, or later, returns
+``ERASURE_SENT`` at 1, and a read taken one cycle earlier returns 0.
 ``DEAD_TIME`` and ``AVERAGE_SHIFT`` read back as written and reach the
 pipeline only when a stream starts (section 6).
 
@@ -155,8 +170,8 @@ credit returned while a decision is sent    both counted
 credit returned with 8 held                 count stays 8, ``CREDIT_OVERFLOW`` set
 counter event and clearing write, same      the write wins; the event is not counted
 cycle
-sticky status event and its W1C write,      the event wins; the bit stays set
-same cycle
+sticky status event and its W1C write,      the event wins; the bit stays set (bits 8 to
+same cycle                                  12, ``ERASURE_SENT`` included)
 ``CTRL.ENABLE`` set before ``FLUSHED``      the undecided tail is discarded, and only
                                             blocks already committed are sent (section 6)
 ==========================================  ===================================================

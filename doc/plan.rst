@@ -624,12 +624,13 @@ clock pin is joined to the port before the tree is built, so the flop gets
 a ``clkbuf_4`` leaf like the other free registers. The placed design has 58
 spare flops on ``core_clk`` and 3 on ``fabric_clk``, beside the AHB slave.
 
-Spare flops stand on no scan chain. A fix that takes a flop rewires its
-data pins, and on a chain that would cut the chain and change its length
-and every pattern. Off the chains, the eight chains keep their lengths
-whatever spares are used, and a flop taken into use is scanned only if the
-fix stitches it. The gates and ties carry ``dont_touch``. The flops do not,
-because the clock tree builder stops on a ``dont_touch`` flop.
+Spare flops stand on no scan chain until a fix takes one. On a chain a
+spare would hold an unused bit in every pattern, and the chains keep their
+lengths for every fix that takes no flop. A fix that takes a flop stitches
+it into the chain that passes nearest, as the requirement of full scan asks,
+which lengthens that chain by one (section 11.5). The gates and ties carry
+``dont_touch``. The flops do not, because the clock tree builder stops on a
+``dont_touch`` flop.
 
 8. Floorplan
 ============
@@ -896,3 +897,133 @@ fails on a DEF that it cannot read or that holds no decap cell.
 The RTL is frozen at the commit that carries this section, with the outline
 of section 9.1. A later change to the RTL needs a reason from a report, a
 review or a failing test.
+
+11. Release 1.2: ERASURE_SENT
+=============================
+
+11.1 Function
+-------------
+
+Release 1.2 adds ``STATUS.ERASURE_SENT``, bit 12, a sticky bit set by every
+decision that leaves on the decision link with its erasure flag and cleared
+by a write of 1, with the event winning over a clear in the same cycle, as
+for bits 8 to 11 (interface document, sections 4 and 5.2). Nothing else
+changes. The bit is added after the base layers of release 1.1 were frozen,
+so it is made in metal alone on spare cells of the routed database of 1.1.
+
+11.2 Method
+-----------
+
+The RTL, the bench, the model and the layout's scripts stay at release 1.1,
+so that make rebuilds the routed database of 1.1. The change stands in
+``eco/``: patches of the RTL, the model and the bench, which make applies to
+a copy under ``build/``, and the ECO stages, which find every object by
+query on the rebuilt database. The patched RTL is synthesized on its own,
+and that netlist is the reference of the ECO netlist. The stages are
+listed below.
+
+=================  ===========================================================
+Stage              Work
+=================  ===========================================================
+connect            finds the taps and the spares, rewires them as the gate
+                   map gives, and drops the wiring of every net that is new or
+                   loses a pin
+route              routes those nets, and a branch from each tapped net's
+                   nearest wire to its new pins, on met1 to met3 in a scratch
+                   database that holds every other net as special wiring
+splice             copies the new wiring into the connected database
+final              checks routing rules and antenna ratios, and fails on any
+                   fault, then writes the database, DEF and netlist
+placed             makes the same connections on the placed database of 1.1,
+                   with the scan link of the routed one, for the proof
+=================  ===========================================================
+
+No repair runs in the stages, and the router's antenna cure is left out,
+since both add cells. No cell is added, removed, moved or resized.
+
+11.3 Logic
+----------
+
+The bit takes one spare flop, reset with the other sticky bits. Its next
+state is ``event | (bit & ~clear)``, where the event is ``dec_valid`` and
+``dec_erasure`` of the decision link's output registers, and the clear is
+the STATUS select in the register window, the register write and write
+data bit 12. The decode nets of STATUS are driven by size-1 gates, which
+reach 0.65 ns of slew at ss with a branch of 90 um, so the design taps only
+the and of the select with the window, from the inverter of the group
+nearest to it (35 um of branch), and passes its copies on. The write
+strobe is taken from its ``buf_6`` copy, and write data bit 12 from its
+``buf_8`` copy.
+
+Read data bit 12 leaves an ``o21ai`` whose A1 input is the pending table or
+survivor read, so that its output is ``~((pending | A2) & B1)``. The STATUS
+term ``bit & select & window`` holds A2 low, which adds the bit to read data
+only where no table or survivor read is pending, and leaves the gate's weak
+output as it was. An ``xor2`` with one input tied high serves as an
+inverter where the flop's group has no inverter left.
+
+11.4 Gate map
+-------------
+
+The gate map uses 17 spare gates and one spare flop in eight groups. It
+creates 18 nets, routes 11 existing nets anew because they lose a pin
+(nine spare tie nets, the read term ``_24716_`` and one scan link), and
+taps 7 existing nets with a branch of new wire, 36 nets in all. Net names
+are those of the rebuilt netlist of release 1.1, which the ECO's queries
+find by function. The map is given in the following table.
+
+=====================  ===============  ==================================================
+Term                   Spare            Pins
+=====================  ===============  ==================================================
+event, inverted        ``spare_34``     nand: A ``dec_valid`` (``net80912``), B
+                                        ``dec_erasure`` (``net77799``)
+event repeaters        ``spare_33`` to  buf in each: ``erasure_sent_event_n_0`` to
+                       ``spare_29``     ``erasure_sent_event_n_5``
+event                  ``spare_42``     inv0: A ``erasure_sent_event_n_5``
+write of data 12,      ``spare_42``     nand: A register write (``net61284``), B write
+inverted                                data 12 (``net59226``)
+clear                  ``spare_42``     nor: A ``erasure_sent_selected_n``, B
+                                        ``erasure_sent_keep``
+held bit               ``spare_42``     mux: S ``erasure_sent_clear``, A0 bit copy, A1 tied
+                                        low
+next state, inverted   ``spare_41``     nor: A ``erasure_sent_event``, B
+                                        ``erasure_sent_held``
+next state             ``spare_41``     inv1: A ``erasure_sent_next_n``, Y flop D
+bit 12                 ``spare_41``     flop: D ``erasure_sent_next``, Q
+                                        ``erasure_sent_state``, RESET_B ``net63365``,
+                                        SCE ``net58420``, SCD from the chain
+STATUS selected,       ``spare_41``     inv0: A select and window (``_24680_``)
+inverted
+STATUS selected        ``spare_41``     xor: A ``erasure_sent_selected_n``, B tied high
+bit 12 copy            ``spare_41``     buf: A ``erasure_sent_state``
+bit 12 read, inverted  ``spare_41``     nand: A ``erasure_sent_state``, B
+                                        ``erasure_sent_selected``
+read term              ``spare_41``     mux: S ``erasure_sent_read_n``, A1 ``_24716_``, A0
+                                        tied low, X to A2 of the read data ``o21ai``
+=====================  ===============  ==================================================
+
+11.5 Wiring, layers and scan
+----------------------------
+
+The event runs about 900 um from the decision link to the STATUS registers
+along the channel. A ``buf_2`` holds about 280 um of met3 within the 0.5 ns
+slew limit at ss, and a long met3 run on a small gate breaks the antenna
+ratio, which no diode may mend here, so the event is repeated in every
+group along the way, no more than 250 um apart. The new wiring is on met1
+to met3 with their contacts and vias. Every new contact onto a cell pin
+brings its li1 pad inside the pin. Met4, met5, the grid and every cell stay
+as in release 1.1, which the sign-off's frozen check holds.
+
+The flop joins the chain link that it lengthens least, before
+``u_control_registers.g_counter[2].value[14]``, on ``core_clk`` chain 3,
+which grows from 739 to 740 flops. Chain nets with wire on met4 are passed
+over, since met4 stays as it is.
+
+11.6 Timing
+-----------
+
+The change is timed on the sign-off's parasitics, since the flow's
+extraction reads about 0.18 ns below the sign-off's at ss. The new paths
+and their slack are given in the release record. The event path has more
+than 5 ns of setup slack at ss, and the shortest new hold path, the scan
+link out of the flop, keeps over 0.2 ns at ff in shift mode.

@@ -17,11 +17,12 @@ ECO_SCRIPTS  := eco/connect.tcl eco/route.tcl eco/splice.py eco/final.tcl eco/se
 ECO_NEXT_GROUP := $(shell awk '$$1 == "set" && $$2 == "next_group" { print $$3 }' eco/settings.tcl)
 
 # Variables that point the checks, views and GDS at the ECO layout, which
-# they take as it stands
+# they take as it stands. The floorplan check reads the change as made on
+# the placed database, at the stage at which it reads release 1.1.
 ECO_LAYOUT_VARS = FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) LAYOUT_FIXED=1
 ECO_CHECK_VARS  = $(ECO_LAYOUT_VARS) CHECKS_NETLIST=$(ECO_RESULTS)/final.v CHECKS_DEF=$(ECO_RESULTS)/final.def \
                   CHECKS_DIR=$(ECO_BUILD)/checks CHECKS_RTL="$(ECO_RTL)" RING_RTL="$(ECO_RTL)" \
-                  BENCH_FILES="$(ECO_BENCH)" FLOORPLAN_DEF=$(ECO_RESULTS)/final.def \
+                  BENCH_FILES="$(ECO_BENCH)" FLOORPLAN_DEF=$(ECO_RESULTS)/eco_placed.def \
                   SPARES_NETLIST=$(ECO_RESULTS)/final.v NO_SPARES_NETLIST=$(FLOW_RESULTS)/3_1_global_place.v \
                   DECAP_BARE_DEF=$(FLOW_RESULTS)/6_1_eco.def INSERTION_TREE_ODB=$(FLOW_RESULTS)/4_cts.odb
 

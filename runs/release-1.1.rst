@@ -81,6 +81,14 @@ shift    tt_025C_1v80    +7.966       +8.378       +0.260       +0.249
 shift    ff_n40C_1v95    +9.683       +9.994       +0.137       +0.131
 =======  ==============  ===========  ===========  ===========  ===========
 
+Correction, added with release 1.2: the 1.1 column above gives the setup
+and hold items, not the worst of every check as the paragraph before the
+table says. The worst of every check, from ``scripts/slack_table.py`` on
+the same report, is +2.796 ns at func tt and +3.017 ns at func ff on the
+late side (recovery of ``fabric_rst_n`` into ``u_fabric_reset_core``) and
++0.493 ns at func ss on the early side (removal). Every other entry of the
+column is also the worst of every check.
+
 Hold at ff is +0.12995 ns against +0.13035 ns in 1.0, on the same kind of
 path (``ahb_hwdata[26]`` into ``u_host_bridge.core_write_data[26]``). The
 path is an input port straight into a register, above the 0.10 ns hold

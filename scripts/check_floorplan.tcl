@@ -165,6 +165,25 @@ proc is_tie_net {net} {
   return 0
 }
 
+# A spare is in use once a change takes one of its inputs off the tie cell
+# or its output to a load.
+proc spare_in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 1
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "CLK" && ![is_tie_net $net]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clearance     [expr {round($pin_clearance * $dbu)}]
 set checked_pins  0
 set edge_ties     0
@@ -402,7 +421,7 @@ proc chain_loads {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[is_flop [$inst getMaster]] && ![is_spare $inst]} {
+  if {[is_flop [$inst getMaster]] && (![is_spare $inst] || [spare_in_use $inst])} {
     incr scan_flops
     if {[$inst findITerm SCD] eq "NULL"} {
       fail "[$inst getName] is no scan flop"
@@ -444,8 +463,8 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     }
     set last [lindex $flops 0]
     incr length
-    if {[is_spare $last]} {
-      fail "chain $index runs through the spare flop [$last getName]"
+    if {[is_spare $last] && ![spare_in_use $last]} {
+      fail "chain $index runs through the spare flop [$last getName], which is not in use"
     }
     dict set clocks [clock_port_of [$last findITerm CLK]] 1
     if {$length > $scan_flops} {
@@ -582,6 +601,7 @@ if {[llength $far] > 10} {
 # Spare flops hang on one of the two trees, a flop on fabric_clk lies
 # within reach of a fabric_clk register, and each scan input is tied.
 set spare_clocks [dict create core_clk 0 fabric_clk 0]
+set spare_flops_used 0
 foreach flop $spare_flops {
   set clock [clock_port_of [$flop findITerm CLK]]
   if {![dict exists $spare_clocks $clock]} {
@@ -604,17 +624,18 @@ foreach flop $spare_flops {
       fail "spare flop [$flop getName] is on fabric_clk, but no fabric_clk register lies within $spare_reach um"
     }
   }
+  if {[spare_in_use $flop]} {
+    incr spare_flops_used
+    continue
+  }
   foreach pin {SCD SCE D} {
     set net [[$flop findITerm $pin] getNet]
     if {$net eq "NULL" || ![is_tie_net $net]} {
       fail "spare flop [$flop getName] has $pin on no tie cell"
     }
   }
-  set q [[$flop findITerm Q] getNet]
-  if {$q ne "NULL" && [llength [$q getITerms]] + [llength [$q getBTerms]] > 1} {
-    fail "spare flop [$flop getName] drives [$q getName]"
-  }
 }
+puts "spare flops in use: $spare_flops_used, on the chains as counted above"
 puts "spare flops: [dict get $spare_clocks core_clk] on core_clk, [dict get $spare_clocks fabric_clk] on fabric_clk"
 if {[dict get $spare_clocks fabric_clk] < $spare_fabric_min} {
   fail "[dict get $spare_clocks fabric_clk] spare flops on fabric_clk, planned at least $spare_fabric_min"

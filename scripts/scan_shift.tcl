@@ -76,12 +76,19 @@ proc scan_loads {net} {
   return $loads
 }
 
-# Spare flops stand off the chains, with their scan inputs tied.
+# Spare flops stand off the chains, with their scan inputs tied, until a
+# change takes one into use and stitches it.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[is_flop [$inst getMaster]] && ![is_spare $inst]} {
-    incr scan_flops
+  if {![is_flop [$inst getMaster]]} {
+    continue
   }
+  set scan_in [$inst findITerm SCD]
+  if {[is_spare $inst] && [$scan_in getNet] ne "NULL" &&
+      [string match "${spare_prefix}*" [[$scan_in getNet] getName]]} {
+    continue
+  }
+  incr scan_flops
 }
 if {$scan_flops == 0} {
   puts "scan_shift: FAIL no flops in $netlist_file"
