@@ -8,11 +8,14 @@ HESSITE-PPMD slot demapper: integration notes
 ``ppm_demapper`` is a flat hard block of 1,873.58 by 1,253.92 um on sky130hd,
 with six ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Signals use met1
 to met4, and the supplies are met5 straps that run to the west and east die
-edges. The views for the chip are built by ``make views`` in
-``build/views`` and are listed below. Figures in these notes come from the
-``signoff-11`` run of ``make signoff`` on the layout of release 1.1, which
-the release run of ``runs/release-1.1.rst`` rebuilt and repeated, unless
-another run is named.
+edges. Release 1.2 is release 1.1 with ``STATUS.ERASURE_SENT`` added in
+metal on spare cells, with the same cells, pins, grid and clock trees. The
+views of release 1.2 are built by ``make eco`` in ``build/eco/views``, and
+those of release 1.1 by ``make views`` in ``build/views``, with the same
+file names, which are listed below. Figures in these notes come from the
+``signoff-12`` run of ``make signoff`` on the ECO layout of release 1.2,
+unless another run is named; where a figure of 1.2 equals that of 1.1, the
+1.1 run is named.
 
 =====================================  ==============================================
 View                                   File in ``build/views``
@@ -21,7 +24,7 @@ GDS and DEF                            ``ppm_demapper.gds``, ``ppm_demapper.def`
 Netlist, without and with supplies     ``ppm_demapper.v``, ``ppm_demapper.pg.v``
 LEF abstract                           ``ppm_demapper.lef``
 Liberty models by mode and corner      ``ppm_demapper.MODE.CORNER.lib`` (also in
-                                       ``lib/``)
+                                       ``eco/views`` for 1.2 and ``lib/`` for 1.1)
 Parasitics by corner                   ``ppm_demapper.CORNER.spef``
 Constraints by mode and corner         ``ppm_demapper.MODE.CORNER.sdc``
 =====================================  ==============================================
@@ -144,7 +147,8 @@ from y = 38.08 um), which run the full width of the die. The chip must join
 every strap at both ends on met5 at the west and east die edges. The static
 IR-drop run feeds the grid at exactly these 180 points, which are written
 from the routed layout into ``signoff/power_sources.toml``. The block used
-0.16% (2.9 mV) of the 3% budget at the sign-off's workload. There are no
+0.16% (2.9 mV) of the 3% budget at the sign-off's workload, in both
+releases. There are no
 supply pins on the north or south edges or on met4.
 
 The free sites of the standard-cell rows hold 31,144 decap cells
@@ -194,6 +198,10 @@ The decap cells raise li1 from 19.3% in release 1.0, and the block holds
 every 100 um tile of its rows under 55% li1 (block specification, section
 9.7), so that the cover stays under the ceiling in any window the chip may
 use.
+
+The density and fill figures below were measured on the layout of release
+1.1. Release 1.2 adds 2.6 mm of wire on met1 to met3 (2,270,088 um in all
+against 2,267,480 um), about 0.1% of the wire of the block, and no cell.
 
 The timing cost of fill was measured by laying the sky130hd platform's
 density fill over a scratch copy of the routed block and timing func mode
