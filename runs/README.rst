@@ -27,10 +27,16 @@ closure     32f9299  routed      +0.195       (met)      0.000   +0.130   none  
 release     a072994  routed      +0.195       (met)      0.000   +0.130   none      0     481,750
 signoff-11  b2df290  routed      +0.253       (met)      0.000   +0.130   none      0     490,890
 release-11  01fd00e  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
+signoff-12  3cde997  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
+base-12     9c0d2d3  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
-its last two fixes (section 2 of ``first_signoff.rst``).
+its last two fixes (section 2 of ``first_signoff.rst``). ``signoff-12`` is
+``make signoff`` of release 1.2 on the ECO layout, whose sign-off failed
+only ``record`` (no row for the ECO yet), and ``base-12`` is
+``make signoff-1.1`` on the rebuilt 1.1 database, which ended in SIGNOFF
+PASS with 32 checks passed.
 
 2. Records
 ==========
@@ -52,5 +58,7 @@ its last two fixes (section 2 of ``first_signoff.rst``).
   beside those of 1.0.
 - ``worst_paths-1.1.txt``: an excerpt of the reports of ``make worst_paths``
   in that run.
-- ``layout.png``: the routed layout of ``signoff-11``, the layout of
-  release 1.1, written by ``make final_image``.
+- ``eco-1.2.rst``: the ECO of release 1.2, its gate map, nets and layers,
+  and every attempt that failed.
+- ``layout.png``: the routed ECO layout of ``signoff-12``, the layout of
+  release 1.2, written by ``make final_image`` with the ECO results.
