@@ -447,33 +447,33 @@ proc record {term inst pins} {
   lappend ::gate_map $entry
 }
 
+# $role of spare group $group takes the nets of connections, a list of pin
+# and net, and enters the gate map as term.
+proc wire {group role term connections} {
+  set gate [spare $group $role]
+  foreach {pin net} $connections {
+    hook $gate $pin $net
+  }
+  set pins [lmap iterm [$gate getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    [$iterm getMTerm] getName
+  }]
+  record $term $gate $pins
+}
+
 # event: a decision sent with its erasure flag, repeated along the channel
 set event_net [new_net ${net_prefix}event_n_0]
-set gate [spare $event_group nand]
-hook $gate A $dec_valid
-hook $gate B $dec_erasure
-hook $gate Y $event_net
-record event_n $gate {A B Y}
+wire $event_group nand event_n [list A $dec_valid B $dec_erasure Y $event_net]
 
 set index 0
 foreach {group kind} $event_repeaters {
   set next [new_net ${net_prefix}event_n_[incr index]]
   if {$kind eq "buffer"} {
-    set gate [spare $group buf]
-    hook $gate A $event_net
-    hook $gate X $next
-    record "event_n repeater" $gate {A X}
+    wire $group buf "event_n repeater" [list A $event_net X $next]
   } else {
-    set middle [new_net ${net_prefix}event_[incr index -1]]
-    incr index
-    set gate [spare $group inv0]
-    hook $gate A $event_net
-    hook $gate Y $middle
-    record "event_n repeater" $gate {A Y}
-    set gate [spare $group inv1]
-    hook $gate A $middle
-    hook $gate Y $next
-    record "event_n repeater" $gate {A Y}
+    set middle [new_net ${net_prefix}event_[expr {$index - 1}]]
+    wire $group inv0 "event_n repeater" [list A $event_net Y $middle]
+    wire $group inv1 "event_n repeater" [list A $middle Y $next]
   }
   set event_net $next
 }
@@ -481,89 +481,34 @@ foreach {group kind} $event_repeaters {
 # The STATUS decode nets are driven by small gates, so only one of them is
 # tapped, by the gate of the flop's group that stands nearest, and repeated
 # copies travel on.
-set state        [new_net ${net_prefix}state]
-set state_copy   [new_net ${net_prefix}state_copy]
-set selected_n   [new_net ${net_prefix}selected_n]
-set selected     [new_net ${net_prefix}selected]
-set read_n       [new_net ${net_prefix}read_n]
-set read_term_gated [new_net ${net_prefix}read_term]
-set event        [new_net ${net_prefix}event]
-set keep         [new_net ${net_prefix}keep]
-set clear        [new_net ${net_prefix}clear]
-set held         [new_net ${net_prefix}held]
-set next_n       [new_net ${net_prefix}next_n]
-set next         [new_net ${net_prefix}next]
+foreach name {state state_copy selected_n selected read_n read_term event keep clear held next_n next} {
+  set eco_net($name) [new_net ${net_prefix}$name]
+}
+set high [pin_net [spare $flop_group tie] HI]
 
-set gate [spare $flop_group inv0]
-hook $gate A $status_window
-hook $gate Y $selected_n
-record "STATUS selected, inverted" $gate {A Y}
+wire $flop_group inv0 "STATUS selected, inverted" [list A $status_window Y $eco_net(selected_n)]
 
 # The xor with one input tied high serves as an inverter.
-set gate [spare $flop_group xor]
-hook $gate A $selected_n
-hook $gate B [pin_net [spare $flop_group tie] HI]
-hook $gate X $selected
-record "STATUS selected" $gate {A B X}
-
-set gate [spare $flop_group buf]
-hook $gate A $state
-hook $gate X $state_copy
-record "bit 12 repeated" $gate {A X}
+wire $flop_group xor "STATUS selected" [list A $eco_net(selected_n) B $high X $eco_net(selected)]
+wire $flop_group buf "bit 12 repeated" [list A $eco_net(state) X $eco_net(state_copy)]
 
 # read: bit 12 set and STATUS selected holds the read term low
-set gate [spare $flop_group nand]
-hook $gate A $state
-hook $gate B $selected
-hook $gate Y $read_n
-record "bit 12 read, inverted" $gate {A B Y}
-
-set gate [spare $read_group mux]
-hook $gate A1 $read_term
-hook $gate S $read_n
-hook $gate X $read_term_gated
-hook $read_gate A2 $read_term_gated
-record "read term" $gate {A0 A1 S X}
+wire $flop_group nand "bit 12 read, inverted" [list A $eco_net(state) B $eco_net(selected) Y $eco_net(read_n)]
+wire $read_group mux "read term" [list A1 $read_term S $eco_net(read_n) X $eco_net(read_term)]
+hook $read_gate A2 $eco_net(read_term)
 
 # next state: event | (bit & ~(STATUS selected & register write & data 12))
-set gate [spare $next_group inv0]
-hook $gate A $event_net
-hook $gate Y $event
-record event $gate {A Y}
-
-set gate [spare $next_group nand]
-hook $gate A $register_write
-hook $gate B $wire_data
-hook $gate Y $keep
-record "write of data 12, inverted" $gate {A B Y}
-
-set gate [spare $next_group nor]
-hook $gate A $selected_n
-hook $gate B $keep
-hook $gate Y $clear
-record clear $gate {A B Y}
-
-set gate [spare $next_group mux]
-hook $gate A0 $state_copy
-hook $gate S $clear
-hook $gate X $held
-record held $gate {A0 A1 S X}
-
-set gate [spare $flop_group nor]
-hook $gate A $event
-hook $gate B $held
-hook $gate Y $next_n
-record "next state, inverted" $gate {A B Y}
-
-set gate [spare $flop_group inv1]
-hook $gate A $next_n
-hook $gate Y $next
-record "next state" $gate {A Y}
+wire $next_group inv0 event [list A $event_net Y $eco_net(event)]
+wire $next_group nand "write of data 12, inverted" [list A $register_write B $wire_data Y $eco_net(keep)]
+wire $next_group nor clear [list A $eco_net(selected_n) B $eco_net(keep) Y $eco_net(clear)]
+wire $next_group mux held [list A0 $eco_net(state_copy) S $eco_net(clear) X $eco_net(held)]
+wire $flop_group nor "next state, inverted" [list A $eco_net(event) B $eco_net(held) Y $eco_net(next_n)]
+wire $flop_group inv1 "next state" [list A $eco_net(next_n) Y $eco_net(next)]
 
 # register, reset with the other sticky bits
-hook $flop D $next
+hook $flop D $eco_net(next)
 hook $flop RESET_B $sticky_reset
-hook $flop Q $state
+hook $flop Q $eco_net(state)
 
 # =============================================================================
 # Scan
@@ -623,9 +568,9 @@ set chain_net [pin_net $best SCD]
 set scan_enable [pin_net $best SCE]
 hook $flop SCD $chain_net
 hook $flop SCE $scan_enable
-hook $best SCD $state
+hook $best SCD $eco_net(state)
 record "sticky bit 12" $flop {D Q RESET_B CLK SCD SCE}
-lappend gate_map [list "scan link" [$best getName] [master_of $best] "SCD=[$state getName]"]
+lappend gate_map [list "scan link" [$best getName] [master_of $best] "SCD=[$eco_net(state) getName]"]
 puts [format "scan: %s joins the chain before %s, %.1f um longer" [$flop getName] [$best getName] \
   [expr {$best_cost / double($dbu)}]]
 
