@@ -29,6 +29,7 @@ signoff-11  b2df290  routed      +0.253       (met)      0.000   +0.130   none  
 release-11  01fd00e  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
 signoff-12  3cde997  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
 base-12     9c0d2d3  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
+release-12  8225153  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
@@ -46,8 +47,9 @@ PASS with 32 checks passed.
 - ``first_placement.rst``: outline, utilization and placed timing.
 - ``first_signoff.rst``: clock trees, routing and the whole sign-off runs,
   with the report of the passing run.
-- ``signoff.csv``: the figures of the release run of release 1.1, written
-  by the sign-off command with ``--record``.
+- ``signoff.csv``: the figures of the release runs of release 1.1
+  (``ppm_demapper``) and release 1.2 (``ppm_demapper-eco``), written by the
+  sign-off command with ``--record``.
 - ``closure.rst``: the layout with the fixes of the layout review, its
   trial layouts and the whole sign-off run on it.
 - ``release-1.0.rst``: the release run from a clean checkout.
@@ -60,5 +62,10 @@ PASS with 32 checks passed.
   in that run.
 - ``eco-1.2.rst``: the ECO of release 1.2, its gate map, nets and layers,
   and every attempt that failed.
+- ``release-1.2.rst``: the release run of release 1.2 from a clean
+  checkout beside the locked limits, with the 1.1 configuration in the same
+  session, and the figures of 1.2 beside those of 1.1.
+- ``eco_paths-1.2.txt`` and ``worst_paths-1.2.txt``: excerpts of the
+  reports of ``make eco_paths`` and ``make worst_paths`` in that run.
 - ``layout.png``: the routed ECO layout of ``signoff-12``, the layout of
   release 1.2, written by ``make final_image`` with the ECO results.

@@ -14,3 +14,18 @@ ppm_demapper,setup_slack_ns,0.253034
 ppm_demapper,synth_cells,30528
 ppm_demapper,timed_endpoints,29832
 ppm_demapper,wire_length_um,2.26748e+06
+ppm_demapper-eco,bench_latency_cycles,323
+ppm_demapper-eco,bench_symbol_cycles,5
+ppm_demapper-eco,cell_area_um2,490888
+ppm_demapper-eco,core_area_um2,2.28361e+06
+ppm_demapper-eco,die_area_um2,2.34932e+06
+ppm_demapper-eco,excepted_endpoints,1524
+ppm_demapper-eco,exceptions,26
+ppm_demapper-eco,hold_slack_ns,0.129955
+ppm_demapper-eco,max_delays_ns,12.5
+ppm_demapper-eco,period_ns,12.5
+ppm_demapper-eco,power_mw,56.8117
+ppm_demapper-eco,setup_slack_ns,0.253034
+ppm_demapper-eco,synth_cells,30521
+ppm_demapper-eco,timed_endpoints,29837
+ppm_demapper-eco,wire_length_um,2.27009e+06
