@@ -576,9 +576,10 @@ Spare cells let a logic fix found after the base layers are frozen be made
 in metal alone. They stand in groups, and each group holds the cells below
 in one row, fixed, with a ``conb_1`` tie cell that holds the inputs of the
 others. The flop's ``D``, ``SCD`` and ``SCE`` and every gate input are tied
-low, and ``RESET_B`` is tied high. Every output is open. The cells of a
-group are named ``spare_N_ROLE``, so that every script can find them. The
-kinds and their numbers are given in the following table.
+low, and ``RESET_B`` is tied high. Every output of a spare not in use is
+open. The cells of a group are named ``spare_N_ROLE``, so that every script
+can find them. The kinds and their numbers are given in the following
+table.
 
 =============================  ======  =========  =====
 Cell                           Role    Per group  Block

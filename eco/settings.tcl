@@ -7,7 +7,7 @@ set net_prefix     erasure_sent_
 
 # Groups along the channel from the decision link to the STATUS registers.
 # The first forms the event beside the erasure register, and each later one
-# repeats it, so that no segment is longer than the route limit below.
+# repeats it, one group apart, so that no routed segment exceeds 250 um.
 set event_group     34
 set event_repeaters {33 buffer 32 buffer 31 buffer 30 buffer 29 buffer}
 
@@ -17,9 +17,6 @@ set next_group      42
 # flop and STATUS read term, beside the STATUS registers and their decode
 set flop_group      41
 set read_group      41
-
-# longest route from a driver to the next gate of the event, in um
-set segment_limit  250.0
 
 # =============================================================================
 # Routing

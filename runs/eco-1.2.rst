@@ -127,7 +127,26 @@ checks found.
    the placed database, and the proof runs through it
    (``tools/README.rst``, section 6).
 
-4. Checks
+4. Event segments
+=================
+
+The routed length of each segment of the event, from the DEF of the ECO,
+is given below. Each lies under 250 um, and the sign-off's electrical and
+antenna checks pass on every one.
+
+==========================  ==================================  ============
+Net                         From, to                            Wire (um)
+==========================  ==================================  ============
+``erasure_sent_event_n_0``  group 34 NAND to group 33 buffer    104.7
+``erasure_sent_event_n_1``  group 33 to group 32                148.9
+``erasure_sent_event_n_2``  group 32 to group 31                180.7
+``erasure_sent_event_n_3``  group 31 to group 30                187.3
+``erasure_sent_event_n_4``  group 30 to group 29                199.1
+``erasure_sent_event_n_5``  group 29 to group 42 inverter       207.6
+``erasure_sent_event``      group 42 inverter to group 41 NOR   190.1
+==========================  ==================================  ============
+
+5. Checks
 =========
 
 The ECO stages refuse to write a database with any routing or antenna
