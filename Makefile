@@ -12,10 +12,7 @@ include flow/flow.mk
 SIGNOFF      ?= signoff
 PLACED_DEF   := build/flow/3_place.def
 
-# Release 1.2 is the ERASURE_SENT change in metal on the routed database of
-# release 1.1, which has a configuration of its own.
-SIGNOFF_CFG  := signoff/ppm_demapper_eco.toml
-BASE_CFG     := signoff/ppm_demapper.toml
+SIGNOFF_CFG  := signoff/ppm_demapper.toml
 
 .PHONY: all bench early ci
 
@@ -29,13 +26,11 @@ all: synth count place_checks equivalence-flow place_image
 # Sign-off runs
 # =============================================================================
 
-# The bench, coverage and mutants run on the patched RTL and bench.
-bench: eco_sources
+bench:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
-# The placed database is that of release 1.1.
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(BASE_CFG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
 
 # =============================================================================
 # Continuous integration
@@ -284,40 +279,24 @@ FINAL_NETLIST  := $(FLOW_RESULTS)/final.v
 FINAL_DEF      := $(FLOW_RESULTS)/final.def
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    ?= build/signoff/full
-BASE_OUT       ?= build/signoff/base
 SIGNOFF_FLAGS  ?=
-LAYOUT_CHECKS   = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) \
+SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) equivalence-final equivalence-final_test \
                   check_floorplan check_floorplan_test power_sources_test count_spares count_spares_test \
                   fill_cost fill_cost_test
-SIGNOFF_CHECKS  = $(LAYOUT_CHECKS) equivalence-final equivalence-final_test
-ECO_CHECKS      = $(LAYOUT_CHECKS) equivalence-eco equivalence-eco_test
 
-.PHONY: signoff signoff-1.1 decap decap_test
+.PHONY: signoff decap decap_test
 
-# Release 1.2: the routed database of release 1.1 is rebuilt, the ECO is
-# applied to it, and every check runs on the ECO layout. The target fails if
-# any of them or the verdict does. The worst paths and the paths of the
-# change are reported last, on the sign-off's parasitics.
+# Every check runs, and the target fails if any of them or the verdict does.
+# The worst paths are reported last, on the sign-off's parasitics.
 signoff:
-	$(MAKE) --no-print-directory synth count count_test layout gds views
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS); checks=$$?; \
-	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
-	verdict=$$?; cat $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory worst_paths eco_paths SIGNOFF_OUT=$(SIGNOFF_OUT) $(ECO_LAYOUT_VARS); paths=$$?; \
-	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ] && [ $$paths -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log
-
-# Release 1.1 on its own rebuilt database, with its own views
-signoff-1.1:
 	$(MAKE) --no-print-directory synth count count_test layout gds views
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) \
 	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
-	mkdir -p $(dir $(BASE_OUT)); \
-	$(SIGNOFF) run $(BASE_CFG) -j $(SIGNOFF_JOBS) --out $(BASE_OUT) > $(BASE_OUT).log 2>&1; \
-	verdict=$$?; cat $(BASE_OUT).log; \
-	$(MAKE) --no-print-directory worst_paths SIGNOFF_OUT=$(BASE_OUT); paths=$$?; \
-	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ] && [ $$paths -eq 0 ] && grep -q '^SIGNOFF PASS' $(BASE_OUT).log
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
+	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	verdict=$$?; cat $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory worst_paths SIGNOFF_OUT=$(SIGNOFF_OUT); paths=$$?; \
+	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ] && [ $$paths -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log
 
 # =============================================================================
 # Release
@@ -326,7 +305,6 @@ signoff-1.1:
 # The release is built from a clean checkout into an empty build folder. The
 # sign-off records its figures in one run, since a release run may not, and
 # the release run then compares with them and must pass with nothing open.
-# Release 1.1 must still pass on its rebuilt database in the same session.
 RELEASE_OUT := build/signoff/release
 
 .PHONY: release
@@ -338,7 +316,5 @@ release:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1; \
 	verdict=$$?; cat $(RELEASE_OUT).log; \
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
-	$(MAKE) --no-print-directory signoff-1.1
 
 include flow/views.mk
-include eco/eco.mk

@@ -47,6 +47,7 @@ module control_registers (
   input  logic        block_dropped,
   input  logic [4:0]  dropped_count,
   input  logic        credit_overflow,
+  input  logic        erasure_sent,
 
   // levels
   input  logic        flushed,
@@ -152,17 +153,17 @@ module control_registers (
   // Status
   // ---------------------------------------------------------------------------
 
-  // sticky bits 11:8, an event wins over its write-one-to-clear
-  logic [3:0] sticky;
-  logic [3:0] sticky_event;
-  logic [3:0] sticky_clear;
+  // sticky bits 12:8, an event wins over its write-one-to-clear
+  logic [4:0] sticky;
+  logic [4:0] sticky_event;
+  logic [4:0] sticky_clear;
 
-  assign sticky_event = {block_dropped, credit_overflow, extra_event, short_event};
-  assign sticky_clear = (register_write & (offset == STATUS)) ? core_write_data[11:8] : 4'd0;
+  assign sticky_event = {erasure_sent, block_dropped, credit_overflow, extra_event, short_event};
+  assign sticky_clear = (register_write & (offset == STATUS)) ? core_write_data[12:8] : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sticky <= 4'd0;
+      sticky <= 5'd0;
     end else begin
       sticky <= sticky_event | (sticky & ~sticky_clear);
     end
@@ -228,7 +229,7 @@ module control_registers (
   always_comb begin
     case (offset)
       CTRL:                register_value = {13'd0, ctrl_average_shift, 2'd0, ctrl_dead_time, 7'd0, enable};
-      STATUS:              register_value = {20'd0, sticky, 6'd0, flushed, enable};
+      STATUS:              register_value = {19'd0, sticky, 6'd0, flushed, enable};
       SYMBOL_COUNT:        register_value = {16'd0, count[0]};
       DECISION_COUNT:      register_value = {16'd0, count[1]};
       SHORT_COUNT:         register_value = {16'd0, count[2]};

@@ -399,6 +399,11 @@ module ppm_demapper #(
   // Control registers
   // ---------------------------------------------------------------------------
 
+  // a decision that leaves on the link with its erasure flag
+  logic erasure_sent;
+
+  assign erasure_sent = dec_valid & dec_erasure;
+
   control_registers u_control_registers (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -434,6 +439,7 @@ module ppm_demapper #(
     .block_dropped     (block_dropped),
     .dropped_count     (dropped_count),
     .credit_overflow   (credit_overflow),
+    .erasure_sent      (erasure_sent),
     .flushed           (flushed),
     .credits           (credits),
     .regime            (regime),
