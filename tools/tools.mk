@@ -284,4 +284,8 @@ endef
 # fails on $error.
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) $(3)
 
+# $(call simulate_dump,LIST,TOP,PLUSARGS) runs a testbench as simulate does,
+# and the value dump that the testbench opens also holds unpacked arrays.
+simulate_dump = $(POPPY) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) +vcd_arrays $(3)
+
 .DEFAULT_GOAL := $(tools_default_goal)
