@@ -50,7 +50,8 @@ CHECKS_DEF      ?= $(PLACED_DEF)
 CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
 CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
-PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring
+PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring \
+                   compare_outputs
 
 .PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
 
@@ -169,6 +170,76 @@ stamp_ring_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	patch -s -p1 -d $(FAULTS_DIR)/short_ring < tests/faults/short_stamp_ring.patch
 	$(call must_fail,stamp_ring,short_ring_run,\
 	  RING_RTL="$(addprefix $(FAULTS_DIR)/short_ring/,$(DESIGN_FILES))",while its age can still be read)
+
+# -----------------------------------------------------------------------------
+# Outputs against release 1.2
+# -----------------------------------------------------------------------------
+
+# Every bench run on the RTL of release 1.2 and on COMPARE_RTL, with every
+# output traced at every clock edge of its domain after reset. Release 1.2 is
+# the RTL of commit COMPARE_REFERENCE with that commit's eco/rtl.patch
+# applied, and its file list is that commit's design.json.
+COMPARE_REFERENCE ?= 8225153
+COMPARE_RTL       ?= $(DESIGN_FILES)
+COMPARE_JOBS      ?= 12
+COMPARE_THREADS   ?= 2
+COMPARE_DIR        = $(CHECKS_DIR)/compare_outputs
+COMPARE_RUNS      := $(patsubst +test=%,%,$(RING_RUNS))
+COMPARE_BENCH     := $(BENCH_FILES) tests/output_monitor.sv
+COMPARE_TRACES     = $(foreach side,reference present,$(patsubst %,$(COMPARE_DIR)/$(side)/%.trace,$(COMPARE_RUNS)))
+COMPARE_RELEASE    = $(COMPARE_DIR)/release
+COMPARE_RELEASE_RTL = $$($(PYTHON) -c 'import json, sys; \
+  print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
+  $(COMPARE_RELEASE))
+
+.PHONY: compare_outputs compare_outputs_test compare_traces
+
+# The runs go side by side in a make of their own, in COMPARE_JOBS slots, or
+# in the calling make's slots when it was given -j, so that the check keeps
+# its pace when the calling make runs one job at a time.
+compare_outputs: $(COMPARE_RTL) $(COMPARE_BENCH) $(MEMORY_LIST)
+	@rm -rf $(COMPARE_DIR)
+	@mkdir -p $(COMPARE_RELEASE)
+	git archive -o $(COMPARE_DIR)/release.tar $(COMPARE_REFERENCE) design.json rtl
+	git show $(COMPARE_REFERENCE):eco/rtl.patch > $(COMPARE_DIR)/release.patch
+	tar -x -f $(COMPARE_DIR)/release.tar -C $(COMPARE_RELEASE)
+	patch -s -p1 -d $(COMPARE_RELEASE) < $(COMPARE_DIR)/release.patch
+	$(call sim_file_list,$(COMPARE_DIR)/reference.f,$(COMPARE_RELEASE_RTL) $(COMPARE_BENCH))
+	$(call sim_file_list,$(COMPARE_DIR)/present.f,$(COMPARE_RTL) $(COMPARE_BENCH))
+	@$(MAKE) --no-print-directory $(if $(filter -j%,$(MAKEFLAGS)),,-j $(COMPARE_JOBS)) compare_traces \
+	    THREADS=$(COMPARE_THREADS)
+	@$(PYTHON) scripts/compare_outputs.py --label "$(COMPARE_REFERENCE) with its eco/rtl.patch" \
+	    --reference $(COMPARE_DIR)/reference --present $(COMPARE_DIR)/present $(COMPARE_RUNS)
+
+compare_traces: $(COMPARE_TRACES)
+
+# $(call compare_run,SIDE,RUN) leaves the trace, log and exit status of one
+# run, and the comparison judges all three.
+define compare_run
+	@mkdir -p $(COMPARE_DIR)/$(1)
+	@rm -f $(COMPARE_DIR)/$(1)/$(2).trace $(COMPARE_DIR)/$(1)/$(2).log $(COMPARE_DIR)/$(1)/$(2).status
+	@$(call simulate,$(COMPARE_DIR)/$(1).f,$(BENCH_TOP),+test=$(2) +output_trace=$(COMPARE_DIR)/$(1)/$(2).trace) \
+	  > $(COMPARE_DIR)/$(1)/$(2).log 2>&1; echo $$? > $(COMPARE_DIR)/$(1)/$(2).status
+endef
+
+$(COMPARE_DIR)/reference/%.trace:
+	$(call compare_run,reference,$*)
+
+$(COMPARE_DIR)/present/%.trace:
+	$(call compare_run,present,$*)
+
+# The margin output register loses its clock gate. The bench samples
+# dec_margin only with dec_valid and must still pass, so only the comparison
+# can refuse the fault.
+compare_outputs_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(FAULTS_DIR)/ungated_margin
+	mkdir -p $(FAULTS_DIR)/ungated_margin
+	cp -r rtl $(FAULTS_DIR)/ungated_margin/
+	patch -s -p1 -d $(FAULTS_DIR)/ungated_margin < tests/faults/ungated_margin.patch
+	$(call must_fail,compare_outputs,ungated_margin_run,\
+	  COMPARE_RTL="$(addprefix $(FAULTS_DIR)/ungated_margin/,$(DESIGN_FILES))",ns  dec_margin  *reference)
+	@! grep -m 1 -e 'exit [1-9]' -e 'did not end with BENCH PASS' $(FAULTS_DIR)/ungated_margin_run.log \
+	  || { echo "compare_outputs_test: the bench itself failed on the fault"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Utilization
