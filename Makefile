@@ -340,6 +340,117 @@ decap_test: $(FLOW_RESULTS)/final.odb
 	$(call must_fail,decap,missing_def,DECAP_DEF=$(FAULTS_DIR)/missing.def,FAIL DEF cannot be read)
 
 # =============================================================================
+# Power
+# =============================================================================
+
+POWER_OUT        := build/power
+ACTIVITY_VCD     := $(POWER_OUT)/workload.vcd
+ACTIVITY_RUN     := +test=workload
+ACTIVITY_SCOPE   := activity_dump.bench.dut
+ACTIVITY_TABLE   := $(POWER_OUT)/activity.tsv
+IDLE_DIR         := $(POWER_OUT)/idle
+IDLE_MARKER      := slot_valid
+DUTY_REPORT       = $(PYTHON) scripts/duty_report.py --vcd $(ACTIVITY_VCD) --scope $(ACTIVITY_SCOPE) \
+                    --netlist $(SYNTH_NETLIST) --clock core_clk=core_rst_n --clock fabric_clk=fabric_rst_n
+
+# sign-off power folder of the breakdown, and a second one to compare with
+POWER_FOLDER     ?= $(SIGNOFF_OUT)/power
+POWER_AGAINST    ?=
+POWER_LIMITS     := signoff/ppm_demapper.limits.toml
+POWER_BREAKDOWN   = $(PYTHON) scripts/power_breakdown.py --limits $(POWER_LIMITS) $(if $(POWER_AGAINST),--against $(POWER_AGAINST))
+
+# Stage databases of the flow's own figures. Register outputs and gated
+# clocks take their simulated activity with all, gated clocks alone with
+# gates, and the layout tool propagates both from the ports with ports.
+POWER_CTS_DB     ?= $(FLOW_RESULTS)/4_cts.odb
+POWER_ROUTE_DB   ?= $(FLOW_RESULTS)/final.odb
+
+# placement or global_routing estimates, extract, or a SPEF file
+POWER_CTS_RC     ?= placement
+POWER_ROUTE_RC   ?= extract
+POWER_ANNOTATION ?= all
+
+# A label keeps the figures of several layouts apart: build/power/cts_LABEL.
+POWER_LABEL      ?=
+power_dir         = $(POWER_OUT)/$(1)$(if $(POWER_LABEL),_$(POWER_LABEL))
+
+.PHONY: activity duty_report power_breakdown power_breakdown_test power_cts power_route power_idle
+
+activity: $(ACTIVITY_VCD)
+
+# The bench's workload run, with the block dumped from time 0
+$(ACTIVITY_VCD): $(DESIGN_FILES) $(BENCH_FILES) tests/activity_dump.sv $(MEMORY_LIST)
+	$(call sim_file_list,$(POWER_OUT)/activity.f,$(DESIGN_FILES) $(BENCH_FILES) tests/activity_dump.sv)
+	@echo "activity: $(ACTIVITY_RUN) into $@, log in $(POWER_OUT)/activity.log"
+	@$(call simulate_dump,$(POWER_OUT)/activity.f,activity_dump,$(ACTIVITY_RUN) +activity_vcd=$@) \
+	    > $(POWER_OUT)/activity.log 2>&1 && grep -q '^BENCH PASS' $(POWER_OUT)/activity.log \
+	  || { grep '^BENCH' $(POWER_OUT)/activity.log || tail -5 $(POWER_OUT)/activity.log; rm -f $@; exit 1; }
+
+$(ACTIVITY_TABLE): $(ACTIVITY_VCD) $(SYNTH_NETLIST) scripts/duty_report.py
+	@$(DUTY_REPORT) --report $(POWER_OUT)/duty_report.txt --activity $@ > $(POWER_OUT)/duty_report.log 2>&1 \
+	  || { cat $(POWER_OUT)/duty_report.log; rm -f $@; exit 1; }
+
+duty_report: $(ACTIVITY_TABLE)
+	@cat $(POWER_OUT)/duty_report.txt
+
+# The link is idle from the reset release to the first slot beat, while the
+# host loads the kernel table.
+$(IDLE_DIR)/activity.tsv: $(ACTIVITY_VCD) $(SYNTH_NETLIST) scripts/duty_report.py
+	@mkdir -p $(IDLE_DIR)
+	@$(DUTY_REPORT) --idle-until $(IDLE_MARKER) --window-file $(IDLE_DIR)/window.txt \
+	    --report $(IDLE_DIR)/duty_report.txt --activity $@ > $(IDLE_DIR)/duty_report.log 2>&1 \
+	  || { cat $(IDLE_DIR)/duty_report.log; rm -f $@; exit 1; }
+
+# $(call power_run,NAME,DATABASE,PARASITICS,TABLE,WINDOW) writes the power of
+# every instance of a stage to $(call power_dir,NAME) and breaks it down.
+define power_run
+	@mkdir -p $(call power_dir,$(1))
+	@echo "power: $(2) with parasitics $(3), log in $(call power_dir,$(1))/power.run.log"
+	@$(FLOW_ENV) POWER_DB=$(2) POWER_PARASITICS=$(3) POWER_VCD=$(ACTIVITY_VCD) \
+	    POWER_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE)) POWER_ACTIVITY=$(4) POWER_WINDOW="$(5)" \
+	    POWER_ANNOTATION=$(POWER_ANNOTATION) POWER_DIR=$(call power_dir,$(1)) \
+	    $(PNR) flow/power.tcl > $(call power_dir,$(1))/power.run.log 2>&1 \
+	  || { tail -20 $(call power_dir,$(1))/power.run.log; exit 1; }
+	@grep '^power: ' $(call power_dir,$(1))/power.run.log
+	@$(POWER_BREAKDOWN) $(call power_dir,$(1)) > $(call power_dir,$(1))/breakdown.txt \
+	  || { cat $(call power_dir,$(1))/breakdown.txt; exit 1; }
+	@sed -n '1,/^total/p' $(call power_dir,$(1))/breakdown.txt
+endef
+
+power_cts: $(POWER_CTS_DB) $(ACTIVITY_TABLE)
+	$(call power_run,cts,$(POWER_CTS_DB),$(POWER_CTS_RC),$(ACTIVITY_TABLE),)
+
+power_route: $(POWER_ROUTE_DB) $(ACTIVITY_TABLE)
+	$(call power_run,route,$(POWER_ROUTE_DB),$(POWER_ROUTE_RC),$(ACTIVITY_TABLE),)
+
+power_idle: $(POWER_ROUTE_DB) $(IDLE_DIR)/activity.tsv
+	$(call power_run,idle,$(POWER_ROUTE_DB),$(POWER_ROUTE_RC),$(IDLE_DIR)/activity.tsv,$$(cat $(IDLE_DIR)/window.txt))
+
+# -----------------------------------------------------------------------------
+# Power breakdown
+# -----------------------------------------------------------------------------
+
+power_breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	@$(POWER_BREAKDOWN) $(POWER_FOLDER) > $(CHECKS_DIR)/power_breakdown.txt; status=$$?; \
+	  cat $(CHECKS_DIR)/power_breakdown.txt; exit $$status
+
+# The last row of the instance table loses its power columns, and the group
+# list loses its clock section.
+power_breakdown_test:
+	@rm -rf $(FAULTS_DIR)/truncated_power $(FAULTS_DIR)/no_clock_group
+	@mkdir -p $(FAULTS_DIR)/truncated_power $(FAULTS_DIR)/no_clock_group
+	head -n -1 $(POWER_FOLDER)/instances.tsv > $(FAULTS_DIR)/truncated_power/instances.tsv
+	tail -n 1 $(POWER_FOLDER)/instances.tsv | cut -f 1-3 >> $(FAULTS_DIR)/truncated_power/instances.tsv
+	cp $(POWER_FOLDER)/clocks.log $(FAULTS_DIR)/truncated_power/
+	cp $(POWER_FOLDER)/instances.tsv $(FAULTS_DIR)/no_clock_group/
+	grep -v '^GROUP clock ' $(POWER_FOLDER)/clocks.log > $(FAULTS_DIR)/no_clock_group/clocks.log
+	$(call must_fail,power_breakdown,truncated_power_run,\
+	  POWER_FOLDER=$(FAULTS_DIR)/truncated_power,instances.tsv line [0-9]* has 3 fields, not 6)
+	$(call must_fail,power_breakdown,no_clock_group_run,\
+	  POWER_FOLDER=$(FAULTS_DIR)/no_clock_group,clocks.log has no GROUP clock section)
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
