@@ -17,8 +17,20 @@ module sram_256x32 (
 
   assign select_n = ~chip_select | scan_en;
 
+  // The macro's clock pin costs the same whether or not it is selected, so
+  // its clock runs only in the cycles that access it. The select is a
+  // register, so the gate passes exactly the edge at which csb0 is low.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (chip_select),
+    .scan_en  (scan_en),
+    .gated_clk(macro_clk)
+  );
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0  (clk),
+    .clk0  (macro_clk),
     .csb0  (select_n),
     .web0  (~write_enable),
     .wmask0(4'hF),
