@@ -47,6 +47,24 @@ proc split_sinks {sinks count span} {
                  [split_sinks [lrange $sorted $half end] $count $span]]
 }
 
+# Splits the sinks into as few groups of near-equal count as the count
+# allows, then halves any group that is still wider than the span. Equal
+# groups give the buffers of a level equal loads.
+proc balance_sinks {sinks count span} {
+  set parts [expr {int(ceil([llength $sinks] / double($count)))}]
+  if {$parts <= 1} {
+    return [split_sinks $sinks $count $span]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set cut    [expr {int(round([llength $sorted] * ($parts / 2) / double($parts)))}]
+  return [concat [balance_sinks [lrange $sorted 0 [expr {$cut - 1}]] $count $span] \
+                 [balance_sinks [lrange $sorted $cut end] $count $span]]
+}
+
 proc centre_of {group} {
   set x 0
   set y 0
@@ -55,6 +73,13 @@ proc centre_of {group} {
     incr y [lindex $sink 2]
   }
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc span_of {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
 }
 
 proc move_sinks {group net} {
@@ -74,10 +99,13 @@ proc clock_net {name} {
 # One buffer for each group, at its centre. Returns the buffer inputs as the
 # sinks of the next level. A net never takes the name of a cell, which a
 # Verilog reader refuses.
-proc drive_groups {groups master prefix} {
+proc drive_groups {groups master prefix {sizer ""}} {
   set inputs {}
   set index  0
   foreach group $groups {
+    if {$sizer ne ""} {
+      set master [$::db findMaster [$sizer [llength $group] [span_of $group]]]
+    }
     set inst [odb::dbInst_create $::block $master ${prefix}_$index]
     set net  [clock_net ${prefix}_${index}_net]
     [$inst findITerm X] connect $net
@@ -258,36 +286,93 @@ foreach {group patterns} $clock_matched_groups {
 # Clock gates
 # =============================================================================
 
-# Copies share the enable, test enable and clock of their original.
-set copies 0
+# A gate stands where a level-0 buffer would, and drives a clkbuf_4 leaf for
+# each local group of its registers, so gated and free registers pass the
+# same stages. The gate is copied once for each region of leaves, not for
+# each group of registers, because its latch clocks in every cycle whether
+# or not it is enabled.
+lassign [lrange $clock_levels 0 1] region_count region_span
+
+# Returns the master of TABLE for COUNT loads spread over SPAN um.
+proc sized_master {table count span} {
+  foreach {master most widest} $table {
+    if {$count <= $most && $span <= $widest} {
+      return $master
+    }
+  }
+  return [lindex $table end-2]
+}
+
+proc sized_gate {count span} {
+  return [sized_master $::clock_gate_sizes $count $span]
+}
+
+proc sized_buffer {count span} {
+  return [sized_master $::clock_level0_sizes $count $span]
+}
+
+# SRAM gates drive the macro's clock pin alone, in place of its leaf buffer.
+set macro_gates {}
+set copies      0
+set gate_leaves 0
 foreach gate [$block getInsts] {
   if {![is_clock_gate $gate] || [dict exists $leaf_gates [$gate getName]]} {
     continue
   }
-  $gate swapMaster $gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
+  set sinks  {}
+  set macros 0
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend sinks [sink_of $iterm]
+      if {[[$iterm getInst] isBlock]} {
+        incr macros
+      }
     }
   }
-  set groups [split_sinks $sinks $local_count $local_span]
-  $gate setLocation {*}[centre_of [lindex $groups 0]]
-  for {set index 1} {$index < [llength $groups]} {incr index} {
-    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+  if {$macros > 0} {
+    if {[llength $sinks] != 1} {
+      error "[$gate getName] drives a macro clock pin and [expr {[llength $sinks] - 1}] other pins"
+    }
+    $gate swapMaster [$db findMaster $clock_macro_gate]
+    place_at $gate {*}[centre_of $sinks]
+    dict set macro_gates [$gate getName] 1
+    continue
+  }
+
+  set leaves {}
+  set index  0
+  foreach group [split_sinks $sinks $local_count $local_span] {
+    set leaf [odb::dbInst_create $block $leaf_buffer_master "[$gate getName]_leaf$index"]
+    set net  [clock_net "[$gate getName]_leaf${index}_net"]
+    [$leaf findITerm X] connect $net
+    move_sinks $group $net
+    place_at $leaf {*}[centre_of $group]
+    [$leaf findITerm A] connect $gated_net
+    lappend leaves [sink_of [$leaf findITerm A]]
+    incr index
+  }
+  incr gate_leaves $index
+
+  set regions [split_sinks $leaves {*}$clock_gate_region]
+  set first   [lindex $regions 0]
+  $gate swapMaster [$db findMaster [sized_gate [llength $first] [span_of $first]]]
+  place_at $gate {*}[centre_of $first]
+  for {set index 1} {$index < [llength $regions]} {incr index} {
+    set region [lindex $regions $index]
+    set master [sized_gate [llength $region] [span_of $region]]
+    set copy   [odb::dbInst_create $block [$db findMaster $master] "[$gate getName]_copy$index"]
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     set net [clock_net "[$gated_net getName]_copy$index"]
     [$copy findITerm GCLK] connect $net
-    move_sinks [lindex $groups $index] $net
-    $copy setLocation {*}[centre_of [lindex $groups $index]]
-    $copy setPlacementStatus PLACED
+    move_sinks $region $net
+    place_at $copy {*}[centre_of $region]
     incr copies
   }
 }
-puts "clock gates copied: $copies"
+puts "clock gates: $copies copies, $gate_leaves leaves, [dict size $macro_gates] on macros"
 
 # =============================================================================
 # Trees
@@ -297,14 +382,18 @@ foreach port $clock_ports {
   set bterm    [$block findBTerm $port]
   set port_net [$bterm getNet]
 
-  # gates, registers and SRAM clock pins on the port net
+  # region gates, macro gates, registers and SRAM clock pins on the port net
   set gates  {}
+  set leaves {}
   set others {}
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[is_clock_gate [$iterm getInst]]} {
+    set inst [$iterm getInst]
+    if {[dict exists $macro_gates [$inst getName]]} {
+      lappend leaves [sink_of $iterm]
+    } elseif {[is_clock_gate $inst]} {
       lappend gates [sink_of $iterm]
     } else {
       lappend others [sink_of $iterm]
@@ -312,13 +401,20 @@ foreach port $clock_ports {
   }
 
   set locals [drive_groups [split_sinks $others $local_count $local_span] $leaf_buffer_master ${port}_local]
-  set level  [concat $gates $locals]
-  puts [format "%-10s  %4d gates and %4d local buffers" $port [llength $gates] [llength $locals]]
+  set leaves [concat $leaves $locals]
+  puts [format "%-10s  %4d region gates, %4d local buffers and %d macro gates" $port \
+    [llength $gates] [llength $locals] [expr {[llength $leaves] - [llength $locals]}]]
+
+  # Level 0 stands beside the region gates, sized to the leaves it drives,
+  # and is built even where it would hold one buffer.
+  set level0 [drive_groups [split_sinks $leaves $region_count $region_span] NULL ${port}_level0 sized_buffer]
+  set level [concat $gates $level0]
+  puts [format "%-10s  level 0: %4d buffers beside %4d gates" $port [llength $level0] [llength $gates]]
 
   # A level that would hold one buffer is left out, and the root drives it.
-  set depth 0
-  foreach {count span} $clock_levels {
-    set groups [split_sinks $level $count $span]
+  set depth 1
+  foreach {count span} [lrange $clock_levels 2 end] {
+    set groups [expr {$depth == 1 ? [balance_sinks $level $count $span] : [split_sinks $level $count $span]}]
     if {[llength $groups] == 1} {
       break
     }

@@ -221,22 +221,40 @@ set clock_ports         {core_clk fabric_clk}
 set clock_buffer        sky130_fd_sc_hd__clkbuf_16
 set clock_gate_master   sky130_fd_sc_hd__sdlclkp_4
 
-# Free registers and SRAM clock pins take a clkbuf_4 leaf, whose delay comes
-# nearest a clock gate's among the clock buffers (65 ps faster at ss, equal
-# at ff). A gate held open by a tie cell matched better, but its latch has no
-# partner in the placed netlist and left the equivalence proof undecided.
+# Every local group of registers, gated or free, takes a clkbuf_4 leaf.
 set clock_leaf_buffer   sky130_fd_sc_hd__clkbuf_4
 
-# The tree is built level by level from the sinks up. A clock gate drives its
-# own registers, so a gate whose registers exceed the local group limit is
-# copied once per group. Registers without a gate, and the SRAM clock pins,
-# get a leaf buffer per group.
+# The tree is built level by level from the sinks up. Every local group of
+# registers gets a leaf buffer. A clock gate stands at level 0 and is copied
+# once for each level-0 region of its leaves, and an SRAM's gate drives the
+# macro's clock pin in place of a leaf buffer.
 set clock_local_group   {10 60.0}
 
-# sinks and span in um of each level above the local one, leaves first
+# A gate's delay grows with its load much faster than a clock buffer's, so
+# a gate drives at most the leaves and span in um given here.
+set clock_gate_region   {4 100.0}
+
+# Gate and level-0 masters by the leaves they drive and the span of those
+# leaves in um, smallest first
+set clock_gate_sizes {
+  sky130_fd_sc_hd__sdlclkp_1    1   40.0
+  sky130_fd_sc_hd__sdlclkp_2    2   60.0
+  sky130_fd_sc_hd__sdlclkp_4    4  100.0
+}
+set clock_level0_sizes {
+  sky130_fd_sc_hd__clkbuf_4     1   40.0
+  sky130_fd_sc_hd__clkbuf_8     4  120.0
+  sky130_fd_sc_hd__clkbuf_16   12  250.0
+}
+set clock_macro_gate    sky130_fd_sc_hd__sdlclkp_2
+
+# Sinks and span in um of each level above the local one, level 0 first.
+# Level 1 is split into groups of equal count, and its span is the whole
+# core, because level-1 buffers of a few sinks each ran up to 0.3 ns early
+# and set the spread of the port registers.
 set clock_levels {
   12   250.0
-  8    600.0
+  20  1200.0
   6   1200.0
 }
 
