@@ -10,6 +10,13 @@ gds = "build/flow/final.gds"
 # Power
 # -----------------------------------------------------------------------------
 
+# Release 1.3 spends less power on the workload at tt than the 56.81 mW of
+# release 1.2, mainly in the SRAM clock pins, the clock gates and level 0 of
+# the core clock tree, with every other target held.
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
 # The feed points in signoff/power_sources.toml are written from the routed
 # grid, and the committed list must equal the one made from the layout.
 [[rebuilt]]
