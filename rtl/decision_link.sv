@@ -35,8 +35,35 @@ module decision_link (
   logic [4:0] commit_pointer;
   logic [4:0] send_pointer;
   logic       send;
+  logic       commit_clk;
+  logic       send_clk;
+  logic       free_load;
+  logic       free_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign free_load = send | fifo_commit;
+
+  clock_gate u_commit_gate (
+    .clk      (clk),
+    .enable   (fifo_commit),
+    .scan_en  (scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  clock_gate u_send_gate (
+    .clk      (clk),
+    .enable   (send),
+    .scan_en  (scan_en),
+    .gated_clk(send_clk)
+  );
+
+  clock_gate u_free_gate (
+    .clk      (clk),
+    .enable   (free_load),
+    .scan_en  (scan_en),
+    .gated_clk(free_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pointer <= '0;
     end else if (fifo_commit) begin
@@ -44,7 +71,7 @@ module decision_link (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       send_pointer <= '0;
     end else if (send) begin
@@ -52,7 +79,7 @@ module decision_link (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_free <= 6'(DEPTH);
     end else begin
@@ -114,7 +141,19 @@ module decision_link (
   assign credit_overflow = credit_returned & (credits == CREDIT_LIMIT) & ~send;
   assign credit_counted  = credit_returned & ~credit_overflow;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic credit_load;
+  logic credit_clk;
+
+  assign credit_load = credit_counted | send;
+
+  clock_gate u_credit_gate (
+    .clk      (clk),
+    .enable   (credit_load),
+    .scan_en  (scan_en),
+    .gated_clk(credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= CREDIT_LIMIT;
     end else begin

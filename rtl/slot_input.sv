@@ -30,12 +30,28 @@ module slot_input (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid  <= 1'b0;
-      beat_first  <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_first <= 1'b0;
+    end else begin
+      beat_valid <= slot_valid;
+      beat_first <= slot_first;
+    end
+  end
+
+  // The counts are read only with beat_valid, so they load only with a beat.
+  logic counts_clk;
+
+  clock_gate u_counts_gate (
+    .clk      (clk),
+    .enable   (slot_valid),
+    .scan_en  (scan_en),
+    .gated_clk(counts_clk)
+  );
+
+  always_ff @(posedge counts_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_counts <= '0;
     end else begin
-      beat_valid  <= slot_valid;
-      beat_first  <= slot_first;
       beat_counts <= slot_counts;
     end
   end

@@ -127,8 +127,19 @@ module traceback #(
   end
 
   logic [5:0] arrival_index;
+  logic       arrival_load;
+  logic       arrival_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign arrival_load = start | symbol_valid;
+
+  clock_gate u_arrival_gate (
+    .clk      (clk),
+    .enable   (arrival_load),
+    .scan_en  (scan_en),
+    .gated_clk(arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_index <= '0;
     end else if (start) begin
@@ -175,8 +186,29 @@ module traceback #(
   logic [6:0] pending;
   logic       advance;
   logic [4:0] advance_count;
+  logic       oldest_load;
+  logic       oldest_clk;
+  logic       pending_load;
+  logic       pending_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign oldest_load  = start | advance;
+  assign pending_load = start | store_event | advance;
+
+  clock_gate u_oldest_gate (
+    .clk      (clk),
+    .enable   (oldest_load),
+    .scan_en  (scan_en),
+    .gated_clk(oldest_clk)
+  );
+
+  clock_gate u_pending_gate (
+    .clk      (clk),
+    .enable   (pending_load),
+    .scan_en  (scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge oldest_clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest <= '0;
     end else if (start) begin
@@ -186,7 +218,7 @@ module traceback #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else if (start) begin
@@ -237,7 +269,20 @@ module traceback #(
   assign accept = trigger & fifo_room;
   assign drop   = trigger & ~fifo_room;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the count is cleared in the cycle after a drop
+  logic drop_load;
+  logic drop_clk;
+
+  assign drop_load = drop | block_dropped;
+
+  clock_gate u_drop_gate (
+    .clk      (clk),
+    .enable   (drop_load),
+    .scan_en  (scan_en),
+    .gated_clk(drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_dropped <= 1'b0;
       dropped_count <= '0;
