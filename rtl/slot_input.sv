@@ -28,18 +28,22 @@ module slot_input (
   logic        beat_first;
   logic [31:0] beat_counts;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_first <= 1'b0;
-    end else begin
-      beat_valid <= slot_valid;
-      beat_first <= slot_first;
-    end
-  end
-
-  // The counts are read only with beat_valid, so they load only with a beat.
+  // The first flag and the counts are read only with beat_valid, so they
+  // load only with a beat, and the valid loads only to rise or to fall. The
+  // port registers then all sit behind gates, as the matched clock group of
+  // the binner needs.
+  logic valid_load;
+  logic valid_clk;
   logic counts_clk;
+
+  assign valid_load = slot_valid | beat_valid;
+
+  clock_gate u_valid_gate (
+    .clk      (clk),
+    .enable   (valid_load),
+    .scan_en  (scan_en),
+    .gated_clk(valid_clk)
+  );
 
   clock_gate u_counts_gate (
     .clk      (clk),
@@ -48,10 +52,20 @@ module slot_input (
     .gated_clk(counts_clk)
   );
 
+  always_ff @(posedge valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= slot_valid;
+    end
+  end
+
   always_ff @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_first  <= 1'b0;
       beat_counts <= '0;
     end else begin
+      beat_first  <= slot_first;
       beat_counts <= slot_counts;
     end
   end
