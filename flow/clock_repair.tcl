@@ -22,6 +22,14 @@ set db    [ord::get_db]
 foreach {port pattern} $crossing_resets {
   set port_net [[$block findBTerm $port] getNet]
   set loads    [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+
+  # Repair at placement can leave several buffers on the port, which then
+  # share one port buffer.
+  if {[llength $loads] > 1} {
+    insert_buffer -buffer_cell $port_buffer -net [$port_net getName] \
+      -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
   if {[llength $loads] != 1} {
     error "$port drives [llength $loads] pins, not its port buffer alone"
   }

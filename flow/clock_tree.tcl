@@ -434,7 +434,7 @@ foreach port $clock_ports {
   # Each root drives its own trunk to a buffer of the top level, and the
   # split buffer of the matched branches counts as one of them.
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set groups  [split_sinks $level $clock_root_fanout 1e9]
+  set groups  [split_sinks $level [dict get $clock_root_fanout $port] 1e9]
   set heads   [expr {[dict exists $group_heads $port] ? [dict get $group_heads $port] : {}}]
   set count   [expr {[llength $groups] + ([llength $heads] > 0)}]
   set index   0

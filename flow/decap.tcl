@@ -191,21 +191,22 @@ proc fill_tile {key limit} {
   foreach gap $gaps($key) {
     lassign $gap x y sites index
     while {$sites >= 3 && [get_or_zero placed($key)] < $limit} {
+      # the widest decap that fits the gap and stays within the li1 limit
       set master ""
       foreach candidate $decap_masters {
         regexp {_(\d+)$} $candidate -> width
-        if {$width <= $sites} {
+        if {$width > $sites} {
+          continue
+        }
+        set area [expr {double($width) * $row_width($index) * $row_height / $dbu / $dbu}]
+        set left [expr {$free($key) - $area}]
+        set li1 [expr {[get_or_zero tile_li1($key)] + $cell_li1($candidate) + $fill_li1_ratio * $left}]
+        if {$li1 <= $li1_ceiling * $tile_rows($key)} {
           set master $candidate
           break
         }
       }
       if {$master eq ""} {
-        break
-      }
-      set area [expr {double($width) * $row_width($index) * $row_height / $dbu / $dbu}]
-      set left [expr {$free($key) - $area}]
-      set li1 [expr {[get_or_zero tile_li1($key)] + $cell_li1($master) + $fill_li1_ratio * $left}]
-      if {$li1 > $li1_ceiling * $tile_rows($key)} {
         break
       }
       set inst [odb::dbInst_create $block [$db findMaster $master] "$decap_prefix$decap_count"]

@@ -7,11 +7,32 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_2_scan_stitch
 read_constraints
 
+# The strips between the fences and the core edge take only ties and port
+# buffers, which come later, and the spare groups leave them out. A register
+# that the timing-driven placement moved into one lay beyond the spare
+# groups' reach, so both strips are blocked while the cells are spread.
+# Strips along the north and south edges are kept free as well, for the
+# port buffers, the clock roots and the decap of the tiles at the pins,
+# which the logic of the AHB slave had filled. Repair may use all four.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set gap   [expr {round($fence_edge_gap * $dbu)}]
+set edge  [expr {round($pin_edge_strip * $dbu)}]
+set strips [list \
+  [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + $gap}] [$core yMax]] \
+  [odb::dbBlockage_create $block [expr {[$core xMax] - $gap}] [$core yMin] [$core xMax] [$core yMax]] \
+  [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $edge}]] \
+  [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - $edge}] [$core xMax] [$core yMax]]]
+
 # The placer's own repair is kept off: early in the spread it saw long wires
 # and added 23 % of cell area. Repair runs on the final placement instead.
 set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
 global_placement -timing_driven -skip_initial_place -density $place_density \
   -keep_resize_below_overflow 0
+foreach strip $strips {
+  odb::dbBlockage_destroy $strip
+}
 
 # scan_en is held by case analysis in func mode, and the fanout limit gives
 # it a tree whatever slew the constraints allow.
@@ -28,7 +49,6 @@ check_placement -verbose
 
 # The port unit fences guide placement alone. They are taken off once the
 # cells stand, so that the clock tree and the repair buffers are free.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst

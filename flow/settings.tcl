@@ -106,6 +106,10 @@ set port_fences {
   u_decision_link  east  70.0
 }
 set fence_edge_gap       20.0
+
+# depth in um of the strips along the north and south core edges that the
+# placement leaves free
+set pin_edge_strip       10.0
 set fence_density_limit  0.40
 set pin_layer_horizontal met3
 set pin_layer_vertical   met2
@@ -259,9 +263,11 @@ set clock_levels {
 }
 
 # Each buffer of the top level gets a root of its own beside the pin, so
-# that no root drives more than one long trunk. Distance from the pin and
-# spacing of the roots in um.
-set clock_root_fanout   1
+# that no root drives more than one long trunk. The fabric tree's top level
+# is its gates and level-0 buffers, which stand near the pin, so a root
+# drives two of them there, where eight roots left the pin's tile short of
+# decap. Distance from the pin and spacing of the roots in um.
+set clock_root_fanout   {core_clk 1 fabric_clk 2}
 set clock_root_offset   12.0
 set clock_root_step     8.0
 
