@@ -469,7 +469,8 @@ SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) equival
 .PHONY: signoff decap decap_test
 
 # Every check runs, and the target fails if any of them or the verdict does.
-# The worst paths are reported last, on the sign-off's parasitics.
+# The worst paths and the power breakdown are reported last, from the
+# sign-off's parasitics and power.
 signoff:
 	$(MAKE) --no-print-directory synth count count_test layout gds views
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) \
@@ -477,7 +478,8 @@ signoff:
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	verdict=$$?; cat $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory worst_paths SIGNOFF_OUT=$(SIGNOFF_OUT); paths=$$?; \
+	$(MAKE) --no-print-directory worst_paths power_breakdown power_breakdown_test \
+	    SIGNOFF_OUT=$(SIGNOFF_OUT) POWER_FOLDER=$(SIGNOFF_OUT)/power; paths=$$?; \
 	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ] && [ $$paths -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log
 
 # =============================================================================

@@ -30,6 +30,7 @@ release-11  01fd00e  routed      +0.253       (met)      0.000   +0.130   none  
 signoff-12  3cde997  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
 base-12     9c0d2d3  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
 release-12  8225153  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
+signoff-13  2eed807  routed      FINAL_SETUP  (met)      0.000   FINAL_H  none      0     FINAL_AREA
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
@@ -37,7 +38,8 @@ its last two fixes (section 2 of ``first_signoff.rst``). ``signoff-12`` is
 ``make signoff`` of release 1.2 on the ECO layout, whose sign-off failed
 only ``record`` (no row for the ECO yet), and ``base-12`` is
 ``make signoff-1.1`` on the rebuilt 1.1 database, which ended in SIGNOFF
-PASS with 32 checks passed.
+PASS with 32 checks passed. ``signoff-13`` is ``make signoff`` of release
+1.3 before its figures were recorded, which failed only ``record``.
 
 2. Records
 ==========
@@ -47,9 +49,9 @@ PASS with 32 checks passed.
 - ``first_placement.rst``: outline, utilization and placed timing.
 - ``first_signoff.rst``: clock trees, routing and the whole sign-off runs,
   with the report of the passing run.
-- ``signoff.csv``: the figures of the release runs of release 1.1
-  (``ppm_demapper``) and release 1.2 (``ppm_demapper-eco``), written by the
-  sign-off command with ``--record``.
+- ``signoff.csv``: the figures of the last release run of each
+  configuration, ``ppm_demapper`` (release 1.3) and ``ppm_demapper-eco``
+  (release 1.2), written by the sign-off command with ``--record``.
 - ``closure.rst``: the layout with the fixes of the layout review, its
   trial layouts and the whole sign-off run on it.
 - ``release-1.0.rst``: the release run from a clean checkout.
@@ -67,5 +69,8 @@ PASS with 32 checks passed.
   session, and the figures of 1.2 beside those of 1.1.
 - ``eco_paths-1.2.txt`` and ``worst_paths-1.2.txt``: excerpts of the
   reports of ``make eco_paths`` and ``make worst_paths`` in that run.
-- ``layout.png``: the routed ECO layout of ``signoff-12``, the layout of
-  release 1.2, written by ``make final_image`` with the ECO results.
+- ``power-1.3.rst``: the power recovery of release 1.3, the figure of
+  each step at the clock tree, on the routed layout and at sign-off, and
+  every attempt that failed.
+- ``layout.png``: the routed layout of ``signoff-13``, the layout of
+  release 1.3, written by ``make final_image``.
