@@ -455,3 +455,86 @@ test or run named last in each row covers the fix.
        chain 3 grows from 739 to 740 flops in release 1.2 (section 5).
      - ``scan_shift`` on the ECO netlist, and ``scan_shift_test`` (a cut
        link); ``release-1.2``
+
+7. Findings on the release 1.3 plan
+===================================
+
+The plan for release 1.3 (less power on the workload from a new layout of
+the RTL, with every other target of release 1.2 held) was read against the
+requirements. The findings below are fixed in the plan, and the test or
+run named last in each row covers the fix.
+``signoff-13`` is ``make signoff`` at commit ``2eed807``, and the release
+run of 1.3 has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With the gates moved to level 0 and the free registers left on
+       level-0 buffers and leaves, a gated register and a free one would
+       pass different stages, and a gate's delay grows with its load much
+       faster than a clock buffer's, so the spread of the port registers
+       and hold at ff would move.
+     - serious
+     - Every local group of registers, gated or free, gets a ``clkbuf_4``
+       leaf. A gate stands where a level-0 buffer would, copied for each
+       region of at most 4 leaves within 100 um and sized to it, and
+       level-0 buffers are sized by their leaves (7.3).
+     - the sign-off's ``clocks`` at every corner (spread 0.338 ns at ss,
+       1.2: 0.334 ns) and hold at ff against 1.2 (+0.137 ns, 1.2:
+       +0.130 ns) in ``signoff-13``; the release run
+   * - W2
+     - Power could be cut by downsizing cells or by easing the margins or
+       the extraction, which would spend the timing margin of release 1.2
+       and hide it behind a lower figure.
+     - serious
+     - No cell is downsized for power, and the uncertainties, derates and
+       extraction of release 1.2 stay (12.3).
+     - setup at func ss in the release run against +0.253 ns;
+       ``signoff-13`` gives +0.170 ns, and recovery +0.116 ns, both
+       positive but below 1.2
+   * - W3
+     - Each new enable is logic that a mutant can change, and a mutant of
+       an enable that a bench samples only in some cycles survives. The
+       SRAM clock gate also hides an idle RAM read from the sign-off's
+       rule for mutants that change only unused reads.
+     - moderate
+     - Each enable is the register's own load condition, and
+       ``ahb_hrdata`` stays free, since the bench samples it only in data
+       phases (12.2).
+     - ``mutants``: the first RTL of 1.3 (``f683756``), with the SRAM
+       gates alone, caught 26 of 30, since the mutant of ``u_traceback.issue`` that
+       ignores start, set aside in the draw of 1.2 as a RAM read that no
+       output uses, now counts as a survivor; with the register enables
+       (``05c3379``) 27 of 30 and 17 of 20; ``signoff-13`` 28 of 30 and
+       17 of 20; the release run
+   * - W4
+     - A gate whose enable misses a load, or an output register that loses
+       its gate, changes an output only in cycles that the bench's own
+       checks do not sample (``dec_margin`` between decisions, say), and
+       the bench still passes.
+     - serious
+     - Every output of every bench run is compared with release 1.2 in
+       every cycle after reset, with no allowance (12.1).
+     - ``compare_outputs`` in ``make signoff`` (12 runs, 1,525,491 cycles,
+       no difference in ``signoff-13``) and ``compare_outputs_test`` (the
+       ``dec_margin`` register without its gate), which fails as it must
+   * - W5
+     - The plan held that only level 0 of the tree changes. Level 1 keeps
+       its ``clkbuf_16`` and nearly its count (36, 1.2: 33), but it now
+       drives the gates as well as the level-0 buffers, so its power rose
+       from 1.28 to 2.17 mW.
+     - moderate
+     - None to the structure. The rise is counted in the figures by level
+       (12.2), and level 1 is split into equal groups over the whole core
+       (7.3).
+     - clock power by level in the power breakdown of ``make signoff``
+       (level 0 from 4.94 to 0.91 mW, gate leaves 0.75 mW); the sign-off's
+       ``clocks`` and ``electrical`` (clock slew 124 ps at tt, worst slew
+       0.455 ns at ss against 0.5 ns)

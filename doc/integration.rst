@@ -8,14 +8,18 @@ HESSITE-PPMD slot demapper: integration notes
 ``ppm_demapper`` is a flat hard block of 1,873.58 by 1,253.92 um on sky130hd,
 with six ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Signals use met1
 to met4, and the supplies are met5 straps that run to the west and east die
-edges. Release 1.2 is release 1.1 with ``STATUS.ERASURE_SENT`` added in
-metal on spare cells, with the same cells, pins, grid and clock trees. The
-views of release 1.2 are built by ``make eco`` in ``build/eco/views``, and
-those of release 1.1 by ``make views`` in ``build/views``, with the same
-file names, which are listed below. Figures in these notes come from the
-``signoff-12`` run of ``make signoff`` on the ECO layout of release 1.2,
-unless another run is named; where a figure of 1.2 equals that of 1.1, the
-1.1 run is named.
+edges. Release 1.3 is a new layout that draws less power on the workload,
+from the RTL of release 1.2 with clock gates added, and keeps the outline,
+macros, pins and pin order, grid, layers and scan chains of release 1.2
+(block specification, section 12). Nothing seen at the ports changes in
+any cycle after reset. The views of release 1.3 are built by ``make
+views`` in ``build/views``, with the file names listed below. Its Liberty
+models are also kept in ``lib/``, and its pin and spare tables, which
+sections 2 and 10 include, stand beside these notes.
+Figures in these notes come from the ``signoff-13`` run, ``make signoff``
+at commit ``2eed807``, unless another run is named. That sign-off failed
+only ``record``, because the figures of release 1.3 were not yet recorded.
+The release run of 1.3 has not been made.
 
 =====================================  ==============================================
 View                                   File in ``build/views``
@@ -24,7 +28,7 @@ GDS and DEF                            ``ppm_demapper.gds``, ``ppm_demapper.def`
 Netlist, without and with supplies     ``ppm_demapper.v``, ``ppm_demapper.pg.v``
 LEF abstract                           ``ppm_demapper.lef``
 Liberty models by mode and corner      ``ppm_demapper.MODE.CORNER.lib`` (also in
-                                       ``eco/views`` for 1.2 and ``lib/`` for 1.1)
+                                       ``lib/``)
 Parasitics by corner                   ``ppm_demapper.CORNER.spef``
 Constraints by mode and corner         ``ppm_demapper.MODE.CORNER.sdc``
 =====================================  ==============================================
@@ -33,6 +37,23 @@ The modes are ``func`` and ``shift``, and the corners are ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95. ``check_lef`` holds the abstract to the DEF,
 and ``check_timing_model`` times every port on each model against the flat
 routed block with its parasitics, within 10 ps.
+
+Earlier releases are rebuilt from their own commits, given in the following
+table. The commit is checked out as a worktree with an empty build folder,
+and its ``make signoff`` builds the layout and views of that release and
+signs them off.
+
+=======  ===========  =========================================================
+Release  Commit       Views
+=======  ===========  =========================================================
+1.0      ``a072994``  ``build/views``, committed in ``lib/``
+1.1      ``01fd00e``  ``build/views``, committed in ``lib/``
+1.2      ``8225153``  ``build/eco/views``, committed in ``eco/views``
+=======  ===========  =========================================================
+
+At commit ``8225153`` ``make signoff`` rebuilds the routed database of
+release 1.1, applies the ECO of release 1.2 and signs that layout off, and
+``make signoff-1.1`` signs off the rebuilt 1.1 database with its own views.
 
 2. Pins
 =======
@@ -60,15 +81,19 @@ figures of the clock insertion check in functional mode are given below.
 ==========  ============================  ==================  ==================
 Corner      Binner and decoder, ns        Groups apart, ps    ``fabric_clk``, ns
 ==========  ============================  ==================  ==================
-ss          2.556                         34.4                1.251
-tt          1.410                         1.3                 0.683
-ff          0.933                         8.4                 0.459
+ss          2.655                         3.3                 1.332
+tt          1.452                         3.8                 0.722
+ff          0.957                         6.1                 0.481
 ==========  ============================  ==================  ==================
 
 Every register of both groups lies within the 100 ps tolerance of its
-group mean at ss (block specification, section 7.3).
-The Liberty models carry these insertions in their port arcs, so a chip
-that times with the models needs no latency of its own for the block.
+group mean at ss, the earliest decoder register 95 ps before its mean
+(block specification, section 7.3). The insertions are 0.02 to 0.10 ns
+later than in release 1.2 (binner and decoder 2.556 ns, ``fabric_clk``
+1.251 ns at ss), so a chip that was balanced to the models of 1.2 must
+take those of 1.3. The Liberty
+models carry these insertions in their port arcs, so a chip that times
+with the models needs no latency of its own for the block.
 
 4. Resets
 =========
@@ -92,23 +117,26 @@ Scan uses ``sky130_fd_sc_hd__sdfrtp`` flops in eight chains, seven on
 ``core_clk`` and one on ``fabric_clk``, so that no chain crosses clocks. The
 chains of each release are given below. In release 1.2 the spare flop that
 holds ``STATUS.ERASURE_SENT`` joins chain 3, which the chip's test program
-must shift one cycle longer.
+must shift one cycle longer. In release 1.3 the bit is a register of the
+RTL, stitched with the others, and no spare flop is in use. The chains of
+1.3 keep the lengths of 1.2, as the ``scan_shift`` check of ``signoff-13``
+measured them.
 
-=========  ============  ============  ============
-Chain      Clock         Flops, 1.1    Flops, 1.2
-=========  ============  ============  ============
-0          core_clk      739           739
-1, 2       core_clk      740           740
-3          core_clk      739           740
-4 to 6     core_clk      740           740
-7          fabric_clk    135           135
-=========  ============  ============  ============
+=========  ============  ============  ============  ============
+Chain      Clock         Flops, 1.1    Flops, 1.2    Flops, 1.3
+=========  ============  ============  ============  ============
+0          core_clk      739           739           739
+1, 2       core_clk      740           740           740
+3          core_clk      739           740           740
+4 to 6     core_clk      740           740           740
+7          fabric_clk    135           135           135
+=========  ============  ============  ============  ============
 
 To shift, ``test_mode`` and ``scan_en`` are set to 1 and both resets are held
 at 1. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` forces
-every SRAM chip select inactive and opens every clock gate. Shift runs at
-40 ns on both clocks, and a chain is shifted by as many cycles as it has
-flops. Capture takes one cycle with ``scan_en`` at 0 and ``test_mode`` kept
+every SRAM chip select inactive and opens every clock gate, those of the
+SRAM clock pins included. Shift runs at 40 ns on both clocks, and a chain
+is shifted by as many cycles as it has flops. Capture takes one cycle with ``scan_en`` at 0 and ``test_mode`` kept
 at 1. The ``scan_shift`` check shifts a pattern through each chain of the
 routed netlist and sees it come out after exactly the chain length.
 
@@ -141,23 +169,28 @@ on-chip variation to the models as it does to its own cells.
 7. Power
 ========
 
+The block draws 43.82 mW on the sign-off's workload at tt, 30.00 mW of it
+the SRAMs' budget, against a goal of 48.0 mW and 56.81 mW in release 1.2
+(block specification, section 12). The SRAM figure is the fixed budget of
+the sign-off's limits, 5.00 mW a macro.
+
 The block takes its supplies on met5 only, as 45 ``VPWR`` and 45 ``VGND``
 straps 1.6 um wide on a 27.2 um pitch (``VGND`` from y = 24.48 um, ``VPWR``
 from y = 38.08 um), which run the full width of the die. The chip must join
 every strap at both ends on met5 at the west and east die edges. The static
 IR-drop run feeds the grid at exactly these 180 points, which are written
-from the routed layout into ``signoff/power_sources.toml``. The block used
-0.16% (2.9 mV) of the 3% budget at the sign-off's workload, in both
-releases. There are no
-supply pins on the north or south edges or on met4.
+from the routed layout into ``signoff/power_sources.toml``. The block uses
+0.13% (2.29 mV) of the 3% budget at the sign-off's workload (release 1.2:
+0.16%). There are no supply pins on the north or south edges or on met4.
 
-The free sites of the standard-cell rows hold 31,144 decap cells
+The free sites of the standard-cell rows hold 30,489 decap cells
 (``decap_3`` to ``decap_12``) with 1.048 nF between the rails, and filler in
 the rest. The target is 953 pF, the charge that the standard cells draw in
 a core cycle at a droop of 5% less the capacitance of the nets that hold
 their value (block specification, section 9.7). The decap stands densest
 beside the clock-tree leaves, and every 100 um tile of the rows holds at
-least its floor. The SRAMs' decoupling is their own and the chip's.
+least its floor, the tile nearest it 1.09 times, with at most 54.6% li1.
+The SRAMs' decoupling is their own and the chip's.
 
 8. SRAM timing
 ==============
@@ -186,11 +219,11 @@ read from the density deck's log of the sign-off run.
 Layer  Cover   Clear area  Least       Flow's fill  Cover with
                            clear area               flow's fill
 =====  ======  ==========  ==========  ===========  ============
-li1    30.4%   69.6%       40%         --           30.4%
-met1   22.3%   77.7%       40%         1.6%         23.9%
-met2   13.5%   86.5%       40%         4.3%         17.8%
-met3   9.8%    90.2%       40%         5.7%         15.5%
-met4   11.7%   88.3%       40%         5.1%         16.8%
+li1    30.1%   69.9%       40%         --           30.1%
+met1   22.4%   77.6%       40%         1.5%         23.9%
+met2   13.7%   86.3%       40%         3.9%         17.5%
+met3   10.0%   90.0%       40%         5.2%         15.2%
+met4   12.3%   87.7%       40%         4.4%         16.7%
 met5   11.5%   88.5%       24%         14.9%        26.4%
 =====  ======  ==========  ==========  ===========  ============
 
@@ -199,17 +232,13 @@ every 100 um tile of its rows under 55% li1 (block specification, section
 9.7), so that the cover stays under the ceiling in any window the chip may
 use.
 
-The density and fill figures below were measured on the layout of release
-1.1. Release 1.2 adds 2.6 mm of wire on met1 to met3 (2,270,088 um in all
-against 2,267,480 um), about 0.1% of the wire of the block, and no cell.
-
 The timing cost of fill was measured by laying the sky130hd platform's
 density fill over a scratch copy of the routed block and timing func mode
 at ss and ff with the flow's extraction (``make fill_cost``). The extraction
 counts fill shapes at less than half the capacitance that the same shapes
 add as grounded metal, so the fill was also timed as wires of a grounded
 net, which bounds the cost. Wire capacitance at ss rises by 0.9% with the
-fill as extracted and by 2.1% with grounded fill. The change in worst slack
+fill as extracted and by 2.0% with grounded fill. The change in worst slack
 is given in the following table. The slacks without fill are the flow's,
 which read about 0.18 ns below the sign-off's at ss.
 
@@ -217,19 +246,19 @@ which read about 0.18 ns below the sign-off's at ss.
 Check (func)                   Corner  Without fill  Fill as       Grounded
                                        (ns)          extracted     fill
 =============================  ======  ============  ============  =============
-Setup, ``core_clk``            ss      0.075         -0.005        -0.012
-Setup, ``fabric_clk``          ss      7.168         -0.031        -0.068
-Recovery, reset inputs         ss      1.004         -0.025        -0.088
-Crossing bounds                ss      4.036         -0.033        -0.076
-Hold, ``core_clk``             ff      0.134         0.000         0.000
-Hold, ``fabric_clk``           ff      0.127         +0.001        +0.003
-Removal, reset inputs          ff      0.184         0.000         0.000
+Setup, ``core_clk``            ss      -0.008        -0.008        -0.035
+Setup, ``fabric_clk``          ss      6.955         -0.038        -0.091
+Recovery, reset inputs         ss      0.088         -0.028        -0.069
+Crossing bounds                ss      3.965         -0.029        -0.067
+Hold, ``core_clk``             ff      0.144         0.000         0.000
+Hold, ``fabric_clk``           ff      0.127         0.000         0.000
+Removal, reset inputs          ff      0.167         0.000         +0.001
 =============================  ======  ============  ============  =============
 
-No check loses more than 0.09 ns, and hold moves by less than 3 ps, so the
-block keeps positive slack at its sign-off figures (setup +0.253 ns,
-hold +0.130 ns) with any fill that the chip adds. Crosstalk through the
-fill and shift mode were not timed with fill.
+No check loses more than 0.091 ns, and hold at ff moves by less than 1 ps,
+so the block keeps positive slack at its sign-off figures (setup
++0.170 ns, recovery +0.116 ns, hold +0.137 ns) with any fill that the chip
+adds. Crosstalk through the fill and shift mode were not timed with fill.
 
 Antenna rules are repaired inside the block with ``diode_2`` cells and pass
 the sign-off's antenna check. The LEF abstract gives the gate and metal
@@ -249,13 +278,12 @@ which lengthens that chain by one (section 5). Every register lies within
 takes a spare's inputs off its tie net and wires them and its output in
 metal and vias alone, so the base layers stay as they are.
 
-Release 1.2 takes 17 gates and one flop in groups 29 to 34, 41 and 42 for
-``STATUS.ERASURE_SENT`` (block specification, section 11). The groups, their
-clocks, their places in the routed layout and the cells in use in release
-1.2 are given below. The spare table of release 1.1, with no cell in use,
-is kept beside the views of that release.
+Release 1.2 took 17 gates and one flop for ``STATUS.ERASURE_SENT`` (block
+specification, section 11). In release 1.3 the bit is in the RTL, and no
+spare cell is in use. The groups, their clocks and their places in the
+routed layout of release 1.3 are given below.
 
-.. include:: ../eco/views/spares.rst
+.. include:: spares.rst
 
 11. Not checked
 ===============
@@ -264,4 +292,5 @@ The following were not checked by any run: timing with the chip's own
 metal fill, crosstalk, timing with the SRAMs at other than their typical
 view, the GDS, DEF and pin table of the views against the layout (they are
 copies), the netlist with supplies, and the switch of ``scan_en`` between
-shift and capture, which is timed in neither mode.
+shift and capture, which is timed in neither mode. The release run of 1.3
+has not been made, so the figures of these notes rest on ``signoff-13``.

@@ -41,6 +41,12 @@ Port                Dir    Clock       Edge           Description
 ``scan_out``        out    core/fab.   south          [7:0] chain outputs
 ==================  =====  ==========  =============  ===========================================
 
+Release 1.3 changes nothing seen at the ports in any cycle after reset. It
+spends less power through clock gates whose enables are the load
+conditions of their registers, and every output of every bench run is
+compared with that of release 1.2 in every cycle after reset, with no
+difference allowed (block specification, section 12.1).
+
 2. Decision link
 ================
 

@@ -447,6 +447,12 @@ chains, 7 on ``core_clk`` and 1 on ``fabric_clk``, so no chain crosses clocks.
 No chain ends on a synchronizer's first stage. Every register bank with an
 enable is clocked through a ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``).
 
+From release 1.3 each SRAM clock pin also passes a ``clock_gate`` of its
+own, enabled by the macro's registered chip select (section 12.2).
+``scan_en`` opens these gates as it opens every other, so in ``shift`` mode
+each macro takes every clock edge with its chip select held inactive, as in
+release 1.2.
+
 6. Unit interfaces
 ==================
 
@@ -510,22 +516,47 @@ ages are no longer read.
 ---------------
 
 Both trees are built by script from their pins in gap G2, ``core_clk`` from
-the south edge and ``fabric_clk`` from the north edge. A clock gate whose
-registers number more than 10 or spread over more than 60 um is copied, so
-that each copy drives a local group. Every group of free registers and each
-SRAM clock pin gets a local ``clkbuf_4``, the clock buffer whose delay comes
-nearest a gate's. Three levels of ``clkbuf_16`` stand above the leaves, then
-one root for each top buffer beside the pin, and one pin buffer. The
-insertion delay measured on the routed design is given below, at the latest
-sink of each clock.
+the south edge and ``fabric_clk`` from the north edge. Every local group of
+registers (at most 10 within 60 um) gets a ``clkbuf_4`` leaf, whether its
+registers are gated or free. A clock gate stands at level 0, where a
+level-0 buffer would stand, and drives the leaves of its own registers. It
+is copied once for each region of at most 4 leaves within 100 um, because a
+gate's delay grows with its load much faster than a clock buffer's.
+Level-0 buffers drive the leaves of free registers and the SRAM clock
+gates, at most 12 within 250 um. A gated and a free register therefore pass
+the same stages, a gate or a level-0 buffer and then a ``clkbuf_4``. The
+gate of an SRAM (``sdlclkp_2``, section 5.3) drives the macro's clock pin in
+place of a leaf. Gates and level-0 buffers are sized by the leaves that
+they drive, as given in the following table.
+
+=========================  ==============  ================
+Leaves driven              Gate            Level-0 buffer
+=========================  ==============  ================
+1, within 40 um            ``sdlclkp_1``   ``clkbuf_4``
+2, within 60 um            ``sdlclkp_2``   ``clkbuf_8``
+up to 4, within 100 um     ``sdlclkp_4``   ``clkbuf_8``
+up to 4, within 120 um     --              ``clkbuf_8``
+up to 12, within 250 um    --              ``clkbuf_16``
+=========================  ==============  ================
+
+Level 1 is split over the whole core into groups of equal count, at most
+20, because level-1 buffers of a few sinks each ran up to 0.3 ns early and
+set the spread of the port registers. Level 2 takes at most 6 within
+1,200 um. Levels 1 and 2 are ``clkbuf_16``. Each top buffer of
+``core_clk`` gets a root of its own beside the pin, which drives its trunk.
+The top level of ``fabric_clk`` is its gates and level-0 buffer near the
+pin, and each of its roots drives two of them, since eight roots crowded
+the pin's tile and left it short of decap. One pin buffer drives the roots.
+The insertion delay at the latest sink of each clock, measured on the
+routed design in the ``signoff-13`` run (section 12), is given below.
 
 ==============  ========  ========  ========
 Clock, mode     ss ns     tt ns     ff ns
 ==============  ========  ========  ========
-core, func      2.73      1.51      1.01
-core, shift     2.78      1.54      1.03
-fabric, func    1.34      0.73      0.49
-fabric, shift   1.39      0.76      0.51
+core, func      2.94      1.62      1.07
+core, shift     2.99      1.65      1.09
+fabric, func    1.43      0.76      0.51
+fabric, shift   1.48      0.79      0.53
 ==============  ========  ========  ========
 
 The chip clocks the slot binner and the decoder at one insertion figure, so
@@ -545,10 +576,11 @@ netlist undecided. The leaves of a group share one head ``clkbuf_16``. A
 split ``clkbuf_16`` on a root of its own stands midway between the two heads
 and drives one branch to each. The branches have the same length and the
 same number of ``clkbuf_16`` repeaters at the same spacing, as many as keep
-every segment within 600 um (one on the present 913 um branches). From
+every segment within 600 um (one on the present 895 um branches). From
 the split to the leaves, both groups therefore see the same cells, loads and
 wire lengths at every corner, and their depth equals that of the rest of the
-tree.
+tree. In release 1.3 every register of the binner group is gated
+(section 12.2).
 
 The two group means must lie within the tolerance below of each other, and
 every register within it of its own group mean. Because the chip sees the
@@ -557,17 +589,20 @@ decoder link that the chip cannot balance away and must carry in its own
 uncertainty. At ss the tolerance is 100 ps, a quarter of the 0.4 ns setup
 uncertainty of ``core_clk``. At tt and ff it is scaled by the tree's mean
 insertion and rounded up to 10 ps. The tolerances and the figures measured
-on the routed design in functional mode are given below, with the offset of
-each group mean from the mean of all ``core_clk`` registers.
+in functional mode in the ``signoff-13`` run are given below, with the
+offset of each group mean from the mean of all ``core_clk`` registers.
 
 ======  =========  ===========  ============  ==========  ==========  ===============
 Corner  Tolerance  Binner mean  Decoder mean  Difference  Largest     Offset from
         ps         ns           ns            ps          spread ps   tree mean ps
 ======  =========  ===========  ============  ==========  ==========  ===============
-ss      100        2.546        2.598         51.8        67.4        +51, +103
-tt      60         1.412        1.420         8.0         23.2        +34, +42
-ff      40         0.937        0.935         2.0         16.2        +16, +14
+ss      100        2.656        2.653         3.3         94.8        -13, -16
+tt      60         1.453        1.449         3.8         35.8        -14, -18
+ff      40         0.959        0.953         6.1         19.2        -15, -21
 ======  =========  ===========  ============  ==========  ==========  ===============
+
+The largest spread at ss is that of the decoder group. Its earliest
+register lies 95 ps before the group mean, 5 ps inside the tolerance.
 
 7.4 Spare cells
 ---------------
@@ -615,8 +650,9 @@ either end. Registers still move in the timing-driven placement, so every
 row wide enough for a group is then held within 96.5 um of a group (the
 reach less the sampling step), and groups are added where it is not. Every
 register must lie within 100 um of the nearest cell of a group, measured
-from the register's centre. The placed design has 58 grid groups and 3
-added groups, and its farthest register lies 96.1 um from a group.
+from the register's centre. The placed design of release 1.3 has 60 grid
+groups and 1 added group, and its farthest register lies 96.1 um from a
+group.
 
 A spare flop takes the clock of most registers within 100 um of its
 group, and at least two must be on ``fabric_clk``. If fewer are, the
@@ -897,7 +933,9 @@ fails on a DEF that it cannot read or that holds no decap cell.
 
 The RTL is frozen at the commit that carries this section, with the outline
 of section 9.1. A later change to the RTL needs a reason from a report, a
-review or a failing test.
+review or a failing test. The RTL changes of release 1.3 (section 12) take
+theirs from the power breakdown of release 1.2 by class, clock level and
+unit, with the enable duty and load rate of every bank on the workload.
 
 11. Release 1.2: ERASURE_SENT
 =============================
@@ -915,13 +953,13 @@ so it is made in metal alone on spare cells of the routed database of 1.1.
 11.2 Method
 -----------
 
-The RTL, the bench, the model and the layout's scripts stay at release 1.1,
-so that make rebuilds the routed database of 1.1. The change stands in
-``eco/``: patches of the RTL, the model and the bench, which make applies to
-a copy under ``build/``, and the ECO stages, which find every object by
-query on the rebuilt database. The patched RTL is synthesized on its own,
-and that netlist is the reference of the ECO netlist. The stages are
-listed below.
+At commit ``8225153`` the RTL, the bench, the model and the layout's
+scripts stay at release 1.1, so that make rebuilds the routed database of
+1.1. The change stands in ``eco/`` at that commit: patches of the RTL, the
+model and the bench, which make applies to a copy under ``build/``, and the
+ECO stages, which find every object by query on the rebuilt database.
+The patched RTL is synthesized on its own, and that netlist is the
+reference of the ECO netlist. The stages are listed below.
 
 =================  ===========================================================
 Stage              Work
@@ -941,6 +979,10 @@ placed             makes the same connections on the placed database of 1.1,
 
 No repair runs in the stages, and the router's antenna cure is left out,
 since both add cells. No cell is added, removed, moved or resized.
+
+From release 1.3 the RTL change, the bench and the model of release 1.2
+stand in ``rtl/``, ``tb/`` and ``model/``, and the ECO stages and the views
+of 1.2 remain only at commit ``8225153``.
 
 11.3 Logic
 ----------
@@ -1028,3 +1070,178 @@ extraction reads about 0.18 ns below the sign-off's at ss. The new paths
 and their slack are given in the release record. The event path has more
 than 5 ns of setup slack at ss, and the shortest new hold path, the scan
 link out of the flop, keeps over 0.2 ns at ff in shift mode.
+
+12. Release 1.3: power
+======================
+
+12.1 Function
+-------------
+
+Release 1.3 is a new layout that draws less power on the workload, from
+the RTL of release 1.2 with clock gates added, and holds every other
+target of release 1.2. Nothing seen at the ports changes in any cycle
+after reset. Every clock gate added to the RTL is enabled by the load
+condition of its own registers, and an SRAM's gate by its registered
+select, so every register takes the same values as in release 1.2.
+
+The project check ``compare_outputs`` runs every bench run on the RTL of
+release 1.2 (commit ``8225153`` with its RTL patch) and on the present RTL,
+and compares every output in every cycle after reset, with no allowance.
+In the ``signoff-13`` run (``make signoff`` at commit ``2eed807``) it
+compared 1,525,491 cycles of both clocks over the 12 runs and found no
+difference. Its bad-input test takes the gate off the ``dec_margin``
+register, whose value then follows the FIFO between decisions, and the
+check must fail on it.
+
+The outline, macros, pins and pin order, power grid, layers, the 8 scan
+chains, the spare groups and the decap target are those of release 1.2.
+
+12.2 Method
+-----------
+
+The power of release 1.2 on the sign-off's workload was sorted by class,
+clock level and unit, and the enable duty of every gate and the load rate
+of every free register bank were measured on the same run. The changes
+of the RTL and the clock tree below follow from these figures, and the
+layout needed three more.
+
+**SRAM clocks.** A macro's clock pin draws the same energy at every edge,
+selected or not, and the six pins drew 9.29 mW. Each macro's ``clk0`` now
+passes a clock gate of its own (``u_clock_gate`` in ``sram_256x32``),
+enabled by the macro's registered chip select, which already leads the
+access by one cycle. The gate takes the place of the macro's leaf buffer.
+The kernel fetch selects only the bank of the regime's top bit, so the
+selects have the duty on the workload given in the following table.
+
+=======================================================  ===========
+Macros                                                   Select duty
+=======================================================  ===========
+``u_kernel_fetch.u_bank1_low``, ``u_bank1_high``         0.0075
+``u_kernel_fetch.u_bank0_low``, ``u_bank0_high``         0.0783
+``u_survivor_memory.u_states_low``, ``u_states_high``    0.2835
+=======================================================  ===========
+
+**Clock tree.** Release 1.2 copied each gate for every local group of its
+registers, 1,378 ``sdlclkp_4`` in all, and each copy's latch takes every
+clock edge, enabled or not. The gates now stand at level 0 and drive a
+``clkbuf_4`` leaf for each group of registers, and free registers pass a
+level-0 buffer and a ``clkbuf_4`` in the same way (section 7.3). The
+layout holds 674 gates (158 ``sdlclkp_1``, 213 ``sdlclkp_2`` and 303
+``sdlclkp_4``), 1,439 leaves behind them, and 53 level-0 buffers where
+release 1.2 had 151. The matched binner and decoder groups keep their
+structure.
+
+**Register enables.** The banks below take new data in one cycle of five
+or fewer and now have a gate of their own. Each gate's enable is the
+register's own load condition. The binner's valid is gated as well, so
+that every register of the binner group sits behind a gate. The load
+rates are those of release 1.2 on the workload.
+
+==================================================  ====  =========  ================================
+Bank                                                Bits  Load rate  Enable
+==================================================  ====  =========  ================================
+``u_slot_input.beat_counts``                        32    0.1593     ``slot_valid``
+``u_slot_input.beat_first``                         1     0.1415     ``slot_valid``
+``u_slot_input.beat_valid``                         1     0.0001     ``slot_valid`` or ``beat_valid``
+``u_traceback.arrival_index``                       6     0.0708     start or ``symbol_valid``
+``u_traceback.oldest``                              6     0.0044     start or advance
+``u_traceback.pending``                             7     0.0752     start, store or advance
+``u_traceback.dropped_count``, ``block_dropped``    6     0.0000     drop or ``block_dropped``
+``u_decision_link.commit_pointer``                  5     0.0044     ``fifo_commit``
+``u_decision_link.send_pointer``                    5     0.0708     send
+``u_decision_link.fifo_free``                       6     0.0752     send or ``fifo_commit``
+``u_decision_link.credits``                         4     0.0440     credit counted or send
+==================================================  ====  =========  ================================
+
+Banks of one or two bits stay free, because a gate's latch takes every
+edge and costs 3.1 to 3.6 uW against 3.8 uW for a free flop at 80 MHz.
+``u_ahb_slave.ahb_hrdata`` (32 bits, load rate 0.0127) stays free too. The
+bench samples it only in data phases, so a mutant of its enable would
+survive the mutant check, which compares an output in every cycle.
+
+**Layout.** While the cells are spread, the placement keeps free the strips
+between the port fences and the west and east core edges (20 um) and
+strips of 10 um along the north and south edges, because a correlator
+register had moved into the west strip, beyond the 100 um reach of the
+spare groups. The repair buffers that placement leaves on a reset port
+share one port buffer. The decap stage takes a narrower decap where the
+li1 limit of a tile turns a wide one away.
+
+The power of release 1.2 and of the ``signoff-13`` run by class, from
+``scripts/power_breakdown.py`` on the sign-off's power of each instance at
+tt, is given in the following table. The SRAM budget is the fixed macro
+power of the limits.
+
+==================  ==============  ==============
+Class               Release 1.2 mW  Release 1.3 mW
+==================  ==============  ==============
+SRAM budget         30.00           30.00
+SRAM clock pins     9.29            1.21
+Clock buffers       8.33            5.75
+Clock gates         4.02            1.90
+Registers           2.78            2.54
+Logic               2.40            2.42
+Total               56.81           43.82
+==================  ==============  ==============
+
+The change of the tree is not confined to level 0. Level 1 keeps its
+``clkbuf_16`` and nearly its count, but it now drives the gates as well as
+the level-0 buffers, so its power rose. The stages of the ``core_clk``
+tree, with the gate leaves of both clocks, are given in the following
+table.
+
+=====================  =====  ======  =====  ======
+Stage                  1.2    1.2     1.3    1.3
+                       cells  mW      cells  mW
+=====================  =====  ======  =====  ======
+Pin buffer and roots   10     0.46    10     0.49
+Level 2                8      0.48    8      0.49
+Level 1                33     1.28    36     2.17
+Level 0                147    4.94    52     0.91
+Local leaves           134    0.70    113    0.58
+Gate leaves            --     --      1,439  0.75
+=====================  =====  ======  =====  ======
+
+12.3 Timing and clocks
+----------------------
+
+The figures of the ``signoff-13`` run are given below beside those of
+release 1.2, with the limits of the sign-off and of the project's checks.
+
+=====================================  ==============  ==============  ===============
+Figure                                 Release 1.2     Release 1.3     Limit
+=====================================  ==============  ==============  ===============
+Workload power, tt                     56.81 mW        43.82 mW        48.0 mW
+Setup, func, ss                        +0.253 ns       +0.170 ns       0 or more
+Recovery, func, ss                     +1.157 ns       +0.116 ns       0 or more
+Hold, func, ff                         +0.130 ns       +0.137 ns       0 or more
+Port-register spread, core, ss         0.334 ns        0.338 ns        0.5 ns
+Clock slew at the registers, tt        128 ps          124 ps          150 ps
+Latest core sink, shift, ss            2.81 ns         2.99 ns         3.5 ns
+Binner and decoder groups apart, ss    35.7 ps         3.3 ps          100 ps
+Static IR drop                         0.16%           0.13%           3%
+Standard cells, synthesized            30,528          30,648          within 10% of 30,506
+Utilization (section 9.1)              44.6%           43.9%           --
+Mutants caught, all and control        27/30, 17/20    28/30, 17/20    85% and 70%
+Scan chains                            7 x 739-740,    7 x 739-740,    --
+                                       1 x 135         1 x 135
+=====================================  ==============  ==============  ===============
+
+Setup at func ss falls from +0.253 to +0.170 ns, on a path inside the
+trellis (``u_trellis.stage[0]`` to ``u_trellis.penalty_beats[3][1]``), and
+the worst late check is now the recovery of ``core_rst_n`` at a register
+of the decision FIFO, +0.116 ns. Both keep the target. No cell was
+downsized for power, and the uncertainties, derates and extraction are
+those of release 1.2. The chain lengths are those of release 1.2, with
+``STATUS.ERASURE_SENT`` now an RTL register on its chain and no spare flop
+in use.
+
+12.4 Goal
+---------
+
+The sign-off configuration holds the power on the workload at tt to
+48.0 mW or less. The layout with the SRAM clock gates alone drew 48.85 mW, and the gates at
+level 0 took it to 44.03 mW, so a layout that lost either saving would
+fail the goal. The 4.2 mW above the 43.82 mW of ``signoff-13`` leaves room
+for later layout changes, since the trial trees of this release drew 42.75
+to 45.11 mW.
