@@ -463,8 +463,9 @@ The plan for release 1.3 (less power on the workload from a new layout of
 the RTL, with every other target of release 1.2 held) was read against the
 requirements. The findings below are fixed in the plan, and the test or
 run named last in each row covers the fix.
-``signoff-13`` is ``make signoff`` at commit ``2eed807``, and the release
-run of 1.3 has not been made.
+``signoff-13`` is ``make signoff`` at commit ``2eed807``, and
+``release-13`` the release run of commit ``08f172c``, which built the same
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,7 @@ run of 1.3 has not been made.
        level-0 buffers are sized by their leaves (7.3).
      - the sign-off's ``clocks`` at every corner (spread 0.338 ns at ss,
        1.2: 0.334 ns) and hold at ff against 1.2 (+0.137 ns, 1.2:
-       +0.130 ns) in ``signoff-13``; the release run
+       +0.130 ns) in ``signoff-13`` and ``release-13``
    * - W2
      - Power could be cut by downsizing cells or by easing the margins or
        the extraction, which would spend the timing margin of release 1.2
@@ -496,8 +497,8 @@ run of 1.3 has not been made.
      - serious
      - No cell is downsized for power, and the uncertainties, derates and
        extraction of release 1.2 stay (12.3).
-     - setup at func ss in the release run against +0.253 ns;
-       ``signoff-13`` gives +0.170 ns, and recovery +0.116 ns, both
+     - setup at func ss in ``release-13`` against +0.253 ns:
+       +0.170 ns, and recovery +0.116 ns, both
        positive but below 1.2
    * - W3
      - Each new enable is logic that a mutant can change, and a mutant of
@@ -513,7 +514,7 @@ run of 1.3 has not been made.
        ignores start, set aside in the draw of 1.2 as a RAM read that no
        output uses, now counts as a survivor; with the register enables
        (``05c3379``) 27 of 30 and 17 of 20; ``signoff-13`` 28 of 30 and
-       17 of 20; the release run
+       17 of 20; ``release-13`` 27 of 30 and 17 of 20
    * - W4
      - A gate whose enable misses a load, or an output register that loses
        its gate, changes an output only in cycles that the bench's own

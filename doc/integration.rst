@@ -19,7 +19,8 @@ sections 2 and 10 include, stand beside these notes.
 Figures in these notes come from the ``signoff-13`` run, ``make signoff``
 at commit ``2eed807``, unless another run is named. That sign-off failed
 only ``record``, because the figures of release 1.3 were not yet recorded.
-The release run of 1.3 has not been made.
+The release run of commit ``08f172c`` rebuilt the same routed DEF, byte for
+byte, and gave the same figures (``runs/release-1.3.rst``).
 
 =====================================  ==============================================
 View                                   File in ``build/views``
@@ -292,5 +293,4 @@ The following were not checked by any run: timing with the chip's own
 metal fill, crosstalk, timing with the SRAMs at other than their typical
 view, the GDS, DEF and pin table of the views against the layout (they are
 copies), the netlist with supplies, and the switch of ``scan_en`` between
-shift and capture, which is timed in neither mode. The release run of 1.3
-has not been made, so the figures of these notes rest on ``signoff-13``.
+shift and capture, which is timed in neither mode.

@@ -1230,7 +1230,12 @@ Scan chains                            7 x 739-740,    7 x 739-740,    --
 Setup at func ss falls from +0.253 to +0.170 ns, on a path inside the
 trellis (``u_trellis.stage[0]`` to ``u_trellis.penalty_beats[3][1]``), and
 the worst late check is now the recovery of ``core_rst_n`` at a register
-of the decision FIFO, +0.116 ns. Both keep the target. No cell was
+of the decision FIFO, +0.116 ns. Both keep the target. The setup path is
+the one that set the figure of 1.2. It now launches behind a level-1
+buffer that fires at 2.05 ns and captures behind the branch of the
+earliest root, whose level-1 buffer fires at 1.58 ns, so about 0.2 ns of
+its loss is skew of the upper tree, which the gates at level 0 no longer
+absorb as the ``clkbuf_16`` of release 1.2 did. No cell was
 downsized for power, and the uncertainties, derates and extraction are
 those of release 1.2. The chain lengths are those of release 1.2, with
 ``STATUS.ERASURE_SENT`` now an RTL register on its chain and no spare flop

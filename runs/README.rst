@@ -30,7 +30,8 @@ release-11  01fd00e  routed      +0.253       (met)      0.000   +0.130   none  
 signoff-12  3cde997  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
 base-12     9c0d2d3  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
 release-12  8225153  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
-signoff-13  2eed807  routed      FINAL_SETUP  (met)      0.000   FINAL_H  none      0     FINAL_AREA
+signoff-13  2eed807  routed      +0.116       (met)      0.000   +0.137   none      0     482,754
+release-13  08f172c  routed      +0.116       (met)      0.000   +0.137   none      0     482,754
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
@@ -39,7 +40,9 @@ its last two fixes (section 2 of ``first_signoff.rst``). ``signoff-12`` is
 only ``record`` (no row for the ECO yet), and ``base-12`` is
 ``make signoff-1.1`` on the rebuilt 1.1 database, which ended in SIGNOFF
 PASS with 32 checks passed. ``signoff-13`` is ``make signoff`` of release
-1.3 before its figures were recorded, which failed only ``record``.
+1.3 before its figures were recorded, which failed only ``record``; its
+core figure is the recovery of ``core_rst_n`` (setup alone +0.170 ns), and
+``release-13`` built the same DEF, byte for byte.
 
 2. Records
 ==========
@@ -69,6 +72,11 @@ PASS with 32 checks passed. ``signoff-13`` is ``make signoff`` of release
   session, and the figures of 1.2 beside those of 1.1.
 - ``eco_paths-1.2.txt`` and ``worst_paths-1.2.txt``: excerpts of the
   reports of ``make eco_paths`` and ``make worst_paths`` in that run.
+- ``release-1.3.rst``: the release run of release 1.3 from a clean
+  checkout beside the locked limits, with the figures of 1.3 beside those
+  of 1.2.
+- ``worst_paths-1.3.txt``: an excerpt of the reports of ``make worst_paths``
+  in that run.
 - ``power-1.3.rst``: the power recovery of release 1.3, the figure of
   each step at the clock tree, on the routed layout and at sign-off, and
   every attempt that failed.
