@@ -1155,6 +1155,9 @@ Bank                                                Bits  Load rate  Enable
 
 Banks of one or two bits stay free, because a gate's latch takes every
 edge and costs 3.1 to 3.6 uW against 3.8 uW for a free flop at 80 MHz.
+Three banks of three to five bits (``u_control_registers.sticky``,
+``u_kernel_fetch.read_ready``, ``u_slot_input.dropped``) were not gated
+either, which leaves about 25 uW.
 ``u_ahb_slave.ahb_hrdata`` (32 bits, load rate 0.0127) stays free too. The
 bench samples it only in data phases, so a mutant of its enable would
 survive the mutant check, which compares an output in every cycle.

@@ -144,7 +144,10 @@ before the one that was taken:
 
 The registers of one or two bits with a low load rate were left free,
 since a gate's latch, clocked in every cycle, costs 3.1 to 3.6 uW against
-3.8 uW for a free flop at 80 MHz. ``ahb_hrdata`` (32 bits, load rate 0.013
+3.8 uW for a free flop at 80 MHz. Three banks of three to five bits with a
+low load rate were not gated either (``u_control_registers.sticky``,
+``u_kernel_fetch.read_ready``, ``u_slot_input.dropped``), a saving of
+about 25 uW left open. ``ahb_hrdata`` (32 bits, load rate 0.013
 on ``fabric_clk``) was left free too: the bench samples it only in data
 phases, so a mutant of its enable would survive the mutant check, which
 counts an output in every cycle. No unit's operands were held where a result
