@@ -172,21 +172,25 @@ stamp_ring_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	  RING_RTL="$(addprefix $(FAULTS_DIR)/short_ring/,$(DESIGN_FILES))",while its age can still be read)
 
 # -----------------------------------------------------------------------------
-# Outputs against release 1.2
+# Outputs against release 1.3
 # -----------------------------------------------------------------------------
 
-# Every bench run on the RTL of release 1.2 and on COMPARE_RTL, with every
-# output traced at every clock edge of its domain after reset. Release 1.2 is
-# the RTL of commit COMPARE_REFERENCE with that commit's eco/rtl.patch
-# applied, and its file list is that commit's design.json.
-COMPARE_REFERENCE ?= 8225153
+# Every bench run on the RTL of release 1.3 and on COMPARE_RTL, with every
+# output traced at every clock edge of its domain after reset. Release 1.3 is
+# the RTL of commit COMPARE_REFERENCE, and its file list is that commit's
+# design.json. Each run goes at every core period of COMPARE_PERIODS (the
+# bench's +period_ns), since the core period sets the phases at which the
+# fabric crossing sees the core.
+COMPARE_REFERENCE ?= 08f172c
 COMPARE_RTL       ?= $(DESIGN_FILES)
+COMPARE_PERIODS   ?= 12.5 10.0
 COMPARE_JOBS      ?= 12
 COMPARE_THREADS   ?= 2
 COMPARE_DIR        = $(CHECKS_DIR)/compare_outputs
 COMPARE_RUNS      := $(patsubst +test=%,%,$(RING_RUNS))
+COMPARE_CASES      = $(foreach period,$(COMPARE_PERIODS),$(addsuffix @$(period),$(COMPARE_RUNS)))
 COMPARE_BENCH     := $(BENCH_FILES) tests/output_monitor.sv
-COMPARE_TRACES     = $(foreach side,reference present,$(patsubst %,$(COMPARE_DIR)/$(side)/%.trace,$(COMPARE_RUNS)))
+COMPARE_TRACES     = $(foreach side,reference present,$(patsubst %,$(COMPARE_DIR)/$(side)/%.trace,$(COMPARE_CASES)))
 COMPARE_RELEASE    = $(COMPARE_DIR)/release
 COMPARE_RELEASE_RTL = $$($(PYTHON) -c 'import json, sys; \
   print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
@@ -201,24 +205,23 @@ compare_outputs: $(COMPARE_RTL) $(COMPARE_BENCH) $(MEMORY_LIST)
 	@rm -rf $(COMPARE_DIR)
 	@mkdir -p $(COMPARE_RELEASE)
 	git archive -o $(COMPARE_DIR)/release.tar $(COMPARE_REFERENCE) design.json rtl
-	git show $(COMPARE_REFERENCE):eco/rtl.patch > $(COMPARE_DIR)/release.patch
 	tar -x -f $(COMPARE_DIR)/release.tar -C $(COMPARE_RELEASE)
-	patch -s -p1 -d $(COMPARE_RELEASE) < $(COMPARE_DIR)/release.patch
 	$(call sim_file_list,$(COMPARE_DIR)/reference.f,$(COMPARE_RELEASE_RTL) $(COMPARE_BENCH))
 	$(call sim_file_list,$(COMPARE_DIR)/present.f,$(COMPARE_RTL) $(COMPARE_BENCH))
 	@$(MAKE) --no-print-directory $(if $(filter -j%,$(MAKEFLAGS)),,-j $(COMPARE_JOBS)) compare_traces \
 	    THREADS=$(COMPARE_THREADS)
-	@$(PYTHON) scripts/compare_outputs.py --label "$(COMPARE_REFERENCE) with its eco/rtl.patch" \
-	    --reference $(COMPARE_DIR)/reference --present $(COMPARE_DIR)/present $(COMPARE_RUNS)
+	@$(PYTHON) scripts/compare_outputs.py --label "$(COMPARE_REFERENCE)" \
+	    --reference $(COMPARE_DIR)/reference --present $(COMPARE_DIR)/present $(COMPARE_CASES)
 
 compare_traces: $(COMPARE_TRACES)
 
-# $(call compare_run,SIDE,RUN) leaves the trace, log and exit status of one
-# run, and the comparison judges all three.
+# $(call compare_run,SIDE,CASE) leaves the trace, log and exit status of one
+# run at one period (CASE is RUN@PERIOD), and the comparison judges all three.
 define compare_run
 	@mkdir -p $(COMPARE_DIR)/$(1)
 	@rm -f $(COMPARE_DIR)/$(1)/$(2).trace $(COMPARE_DIR)/$(1)/$(2).log $(COMPARE_DIR)/$(1)/$(2).status
-	@$(call simulate,$(COMPARE_DIR)/$(1).f,$(BENCH_TOP),+test=$(2) +output_trace=$(COMPARE_DIR)/$(1)/$(2).trace) \
+	@$(call simulate,$(COMPARE_DIR)/$(1).f,$(BENCH_TOP),+test=$(firstword $(subst @, ,$(2))) \
+	  +period_ns=$(lastword $(subst @, ,$(2))) +output_trace=$(COMPARE_DIR)/$(1)/$(2).trace) \
 	  > $(COMPARE_DIR)/$(1)/$(2).log 2>&1; echo $$? > $(COMPARE_DIR)/$(1)/$(2).status
 endef
 
