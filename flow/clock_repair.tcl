@@ -21,19 +21,26 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 foreach {port pattern} $crossing_resets {
   set port_net [[$block findBTerm $port] getNet]
-  set loads    [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads    [lmap iterm [$port_net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match $pattern [[$iterm getInst] getName]] ? $iterm : [continue]}}]
 
   # Repair at placement can leave several buffers on the port, which then
   # share one port buffer.
   if {[llength $loads] > 1} {
     insert_buffer -buffer_cell $port_buffer -net [$port_net getName] \
       -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [lmap iterm [$port_net getITerms] {
+      expr {[$iterm isInputSignal] && ![string match $pattern [[$iterm getInst] getName]] ? $iterm : [continue]}}]
   }
   if {[llength $loads] != 1} {
     error "$port drives [llength $loads] pins, not its port buffer alone"
   }
   set port_buffer_inst [[lindex $loads 0] getInst]
+
+  # The core reset's port net belongs to its tree and is kept from repair,
+  # so it is opened for the crossing buffer alone.
+  set kept [$port_net isDoNotTouch]
+  $port_net setDoNotTouch 0
 
   set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] ${port}_crossing_buffer]
   set branch [odb::dbNet_create $block ${port}_crossing]
@@ -58,6 +65,7 @@ foreach {port pattern} $crossing_resets {
   if {$moved == 0} {
     error "no synchronizer $pattern for $port"
   }
+  $port_net setDoNotTouch $kept
   puts "reset crossing: $moved pins of $pattern on ${port}_crossing"
 }
 

@@ -22,74 +22,6 @@ lassign $clock_local_group local_count local_span
 # Grouping
 # =============================================================================
 
-# A sink is {iterm x y} in database units.
-proc sink_of {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $iterm $x $y]
-}
-
-# Halves the sinks across their longer side until each group is within the
-# count and span.
-proc split_sinks {sinks count span} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $count && $width + $height <= $span * $::dbu} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
-                 [split_sinks [lrange $sorted $half end] $count $span]]
-}
-
-# Splits the sinks into as few groups of near-equal count as the count
-# allows, then halves any group that is still wider than the span. Equal
-# groups give the buffers of a level equal loads.
-proc balance_sinks {sinks count span} {
-  set parts [expr {int(ceil([llength $sinks] / double($count)))}]
-  if {$parts <= 1} {
-    return [split_sinks $sinks $count $span]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set cut    [expr {int(round([llength $sorted] * ($parts / 2) / double($parts)))}]
-  return [concat [balance_sinks [lrange $sorted 0 [expr {$cut - 1}]] $count $span] \
-                 [balance_sinks [lrange $sorted $cut end] $count $span]]
-}
-
-proc centre_of {group} {
-  set x 0
-  set y 0
-  foreach sink $group {
-    incr x [lindex $sink 1]
-    incr y [lindex $sink 2]
-  }
-  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-}
-
-proc span_of {group} {
-  set xs [lmap sink $group {lindex $sink 1}]
-  set ys [lmap sink $group {lindex $sink 2}]
-  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-}
-
-proc move_sinks {group net} {
-  foreach sink $group {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
 proc clock_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
@@ -130,11 +62,6 @@ proc net_driver {net} {
     }
   }
   return NULL
-}
-
-proc place_at {inst x y} {
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
 }
 
 # Roots stand side by side just inside the die from the pin.
@@ -526,6 +453,147 @@ foreach port $clock_ports {
 # =============================================================================
 
 set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Upper tree balance
+# =============================================================================
+
+# The tree is timed as it stands once legal, since legalization moved its
+# buffers enough to change a subtree by 0.07 ns.
+read_tree_constraints
+estimate_parasitics -placement
+
+# late rising arrival at the output of a buffer, at ss
+proc output_arrival {inst} {
+  tee -quiet -variable text [list report_arrival -scene slow -digits 4 [get_pins [$inst getName]/X]]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clock arrival at [$inst getName]/X"
+  }
+  return $late
+}
+
+# level-1 buffers of the port by the level-2 buffer above them, and their
+# output arrivals
+proc level1_arrivals {port} {
+  set subtrees {}
+  foreach inst [$::block getInsts] {
+    if {[string match ${port}_level1_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+      set driver [[net_driver [[$inst findITerm A] getNet]] getInst]
+      dict lappend subtrees [$driver getName] [list $inst [output_arrival $inst]]
+    }
+  }
+  return $subtrees
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+# Delay cell and master whose nominal offset comes nearest to GAP
+proc balance_choice {gap cells} {
+  set best ""
+  foreach {cell delay} $cells {
+    foreach {master offset} $::clock_balance_masters {
+      set miss [expr {abs($gap - $delay - $offset)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $cell $master]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc insert_delay {inst cell} {
+  set input [$inst findITerm A]
+  set net   [$input getNet]
+  set name  [$inst getName]_delay
+  set delay [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+  set delay_net [clock_net ${name}_net]
+  $input disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delay_net
+  $input connect $delay_net
+  place_at $delay {*}[$inst getLocation]
+}
+
+proc report_level1 {title subtrees} {
+  set values {}
+  dict for {head members} $subtrees {
+    foreach member $members {
+      lappend values [lindex $member 1]
+    }
+  }
+  puts [format "clock balance: %s, level-1 outputs from %.3f to %.3f ns" $title \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return [tcl::mathfunc::max {*}$values]
+}
+
+# Subtrees first, each to the latest subtree mean
+set subtrees [level1_arrivals $clock_balance_port]
+report_level1 "as built" $subtrees
+set means {}
+dict for {head members} $subtrees {
+  dict set means $head [mean [lmap member $members {lindex $member 1}]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set delays 0
+dict for {head value} $means {
+  lassign [balance_choice [expr {$target - $value}] $clock_balance_cells] cell master
+  puts [format "clock balance: %s mean %.3f, gap %.3f, delay %s, master %s" $head $value \
+    [expr {$target - $value}] [expr {$cell eq "" ? "none" : $cell}] $master]
+  set inst [$block findInst $head]
+  if {$cell ne ""} {
+    insert_delay $inst $cell
+    incr delays
+  }
+  $inst swapMaster [$db findMaster $master]
+}
+estimate_parasitics -placement
+
+# Then the masters alone, in rounds: the level-2 buffers by their subtree
+# means, then the level-1 buffers by their own outputs, each to the same
+# target. A master that changes its input load moves its neighbours too, so
+# each round is timed anew.
+proc master_offset {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[dict exists $::clock_balance_masters $name] ? [dict get $::clock_balance_masters $name] : 0.0}]
+}
+
+proc retrim {inst gap} {
+  lassign [balance_choice [expr {$gap + [master_offset $inst]}] {{} 0.0}] cell master
+  if {$master ne [[$inst getMaster] getName]} {
+    $inst swapMaster [$::db findMaster $master]
+    return 1
+  }
+  return 0
+}
+
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set subtrees [level1_arrivals $clock_balance_port]
+  report_level1 "round $round" $subtrees
+  set changed 0
+  dict for {head members} $subtrees {
+    set value [mean [lmap member $members {lindex $member 1}]]
+    incr changed [retrim [$block findInst $head] [expr {$target - $value}]]
+  }
+  estimate_parasitics -placement
+  dict for {head members} [level1_arrivals $clock_balance_port] {
+    foreach member $members {
+      lassign $member inst value
+      incr changed [retrim $inst [expr {$target - $value}]]
+    }
+  }
+  estimate_parasitics -placement
+  if {$changed == 0} {
+    break
+  }
+}
+report_level1 "balanced" [level1_arrivals $clock_balance_port]
+puts "clock balance: $delays delay cells on level-2 buffers"
+
+# The delay cells and resized buffers are legalized in turn.
 detailed_placement
 check_placement -verbose
 

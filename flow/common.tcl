@@ -115,6 +115,84 @@ proc repeater_output {inst} {
   return NULL
 }
 
+# =============================================================================
+# Sink groups of buffer trees
+# =============================================================================
+
+# A sink is {iterm x y} in database units.
+proc sink_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $iterm $x $y]
+}
+
+# Halves the sinks across their longer side until each group is within the
+# count and span.
+proc split_sinks {sinks count span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $count && $width + $height <= $span * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+                 [split_sinks [lrange $sorted $half end] $count $span]]
+}
+
+# Splits the sinks into as few groups of near-equal count as the count
+# allows, then halves any group that is still wider than the span. Equal
+# groups give the buffers of a level equal loads.
+proc balance_sinks {sinks count span} {
+  set parts [expr {int(ceil([llength $sinks] / double($count)))}]
+  if {$parts <= 1} {
+    return [split_sinks $sinks $count $span]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set cut    [expr {int(round([llength $sorted] * ($parts / 2) / double($parts)))}]
+  return [concat [balance_sinks [lrange $sorted 0 [expr {$cut - 1}]] $count $span] \
+                 [balance_sinks [lrange $sorted $cut end] $count $span]]
+}
+
+proc centre_of {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc span_of {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc move_sinks {group net} {
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+
 # Decap cells are core cells to the placer, so remove_fillers leaves them.
 # Every repair round clears both, so that new cells find free sites.
 proc remove_fill_and_decap {} {

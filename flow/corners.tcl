@@ -79,11 +79,48 @@ proc repair_shift_hold {} {
   repair_timing -hold -hold_margin $::hold_margin
 }
 
-# Extracted parasitics, each corner from its own rules
+# Each corner is extracted from a DEF of the design by OpenROAD's extractor,
+# with the kit's via resistances, as the sign-off extracts. The layout tool's
+# own extraction gives the metal of every via a capacitance that the
+# sign-off's leaves out, 8 % more over all nets and a third more on the
+# shortest, and read the worst setup paths at the slow corner up to 0.32 ns
+# slower than the sign-off.
 proc extract_corners {} {
+  set def $::results_dir/extract.def
+  write_def $def
+
+  set runs {}
   foreach corner {slow fast} {
-    extract_parasitics -ext_model_file $::rc_rules($corner)
-    write_spef $::results_dir/$corner.spef
+    set script $::results_dir/extract_$corner.tcl
+    set out [open $script w]
+    foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+      puts $out [list read_lef $lef]
+    }
+    puts $out [list read_def $def]
+    foreach {layer ohms} $::via_resistance {
+      puts $out "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+    puts $out [list extract_parasitics -ext_model_file $::rc_rules($corner)]
+    puts $out [list write_spef $::results_dir/$corner.spef]
+    close $out
+    set command [list $::extractor -no_init -no_splash -threads $::thread_count -exit $script]
+    lappend runs $corner [open |[concat $command [list >& $::results_dir/extract_$corner.log]] w]
+  }
+  foreach {corner run} $runs {
+    if {[catch {close $run}]} {
+      error "extraction of the $corner corner failed, log in $::results_dir/extract_$corner.log"
+    }
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results_dir/$corner.spef
+  }
+
+  # The port budgets count from the register nearest the mean clock arrival,
+  # which only the extracted wires find, so the constraints are read again.
+  # The parasitics follow them once more, because a load set after them is
+  # timed wrongly until they are read again.
+  read_tree_constraints
+  foreach corner {slow fast} {
     read_spef -corner $corner $::results_dir/$corner.spef
   }
 }

@@ -86,7 +86,7 @@ $(eval $(call layout_stage,2_floorplan,pdn,2_3_pdn,$(FLOW_RESULTS)/2_2_scan_swap
 $(eval $(call layout_stage,3_1_global_place,global_place,3_1_global_place,$(FLOW_RESULTS)/2_floorplan.odb))
 $(eval $(call layout_stage,3_1_spares,spares,3_1_spares,$(FLOW_RESULTS)/3_1_global_place.odb))
 $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,3_2_scan_stitch,$(FLOW_RESULTS)/3_1_spares.odb))
-$(eval $(call layout_stage,3_place,place,3_3_place,$(FLOW_RESULTS)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_place,place,3_3_place,$(FLOW_RESULTS)/3_2_scan_stitch.odb flow/reset_tree.tcl))
 
 # From the clock tree on, stages repair at the slow and fast corners.
 CORNER_INPUTS = flow/corners.tcl $(SDC) $(SHIFT_SDC)

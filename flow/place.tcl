@@ -34,6 +34,9 @@ foreach strip $strips {
   odb::dbBlockage_destroy $strip
 }
 
+# the core reset's own tree, built before repair sees the net
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # scan_en is held by case analysis in func mode, and the fanout limit gives
 # it a tree whatever slew the constraints allow.
 set_max_fanout $max_fanout [current_design]

@@ -217,6 +217,43 @@ set rc_rules(slow)    $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set rc_rules(fast)    $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 set rc_rules(typical) $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
 
+# Via resistance in ohms by cut layer, the kit's values, which the sign-off
+# extracts with. The platform's RC script sets via3 and via4 nine and sixty
+# times lower.
+set via_resistance {
+  mcon  9.3
+  via   4.5
+  via2  3.41
+  via3  3.41
+  via4  0.38
+}
+
+# Routed parasitics come from OpenROAD's own extractor, as at sign-off
+set extractor       [setting_from_env OPENROAD openroad]
+
+# =============================================================================
+# Reset tree
+# =============================================================================
+
+# core_rst_n reaches about 4,800 reset pins across the core, and at 10 ns
+# its release has about 3.1 ns at ss after its 6.2 ns input budget (block
+# specification, section 5.2). Repair buffers chained 20 deep on it took
+# 5.5 ns, so the net gets a tree of its own from the port after global
+# placement, built like a clock tree and kept from repair. Master, sinks and
+# span in um of each level, leaves first.
+set reset_tree_port     core_rst_n
+set reset_levels {
+  sky130_fd_sc_hd__buf_8     20    80.0
+  sky130_fd_sc_hd__buf_12    12   400.0
+  sky130_fd_sc_hd__buf_16     8  1200.0
+}
+
+# The pin buffer drives one root for each top-level buffer, and the logic
+# that takes the reset as data hangs on a buffer of its own beside it.
+set reset_root          sky130_fd_sc_hd__buf_16
+set reset_logic_buffer  sky130_fd_sc_hd__buf_4
+set reset_top_pull      0.35
+
 # =============================================================================
 # Clock tree
 # =============================================================================
@@ -288,6 +325,28 @@ set clock_matched_groups {
 # registers and span in um of each leaf gate, and longest branch segment
 set clock_matched_leaf  {4 40.0}
 set clock_branch_span   600.0
+
+# Level-1 outputs of core_clk fired from 1.58 to 2.05 ns at ss in release
+# 1.3, and the worst path lost about 0.2 ns to that skew, mostly from the
+# trunks' different lengths. Once the tree is built, each level-2 buffer's
+# subtree is brought to the latest subtree by a delay cell ahead of it and
+# its own master, and then each level-1 buffer to the latest output of its
+# level by its master. Delays at ss in ns: a delay cell's into one clkbuf_16,
+# a master's against the clkbuf_16 at the loads of these levels.
+set clock_balance_port   core_clk
+set clock_balance_cells {
+  {}                                0.00
+  sky130_fd_sc_hd__clkbuf_2         0.29
+  sky130_fd_sc_hd__clkdlybuf4s15_2  0.46
+  sky130_fd_sc_hd__clkdlybuf4s25_2  0.58
+  sky130_fd_sc_hd__clkdlybuf4s50_2  0.98
+}
+set clock_balance_rounds 3
+set clock_balance_masters {
+  sky130_fd_sc_hd__buf_16     -0.067
+  sky130_fd_sc_hd__buf_12     -0.035
+  sky130_fd_sc_hd__clkbuf_16   0.000
+}
 
 # Greatest difference between the two group means, and of any register from
 # its group mean, in ns by corner

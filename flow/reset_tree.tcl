@@ -1,0 +1,129 @@
+# -----------------------------------------------------------------------------
+# reset_tree.tcl : core reset buffer tree from the port
+# -----------------------------------------------------------------------------
+
+# Sourced by the placement stage once global placement stands, before any
+# repair. Every tree cell and net is marked dont_touch, so that repair
+# neither chains buffers onto the tree nor resizes it.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set reset_bterm [$block findBTerm $reset_tree_port]
+set reset_net   [$reset_bterm getNet]
+set crossing_pattern [dict get $crossing_resets $reset_tree_port]
+
+# Tree cells and nets are marked dont_touch once all are connected.
+set reset_objects {}
+
+proc reset_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  lappend ::reset_objects $net
+  return $net
+}
+
+proc reset_buffer {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  place_at $inst $x $y
+  lappend ::reset_objects $inst
+  return $inst
+}
+
+# Reset pins of registers are the tree's sinks. The other domain's
+# synchronizer stays on the port net for its crossing buffer, and logic that
+# takes the reset as data goes on the logic buffer.
+set sinks {}
+set logic {}
+foreach iterm [$reset_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match $crossing_pattern [$inst getName]]} {
+    continue
+  }
+  if {[is_flop [$inst getMaster]] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+    lappend sinks [sink_of $iterm]
+  } else {
+    lappend logic [sink_of $iterm]
+  }
+}
+puts "reset tree: [llength $sinks] reset pins and [llength $logic] logic pins on $reset_tree_port"
+
+# Levels from the leaves up. Level 1 and above are split into groups of
+# equal count, so that the buffers of a level see equal loads.
+set level 0
+foreach {master count span} $reset_levels {
+  if {$level == 0} {
+    set groups [split_sinks $sinks $count $span]
+  } else {
+    set groups [balance_sinks $sinks $count $span]
+  }
+  set inputs {}
+  set index  0
+  foreach group $groups {
+    set buffer [reset_buffer $master ${reset_tree_port}_level${level}_$index {*}[centre_of $group]]
+    set net    [reset_net ${reset_tree_port}_level${level}_${index}_net]
+    [$buffer findITerm X] connect $net
+    move_sinks $group $net
+    lappend inputs [sink_of [$buffer findITerm A]]
+    incr index
+  }
+  puts [format "reset tree: level %d, %4d %s" $level [llength $groups] $master]
+  set sinks $inputs
+  incr level
+}
+
+# Pin buffer and roots. The pin buffer stands just inside the core from the
+# pin and the roots in a row beyond it, and each top-level buffer moves part of the way towards its root,
+# which splits the long trunk between them.
+set pin_box  [[lindex [$reset_bterm getBPins] 0] getBBox]
+set core     [$block getCoreArea]
+set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set row_y    [expr {[$pin_box yMin] <= [$core yMin] ? [$core yMin] + round(12.0 * $dbu)
+                                                     : [$core yMax] - round(20.0 * $dbu)}]
+set step     [expr {round(8.0 * $dbu)}]
+
+set pin_buffer [reset_buffer $reset_root ${reset_tree_port}_pin_buffer $pin_x $row_y]
+set pin_net    [reset_net ${reset_tree_port}_pin_net]
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match $crossing_pattern [[$iterm getInst] getName]]} {
+    $iterm disconnect
+  }
+}
+[$pin_buffer findITerm A] connect $reset_net
+[$pin_buffer findITerm X] connect $pin_net
+
+# The pin buffer is the port's buffer, so port buffering leaves the net.
+lappend reset_objects $reset_net
+
+set index 0
+set count [llength $sinks]
+foreach sink $sinks {
+  set root_x [expr {$pin_x + round(($index - ($count - 1) / 2.0) * $step)}]
+  set root_y [expr {$row_y + ([$pin_box yMin] <= [$core yMin] ? $step : -$step)}]
+  set root   [reset_buffer $reset_root ${reset_tree_port}_root_$index $root_x $root_y]
+  set trunk  [reset_net ${reset_tree_port}_trunk_$index]
+  [$root findITerm A] connect $pin_net
+  [$root findITerm X] connect $trunk
+  set top [lindex $sink 0]
+  $top connect $trunk
+  set top_inst [$top getInst]
+  lassign [$top_inst getLocation] x y
+  place_at $top_inst [expr {$x + ($root_x - $x) * $reset_top_pull}] [expr {$y + ($root_y - $y) * $reset_top_pull}]
+  incr index
+}
+
+if {[llength $logic] > 0} {
+  set logic_buffer [reset_buffer $reset_logic_buffer ${reset_tree_port}_logic_buffer {*}[centre_of $logic]]
+  set logic_net    [reset_net ${reset_tree_port}_logic_net]
+  [$logic_buffer findITerm A] connect $pin_net
+  [$logic_buffer findITerm X] connect $logic_net
+  move_sinks $logic $logic_net
+}
+puts "reset tree: $count roots beside the pin, [llength $logic] logic pins on their own buffer"
+
+foreach object $reset_objects {
+  $object setDoNotTouch 1
+}
