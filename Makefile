@@ -51,7 +51,7 @@ CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
 CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
 PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring \
-                   compare_outputs
+                   compare_outputs first_credit
 
 .PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
 
@@ -149,7 +149,7 @@ reset_known_test: $(DESIGN_FILES) $(MEMORY_LIST)
 # Every bench run again, with the ring checker bound into the traceback,
 # which the sign-off's bench may not reach inside.
 RING_RTL   ?= $(DESIGN_FILES)
-RING_RUNS  := $(call design_key," ".join(d["bench"]["plusargs"]))
+RING_RUNS  := $(call design_key," ".join(run.split()[0] for run in d["bench"]["plusargs"]))
 RING_BENCH := $(BENCH_FILES) tb/stamp_ring_check.sv
 
 stamp_ring: $(RING_RTL) $(RING_BENCH) $(MEMORY_LIST)
@@ -192,9 +192,13 @@ COMPARE_CASES      = $(foreach period,$(COMPARE_PERIODS),$(addsuffix @$(period),
 COMPARE_BENCH     := $(BENCH_FILES) tests/output_monitor.sv
 COMPARE_TRACES     = $(foreach side,reference present,$(patsubst %,$(COMPARE_DIR)/$(side)/%.trace,$(COMPARE_CASES)))
 COMPARE_RELEASE    = $(COMPARE_DIR)/release
-COMPARE_RELEASE_RTL = $$($(PYTHON) -c 'import json, sys; \
+COMPARE_RELEASE_RTL = $(call release_rtl,$(COMPARE_RELEASE))
+
+# $(call release_rtl,FOLDER) lists the RTL of a release unpacked in FOLDER, in
+# the order of its design.json, when the rule runs.
+release_rtl = $$($(PYTHON) -c 'import json, sys; \
   print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
-  $(COMPARE_RELEASE))
+  $(1))
 
 .PHONY: compare_outputs compare_outputs_test compare_traces
 
@@ -243,6 +247,60 @@ compare_outputs_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	  COMPARE_RTL="$(addprefix $(FAULTS_DIR)/ungated_margin/,$(DESIGN_FILES))",ns  dec_margin  *reference)
 	@! grep -m 1 -e 'exit [1-9]' -e 'did not end with BENCH PASS' $(FAULTS_DIR)/ungated_margin_run.log \
 	  || { echo "compare_outputs_test: the bench itself failed on the fault"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Credit in the first cycle after reset
+# -----------------------------------------------------------------------------
+
+# tests/first_credit_tb.sv on the RTL of release 1.3 and on FIRST_CREDIT_RTL at
+# each core period of FIRST_CREDIT_PERIODS, with every output compared as in
+# compare_outputs. The testbench returns a credit with 8 held, so the check
+# also fails unless release 1.3 reads STATUS.CREDIT_OVERFLOW as 1.
+FIRST_CREDIT_RTL     ?= $(DESIGN_FILES)
+FIRST_CREDIT_PERIODS ?= 10.0 12.5
+FIRST_CREDIT_DIR      = $(CHECKS_DIR)/first_credit
+FIRST_CREDIT_RELEASE  = $(FIRST_CREDIT_DIR)/release
+FIRST_CREDIT_BENCH   := tests/first_credit_tb.sv tests/output_monitor.sv
+FIRST_CREDIT_CASES    = $(addprefix first_credit@,$(FIRST_CREDIT_PERIODS))
+
+.PHONY: first_credit first_credit_test
+
+first_credit: $(FIRST_CREDIT_RTL) $(FIRST_CREDIT_BENCH) $(MEMORY_LIST)
+	@rm -rf $(FIRST_CREDIT_DIR)
+	@mkdir -p $(FIRST_CREDIT_RELEASE)
+	git archive -o $(FIRST_CREDIT_DIR)/release.tar $(COMPARE_REFERENCE) design.json rtl
+	tar -x -f $(FIRST_CREDIT_DIR)/release.tar -C $(FIRST_CREDIT_RELEASE)
+	$(call sim_file_list,$(FIRST_CREDIT_DIR)/reference.f,$(call release_rtl,$(FIRST_CREDIT_RELEASE)) $(FIRST_CREDIT_BENCH))
+	$(call sim_file_list,$(FIRST_CREDIT_DIR)/present.f,$(FIRST_CREDIT_RTL) $(FIRST_CREDIT_BENCH))
+	@for side in reference present; do \
+	  mkdir -p $(FIRST_CREDIT_DIR)/$$side; \
+	  for case in $(FIRST_CREDIT_CASES); do \
+	    run=$(FIRST_CREDIT_DIR)/$$side/$$case; \
+	    $(call simulate,$(FIRST_CREDIT_DIR)/$$side.f,first_credit_tb,+period_ns=$${case#*@} +output_trace=$$run.trace) \
+	      > $$run.log 2>&1; echo $$? > $$run.status; \
+	  done; \
+	done
+	@$(PYTHON) scripts/compare_outputs.py --check first_credit --pass-line '^first_credit: PASS' \
+	    --label "$(COMPARE_REFERENCE)" --reference $(FIRST_CREDIT_DIR)/reference \
+	    --present $(FIRST_CREDIT_DIR)/present $(FIRST_CREDIT_CASES)
+	@for case in $(FIRST_CREDIT_CASES); do \
+	  line=$$(grep '^first_credit: CREDIT_OVERFLOW read as 1 in [1-9]' $(FIRST_CREDIT_DIR)/reference/$$case.log) \
+	    || { echo "first_credit: release $(COMPARE_REFERENCE) never read CREDIT_OVERFLOW as 1 in $$case"; exit 1; }; \
+	  echo "$$case: release $(COMPARE_REFERENCE) $${line#first_credit: }"; \
+	done
+
+# The decision link takes its reset from a register stage, released one core
+# cycle late. The testbench judges no values, so only the comparison can
+# refuse the fault.
+first_credit_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(FAULTS_DIR)/reset_stage
+	mkdir -p $(FAULTS_DIR)/reset_stage
+	cp -r rtl $(FAULTS_DIR)/reset_stage/
+	patch -s -p1 -d $(FAULTS_DIR)/reset_stage < tests/faults/reset_stage.patch
+	$(call must_fail,first_credit,reset_stage_run,\
+	  FIRST_CREDIT_RTL="$(addprefix $(FAULTS_DIR)/reset_stage/,$(DESIGN_FILES))",ns  ahb_hrdata  *reference)
+	@! grep -m 1 -e 'exit [1-9]' -e 'did not end with' $(FAULTS_DIR)/reset_stage_run.log \
+	  || { echo "first_credit_test: the testbench itself failed on the fault"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Utilization
@@ -348,7 +406,7 @@ decap_test: $(FLOW_RESULTS)/final.odb
 
 POWER_OUT        := build/power
 ACTIVITY_VCD     := $(POWER_OUT)/workload.vcd
-ACTIVITY_RUN     := +test=workload
+ACTIVITY_RUN     := +test=workload +period_ns=10.0
 ACTIVITY_SCOPE   := activity_dump.bench.dut
 ACTIVITY_TABLE   := $(POWER_OUT)/activity.tsv
 IDLE_DIR         := $(POWER_OUT)/idle

@@ -53,7 +53,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=10.0",
       "+test=table",
       "+test=resets",
       "+test=margins",

@@ -21,7 +21,8 @@ VIEW_FILES    = $(VIEW_BASE).gds $(VIEW_BASE).def $(VIEW_BASE).v $(VIEW_BASE).pg
 VIEW_TECH_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 VIEW_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_KIT)
 
-.PHONY: views copy_models check_lef check_lef_test check_timing_model check_timing_model_test
+.PHONY: views copy_models check_lef check_lef_test check_lef_release check_lef_release_test \
+        check_timing_model check_timing_model_test
 
 views: $(VIEW_FILES)
 
@@ -113,7 +114,7 @@ copy_models: $(VIEW_LIBS) $(VIEW_BASE).pins.rst $(VIEW_BASE).spares.rst
 # Checks
 # =============================================================================
 
-PROJECT_CHECKS += check_lef check_timing_model
+PROJECT_CHECKS += check_lef check_lef_release check_timing_model
 VIEW_CHECKS     = $(CHECKS_DIR)/views
 VIEW_FAULTS     = $(FAULTS_DIR)/views
 
@@ -148,6 +149,39 @@ check_lef_test: $(VIEW_WORK)/$(VIEW_TOP).blocked.lef $(VIEW_BASE).lef $(VIEW_BAS
 	  > $(VIEW_FAULTS)/moved_pin.lef
 	@! cmp -s $(VIEW_BASE).lef $(VIEW_FAULTS)/moved_pin.lef || { echo "check_lef_test: slot_valid was not moved"; exit 1; }
 	$(call view_refused,check_lef,$(call check_lef_command,$(VIEW_FAULTS)/moved_pin.lef),$(VIEW_FAULTS)/moved_pin.log,pin slot_valid shapes differ)
+
+# -----------------------------------------------------------------------------
+# Abstract against release 1.3
+# -----------------------------------------------------------------------------
+
+# The outline, pins, layers and obstructions must stay those of release 1.3.
+# Only the antenna data may change, and the report lists it pin by pin.
+LEF_RELEASE         := lib/release-1.3/$(VIEW_TOP).lef
+COMPARE_LEF_PRESENT ?= $(VIEW_BASE).lef
+compare_lef_command  = $(PYTHON) scripts/compare_lef.py --reference $(LEF_RELEASE) --present $(1) --report $(2)
+
+check_lef_release: $(COMPARE_LEF_PRESENT) $(LEF_RELEASE) scripts/compare_lef.py
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call compare_lef_command,$(COMPARE_LEF_PRESENT),$(VIEW_CHECKS)/check_lef_release.rpt) \
+	  > $(VIEW_CHECKS)/check_lef_release.log 2>&1; status=$$?; \
+	  cat $(VIEW_CHECKS)/check_lef_release.log; exit $$status
+
+# The release abstract with slot_valid moved up one met3 track, and with one
+# met2 obstruction removed
+check_lef_release_test: $(LEF_RELEASE) scripts/compare_lef.py
+	@mkdir -p $(VIEW_FAULTS)
+	sed -e '/^  PIN slot_valid$$/,/^  END slot_valid$$/s/RECT  0 669.31 0.8 669.61 ;/RECT  0 669.99 0.8 670.29 ;/' \
+	  $(LEF_RELEASE) > $(VIEW_FAULTS)/release_moved_pin.lef
+	@! cmp -s $(LEF_RELEASE) $(VIEW_FAULTS)/release_moved_pin.lef || { echo "check_lef_release_test: slot_valid was not moved"; exit 1; }
+	$(call view_refused,check_lef_release,\
+	  $(call compare_lef_command,$(VIEW_FAULTS)/release_moved_pin.lef,$(VIEW_FAULTS)/release_moved_pin.rpt),\
+	  $(VIEW_FAULTS)/release_moved_pin.log,pin slot_valid shapes differ)
+	sed -e '/^  OBS$$/,/^  END$$/{/^     RECT  1120.86 0 1121.64 0.485 ;$$/d}' \
+	  $(LEF_RELEASE) > $(VIEW_FAULTS)/release_open_met2.lef
+	@! cmp -s $(LEF_RELEASE) $(VIEW_FAULTS)/release_open_met2.lef || { echo "check_lef_release_test: no obstruction was removed"; exit 1; }
+	$(call view_refused,check_lef_release,\
+	  $(call compare_lef_command,$(VIEW_FAULTS)/release_open_met2.lef,$(VIEW_FAULTS)/release_open_met2.rpt),\
+	  $(VIEW_FAULTS)/release_open_met2.log,obstructions on met2 differ)
 
 # -----------------------------------------------------------------------------
 # Timing models

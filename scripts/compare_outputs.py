@@ -16,7 +16,7 @@ ALLOWANCES = []
 
 HEADER = re.compile(r"# (\w+)((?: \w+:\d+)+)$")
 SAMPLE = re.compile(r"(\d+\.\d{3}) (\w+)((?: [01xz]+)+)$")
-PASS_LINE = re.compile(r"^BENCH PASS$", re.MULTILINE)
+BENCH_PASS = "^BENCH PASS$"
 
 
 class TraceError(Exception):
@@ -55,7 +55,7 @@ def read_trace(path):
     return columns, samples
 
 
-def check_bench(base):
+def check_bench(base, pass_line):
     status_path = base + ".status"
     log_path = base + ".log"
     if not os.path.isfile(status_path) or not os.path.isfile(log_path):
@@ -64,8 +64,8 @@ def check_bench(base):
     if status != "0":
         raise TraceError("%s: the simulation ended in exit %s" % (log_path, status))
     with open(log_path, errors="replace") as log:
-        if not PASS_LINE.search(log.read()):
-            raise TraceError("%s: the simulation did not end with BENCH PASS" % log_path)
+        if not re.search(pass_line, log.read(), re.MULTILINE):
+            raise TraceError("%s: the simulation did not end with %s" % (log_path, pass_line.strip("^$")))
 
 
 def shown(value):
@@ -85,11 +85,11 @@ def allowed(domain, name, fields):
 # Comparison of one run
 # -----------------------------------------------------------------------------
 
-def compare_run(run, reference_dir, present_dir, show):
+def compare_run(run, reference_dir, present_dir, show, pass_line):
     problems = []
     for base in (os.path.join(reference_dir, run), os.path.join(present_dir, run)):
         try:
-            check_bench(base)
+            check_bench(base, pass_line)
         except TraceError as error:
             problems.append(str(error))
     try:
@@ -155,11 +155,14 @@ def main():
     parser.add_argument("--present", required=True, help="folder of the present traces and logs")
     parser.add_argument("--label", default="reference", help="name of the reference in the report")
     parser.add_argument("--show", type=int, default=5, help="differences shown per run")
+    parser.add_argument("--check", default="compare_outputs", help="name of the check in the report")
+    parser.add_argument("--pass-line", default=BENCH_PASS,
+                        help="expression for the line of the testbench's log that shows a pass")
     parser.add_argument("runs", nargs="+", help="bench runs, one trace of each in both folders")
     arguments = parser.parse_args()
 
-    print("compare_outputs: reference %s in %s, present RTL in %s"
-          % (arguments.label, arguments.reference, arguments.present))
+    print("%s: reference %s in %s, present RTL in %s"
+          % (arguments.check, arguments.label, arguments.reference, arguments.present))
     if ALLOWANCES:
         for allowance in ALLOWANCES:
             print("allowance: %s %s, %s (%s)" % (allowance["domain"], allowance["output"],
@@ -171,7 +174,7 @@ def main():
     failed = []
     for run in arguments.runs:
         compared, problems, differences = compare_run(run, arguments.reference, arguments.present,
-                                                         arguments.show)
+                                                         arguments.show, arguments.pass_line)
         total += compared
         for problem in problems:
             print("%s: %s" % (run, problem))
@@ -181,10 +184,10 @@ def main():
             failed.append(run)
 
     if failed:
-        print("compare_outputs: FAIL, %d of %d runs (%s), %d cycles compared"
-              % (len(failed), len(arguments.runs), " ".join(failed), total))
+        print("%s: FAIL, %d of %d runs (%s), %d cycles compared"
+              % (arguments.check, len(failed), len(arguments.runs), " ".join(failed), total))
         return 1
-    print("compare_outputs: PASS, %d runs, %d cycles compared" % (len(arguments.runs), total))
+    print("%s: PASS, %d runs, %d cycles compared" % (arguments.check, len(arguments.runs), total))
     return 0
 
 

@@ -7,15 +7,23 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # -----------------------------------------------------------------------------
-# Power
+# Goals
 # -----------------------------------------------------------------------------
 
-# Release 1.3 spends less power on the workload at tt than the 56.81 mW of
-# release 1.2, mainly in the SRAM clock pins, the clock gates and level 0 of
-# the core clock tree, with every other target held.
+# Release 1.4 is the 100 MHz grade of release 1.3: the core clock in
+# functional mode is 10.0 ns, which the limits' longest period of 12.5 ns
+# allows (block specification, section 13).
+[[goal]]
+figure = "period_ns"
+max = 10.0
+
+# The same activity a cycle costs a quarter more at 100 MHz than 1.3's
+# 43.82 mW at 80 MHz, whose cells take 13.82 mW beside the SRAMs' budget of
+# 30.0 mW. The goal leaves about 2.7 mW for the registers, sizing and clock
+# tree that the faster clock needs, and is at most 46.0 mW at 80 MHz.
 [[goal]]
 figure = "power_mw"
-max = 48.0
+max = 50.0
 
 # The feed points in signoff/power_sources.toml are written from the routed
 # grid, and the committed list must equal the one made from the layout.
