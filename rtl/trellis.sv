@@ -185,13 +185,26 @@ module trellis #(
   logic [PAIRS-1:0] penalty_next   [HALF];
   logic [PAIRS-1:0] plain_beats    [HALF];
   logic [PAIRS-1:0] penalty_beats  [HALF];
+  logic [HALF-1:0]  upper_turn;
   logic             beats_clk;
 
+  // Each group's operand select has its own copy of stage[0], to keep the
+  // select off one wide fan-out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_turn <= '0;
+    end else if (start) begin
+      upper_turn <= '0;
+    end else begin
+      upper_turn <= {HALF{metrics_valid}};
+    end
+  end
+
   always_comb begin
-    compare_penalty = stage[0] ? penalty : metrics_penalty;
+    compare_penalty = upper_turn[0] ? penalty : metrics_penalty;
     for (int position = 0; position < 16; position++) begin
-      compare_metric[position] = stage[0] ? upper_metric[position]
-                                          : branch_metrics[15*position +: 15];
+      compare_metric[position] = upper_turn[position / GROUP] ? upper_metric[position]
+                                                              : branch_metrics[15*position +: 15];
     end
 
     for (int group = 0; group < HALF; group++) begin
@@ -243,7 +256,7 @@ module trellis #(
   offset_t     offset_next  [HALF][GROUP];
   logic [2:0]  code_next    [HALF][GROUP];
   logic [14:0] group_base   [STATES];
-  logic [11:0] group_loss   [STATES][1:GROUP-1];
+  logic [11:0] half_loss    [HALF][1:GROUP-1];
   offset_t     group_offset [STATES][GROUP];
   logic [2:0]  group_code   [STATES][GROUP];
 
@@ -306,9 +319,9 @@ module trellis #(
           offset_next[group][count] |= winner[offset] ? offset_t'(offset) : '0;
         end
 
+        // A blocked winner is the largest metric, so its loss is P.
         if (count != 0) begin
-          loss_next[group][count] = 12'(best_metric[0] - best_metric[count]
-                                        + (best_blocked ? 15'(penalty) : 15'd0));
+          loss_next[group][count] = best_blocked ? penalty : 12'(best_metric[0] - best_metric[count]);
         end
 
         // M - E = b[O] - b[second] - (E +/- P, by which of the two is blocked)
@@ -330,7 +343,6 @@ module trellis #(
   for (genvar half = 0; half < 2; half++) begin : g_value_bank
 
     logic [14:0] bank_base   [HALF];
-    logic [11:0] bank_loss   [HALF][1:GROUP-1];
     offset_t     bank_offset [HALF][GROUP];
     logic [2:0]  bank_code   [HALF][GROUP];
     logic        value_clk;
@@ -346,9 +358,6 @@ module trellis #(
       if (!rst_n) begin
         for (int group = 0; group < HALF; group++) begin
           bank_base[group] <= '0;
-          for (int count = 1; count < GROUP; count++) begin
-            bank_loss[group][count] <= '0;
-          end
           for (int count = 0; count < GROUP; count++) begin
             bank_offset[group][count] <= '0;
             bank_code[group][count]   <= '0;
@@ -356,7 +365,6 @@ module trellis #(
         end
       end else begin
         bank_base   <= base_next;
-        bank_loss   <= loss_next;
         bank_offset <= offset_next;
         bank_code   <= code_next;
       end
@@ -364,62 +372,99 @@ module trellis #(
 
     for (genvar group = 0; group < HALF; group++) begin : g_group
       assign group_base[HALF*half + group]   = bank_base[group];
-      assign group_loss[HALF*half + group]   = bank_loss[group];
       assign group_offset[HALF*half + group] = bank_offset[group];
       assign group_code[HALF*half + group]   = bank_code[group];
     end
 
   end
 
+  // The losses are read only by the candidate terms of the same half in the
+  // next cycle, so one bank serves both halves.
+  logic loss_clk;
+
+  clock_gate u_loss_gate (
+    .clk      (clk),
+    .enable   (stage[0] || stage[1]),
+    .scan_en  (scan_en),
+    .gated_clk(loss_clk)
+  );
+
+  always_ff @(posedge loss_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int group = 0; group < HALF; group++) begin
+        for (int count = 1; count < GROUP; count++) begin
+          half_loss[group][count] <= '0;
+        end
+      end
+    end else begin
+      half_loss <= loss_next;
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Cycle m+1: blocking boundaries
+  // Cycle m+1: reach
   // ---------------------------------------------------------------------------
 
   // k(s, g) = min(G, max(0, x_s - G*g)) with x_s = D - 39 - 8d + q_s, so x_s
   // clamped to 0 to 32 marks one boundary per state: groups below it are
   // fully blocked, the group at it has x_s mod G blocked, and later groups
-  // none. The first symbol after start has x_s = 0.
-  logic [5:0]  boundary_next [STATES];
-  logic [5:0]  boundary      [STATES];
-  offset_t     state_offset  [STATES];
+  // none. The first symbol after start has x_s = 0. reach_base holds
+  // D - 39 - 8d biased by 32 and floored at 0, which is at most 56, so that
+  // the boundary is a 6-bit add of q_s and a clamp. A floored base still
+  // gives no boundary, because q_s is below 32. It is 0 for the first symbol.
+  logic [5:0]  reach_next;
+  logic [5:0]  reach_base;
   logic [11:0] threshold_held;
   logic        first_held;
-  logic        boundary_clk;
+  logic        reach_clk;
 
   always_comb begin
-    logic signed [8:0] reach;
+    logic signed [7:0] lift;
 
-    for (int state = 0; state < STATES; state++) begin
-      reach = signed'({3'b000, dead_time})
-            + signed'({4'b0000, state_t'(state), state_offset[state]})
-            - signed'({3'b000, dropped, 3'b000})
-            - 9'sd39;
-      if (first_symbol || reach <= 9'sd0) begin
-        boundary_next[state] = '0;
-      end else if (reach >= 9'sd32) begin
-        boundary_next[state] = 6'd32;
-      end else begin
-        boundary_next[state] = reach[5:0];
-      end
+    lift = signed'({2'b00, dead_time}) - signed'({2'b00, dropped, 3'b000}) - 8'sd7;
+    if (first_symbol || lift < 8'sd0) begin
+      reach_next = '0;
+    end else begin
+      reach_next = lift[5:0];
     end
   end
 
-  clock_gate u_boundary_gate (
+  clock_gate u_reach_gate (
     .clk      (clk),
     .enable   (stage[0]),
     .scan_en  (scan_en),
-    .gated_clk(boundary_clk)
+    .gated_clk(reach_clk)
   );
 
-  always_ff @(posedge boundary_clk or negedge rst_n) begin
+  always_ff @(posedge reach_clk or negedge rst_n) begin
     if (!rst_n) begin
+      reach_base     <= '0;
       threshold_held <= '0;
       first_held     <= 1'b0;
     end else begin
+      reach_base     <= reach_next;
       threshold_held <= threshold;
       first_held     <= first_symbol;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Cycles m+2, m+3: boundaries and candidate terms
+  // ---------------------------------------------------------------------------
+
+  // The boundaries are formed from the fresh offsets in both cycles and held
+  // from the first for the offset and margin lookups.
+  logic [5:0] boundary_now [STATES];
+  logic [5:0] boundary     [STATES];
+  offset_t    state_offset [STATES];
+  logic       boundary_clk;
+
+  clock_gate u_boundary_gate (
+    .clk      (clk),
+    .enable   (stage[1]),
+    .scan_en  (scan_en),
+    .gated_clk(boundary_clk)
+  );
 
   // x_s is at most 63 - 39 + G*s + G - 1, so the lowest states never reach
   // 32 and get no register for bit 5.
@@ -427,13 +472,26 @@ module trellis #(
 
     localparam bit BLOCKS_ALL = (24 + GROUP * (state + 1) - 1 >= 32);
 
+    logic [6:0] reach;
     logic [4:0] low_bits;
+
+    assign reach = 7'(reach_base) + 7'({state_t'(state), state_offset[state]});
+
+    always_comb begin
+      if (BLOCKS_ALL && reach[6]) begin
+        boundary_now[state] = 6'd32;
+      end else if (!reach[6] && reach[5]) begin
+        boundary_now[state] = {1'b0, reach[4:0]};
+      end else begin
+        boundary_now[state] = '0;
+      end
+    end
 
     always_ff @(posedge boundary_clk or negedge rst_n) begin
       if (!rst_n) begin
         low_bits <= '0;
       end else begin
-        low_bits <= boundary_next[state][4:0];
+        low_bits <= boundary_now[state][4:0];
       end
     end
 
@@ -445,7 +503,7 @@ module trellis #(
         if (!rst_n) begin
           top_bit <= 1'b0;
         end else begin
-          top_bit <= boundary_next[state][5];
+          top_bit <= boundary_now[state][5];
         end
       end
 
@@ -464,38 +522,49 @@ module trellis #(
     return (int'(edge_position[5:OFFSET_BITS]) == group) ? edge_position[OFFSET_BITS-1:0] : '0;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Cycles m+2, m+3: candidate terms
-  // ---------------------------------------------------------------------------
-
   // Candidates are compared without V[t][0], which is common to all of a
   // target's candidates and is added back after the select. A state then
   // offers its path metric less P below its boundary group, less the loss at
-  // the boundary group, and unchanged above it.
-  logic [16:0] path_metric    [STATES];
-  logic [16:0] reduced_next   [STATES];
-  logic [16:0] partial_next   [STATES];
-  logic [16:0] reduced_metric [STATES];
-  logic [16:0] partial_metric [STATES];
+  // the boundary group, and unchanged above it. The loss is looked up by the
+  // boundary modulo 16 alone: a boundary group of the other half gives a
+  // partial term that no target of this half uses. Each target's term is
+  // chosen here, so that the compare starts from registers.
+  logic [16:0] path_metric     [STATES];
+  logic [16:0] partial_next    [STATES];
+  logic [16:0] reduced_next    [STATES];
+  logic [16:0] term_value_next [HALF][STATES];
+  logic [16:0] term_value      [HALF][STATES];
   logic        add_clk;
 
   always_comb begin
     logic [11:0] loss;
     int          edge_group;
+    int          target_group;
 
     for (int state = 0; state < STATES; state++) begin
-      edge_group = int'(boundary[state][5:OFFSET_BITS]);
-      loss       = '0;
+      loss = '0;
       for (int group = 0; group < HALF; group++) begin
         for (int count = 1; count < GROUP; count++) begin
-          if (edge_group == (stage[2] ? HALF + group : group) &&
-              int'(boundary[state][OFFSET_BITS-1:0]) == count) begin
-            loss = stage[2] ? group_loss[HALF + group][count] : group_loss[group][count];
+          if (boundary_now[state][3:0] == 4'(GROUP*group + count)) begin
+            loss |= half_loss[group][count];
           end
         end
       end
-      reduced_next[state] = path_metric[state] - 17'(penalty);
       partial_next[state] = path_metric[state] - 17'(loss);
+      reduced_next[state] = path_metric[state] - 17'(penalty);
+
+      // term taken by each target of this half
+      edge_group = int'(boundary_now[state][5:OFFSET_BITS]);
+      for (int target = 0; target < HALF; target++) begin
+        target_group = stage[2] ? HALF + target : target;
+        if (target_group < edge_group) begin
+          term_value_next[target][state] = reduced_next[state];
+        end else if (target_group == edge_group) begin
+          term_value_next[target][state] = partial_next[state];
+        end else begin
+          term_value_next[target][state] = path_metric[state];
+        end
+      end
     end
   end
 
@@ -508,13 +577,13 @@ module trellis #(
 
   always_ff @(posedge add_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int state = 0; state < STATES; state++) begin
-        reduced_metric[state] <= '0;
-        partial_metric[state] <= '0;
+      for (int target = 0; target < HALF; target++) begin
+        for (int state = 0; state < STATES; state++) begin
+          term_value[target][state] <= '0;
+        end
       end
     end else begin
-      reduced_metric <= reduced_next;
-      partial_metric <= partial_next;
+      term_value <= term_value_next;
     end
   end
 
@@ -539,20 +608,10 @@ module trellis #(
     state_t      round_state [ROUNDS][STATES];
     gap_t        round_gap   [ROUNDS][STATES][ROUNDS];
     logic        later;
-    int          target_group;
-    int          edge_group;
 
     for (int target = 0; target < HALF; target++) begin
-      target_group = stage[3] ? HALF + target : target;
       for (int state = 0; state < STATES; state++) begin
-        edge_group = int'(boundary[state][5:OFFSET_BITS]);
-        if (target_group < edge_group) begin
-          round_value[0][state] = reduced_metric[state];
-        end else if (target_group == edge_group) begin
-          round_value[0][state] = partial_metric[state];
-        end else begin
-          round_value[0][state] = path_metric[state];
-        end
+        round_value[0][state] = term_value[target][state];
         round_state[0][state] = state_t'(state);
         for (int round = 0; round < ROUNDS; round++) begin
           round_gap[0][state][round] = '0;
@@ -614,12 +673,16 @@ module trellis #(
   // Cycles m+4, m+5: select
   // ---------------------------------------------------------------------------
 
+  // The predecessor margin is coded here against the previous symbol's
+  // threshold, which threshold_last still holds. The code is monotonic, so
+  // the smaller of two codes is the code of the smaller gap.
   logic [16:0] metric_next       [HALF];
   state_t      chosen_next       [HALF];
+  logic [2:0]  margin_next       [HALF];
   offset_t     offset_next_state [HALF];
-  gap_t        path_gap_next     [HALF];
   state_t      predecessor       [STATES];
-  gap_t        path_gap          [STATES];
+  logic [2:0]  path_margin       [STATES];
+  logic [11:0] threshold_last;
 
   always_comb begin
     logic later;
@@ -635,21 +698,14 @@ module trellis #(
 
       later = right_beats(finalist_value[target][0], finalist_value[target][1]);
 
-      metric_next[target]   = (later ? finalist_value[target][1] : finalist_value[target][0])
-                            + 17'(stage[4] ? group_base[HALF + target] : group_base[target]);
-      chosen_next[target]   = later ? {1'b1, finalist_state[target][1]}
-                                    : {1'b0, finalist_state[target][0]};
-      path_gap_next[target] = smaller_gap(later ? earlier_gap[1] : earlier_gap[0],
-                                          match_gap(finalist_value[target][0],
-                                                    finalist_value[target][1]));
-
-      if (stage[4]) begin
-        offset_next_state[target] =
-          group_offset[HALF + target][order_slot(boundary[chosen_next[target]], HALF + target)];
-      end else begin
-        offset_next_state[target] =
-          group_offset[target][order_slot(boundary[chosen_next[target]], target)];
-      end
+      metric_next[target] = (later ? finalist_value[target][1] : finalist_value[target][0])
+                          + 17'(stage[4] ? group_base[HALF + target] : group_base[target]);
+      chosen_next[target] = later ? {1'b1, finalist_state[target][1]}
+                                  : {1'b0, finalist_state[target][0]};
+      margin_next[target] =
+        smaller_code(margin_code(later ? earlier_gap[1] : earlier_gap[0], threshold_last),
+                     margin_code(match_gap(finalist_value[target][0], finalist_value[target][1]),
+                                 threshold_last));
     end
   end
 
@@ -658,9 +714,10 @@ module trellis #(
 
     logic [16:0] bank_metric      [HALF];
     state_t      bank_predecessor [HALF];
+    logic [2:0]  bank_margin      [HALF];
     offset_t     bank_offset      [HALF];
-    gap_t        bank_gap         [HALF];
     logic        select_clk;
+    logic        offset_clk;
 
     clock_gate u_select_gate (
       .clk      (clk),
@@ -674,84 +731,90 @@ module trellis #(
         for (int target = 0; target < HALF; target++) begin
           bank_metric[target]      <= '0;
           bank_predecessor[target] <= '0;
-          bank_offset[target]      <= '0;
-          bank_gap[target]         <= '0;
+          bank_margin[target]      <= '0;
         end
       end else if (start) begin
         for (int target = 0; target < HALF; target++) begin
           bank_metric[target]      <= '0;
           bank_predecessor[target] <= '0;
-          bank_offset[target]      <= '0;
-          bank_gap[target]         <= '0;
+          bank_margin[target]      <= '0;
         end
       end else begin
         bank_metric      <= metric_next;
         bank_predecessor <= chosen_next;
-        bank_offset      <= offset_next_state;
-        bank_gap         <= path_gap_next;
+        bank_margin      <= margin_next;
+      end
+    end
+
+    // the offsets follow a cycle after the rest of the bank
+    clock_gate u_offset_gate (
+      .clk      (clk),
+      .enable   (stage[4 + half] || start),
+      .scan_en  (scan_en),
+      .gated_clk(offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int target = 0; target < HALF; target++) begin
+          bank_offset[target] <= '0;
+        end
+      end else if (start) begin
+        for (int target = 0; target < HALF; target++) begin
+          bank_offset[target] <= '0;
+        end
+      end else begin
+        bank_offset <= offset_next_state;
       end
     end
 
     for (genvar target = 0; target < HALF; target++) begin : g_target
       assign path_metric[HALF*half + target]  = bank_metric[target];
       assign predecessor[HALF*half + target]  = bank_predecessor[target];
+      assign path_margin[HALF*half + target]  = bank_margin[target];
       assign state_offset[HALF*half + target] = bank_offset[target];
-      assign path_gap[HALF*half + target]     = bank_gap[target];
     end
 
   end
 
   // ---------------------------------------------------------------------------
-  // Cycle m+6: survivor bytes and best state, first rounds
+  // Cycles m+5, m+6: new offsets
   // ---------------------------------------------------------------------------
 
-  logic [7:0]  survivor_byte    [STATES];
-  logic [7:0]  low_byte         [HALF];
-  logic [7:0]  high_byte        [HALF];
-  logic [2:0]  offset_code_next [STATES];
-  logic [2:0]  offset_code      [STATES];
-  logic [11:0] threshold_last;
-  logic [16:0]           leader_value_next [2];
-  logic [STATE_BITS-2:0] leader_state_next [2];
-  logic [16:0]           leader_value      [2];
-  logic [STATE_BITS-2:0] leader_state      [2];
-  logic        survivor_clk;
+  // offset of each target at the boundary of its chosen predecessor
+  always_comb begin
+    int target_group;
+
+    for (int target = 0; target < HALF; target++) begin
+      target_group = stage[5] ? HALF + target : target;
+      offset_next_state[target] =
+        group_offset[target_group][order_slot(boundary[predecessor[target_group]], target_group)];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle m+6: survivor bytes
+  // ---------------------------------------------------------------------------
+
+  // The upper half takes its offsets as they are looked up in this cycle.
+  logic [7:0] survivor_byte    [STATES];
+  logic [7:0] low_byte         [HALF];
+  logic [7:0] high_byte        [HALF];
+  logic [2:0] offset_code_next [STATES];
+  logic [2:0] offset_code      [STATES];
+  logic       survivor_clk;
 
   // offset_code and threshold_last still hold the previous symbol here
   always_comb begin
     logic [2:0] code;
+    offset_t    offset;
 
     for (int target = 0; target < STATES; target++) begin
-      code = smaller_code(margin_code(path_gap[target], threshold_last),
-                          offset_code[predecessor[target]]);
-      survivor_byte[target]    = {predecessor[target], state_offset[target],
-                                  first_held ? 3'd0 : code};
+      code   = smaller_code(path_margin[target], offset_code[predecessor[target]]);
+      offset = (target < HALF) ? state_offset[target] : offset_next_state[target - HALF];
+      survivor_byte[target]    = {predecessor[target], offset, first_held ? 3'd0 : code};
       offset_code_next[target] =
         group_code[target][order_slot(boundary[predecessor[target]], target)];
-    end
-  end
-
-  always_comb begin
-    logic [16:0] round_value [ROUNDS][STATES];
-    state_t      round_state [ROUNDS][STATES];
-    logic        later;
-
-    for (int state = 0; state < STATES; state++) begin
-      round_value[0][state] = path_metric[state];
-      round_state[0][state] = state_t'(state);
-    end
-    for (int round = 1; round < ROUNDS; round++) begin
-      for (int entry = 0; entry < (STATES >> round); entry++) begin
-        later = right_beats(round_value[round-1][2*entry], round_value[round-1][2*entry+1]);
-        round_value[round][entry] = later ? round_value[round-1][2*entry+1]
-                                          : round_value[round-1][2*entry];
-        round_state[round][entry] = later ? round_state[round-1][2*entry+1]
-                                          : round_state[round-1][2*entry];
-      end
-    end
-    for (int entry = 0; entry < 2; entry++) begin
-      leader_value_next[entry] = round_value[ROUNDS-1][entry];
-      leader_state_next[entry] = round_state[ROUNDS-1][entry][STATE_BITS-2:0];
     end
   end
 
@@ -772,10 +835,6 @@ module trellis #(
       for (int target = 0; target < STATES; target++) begin
         offset_code[target] <= '0;
       end
-      for (int entry = 0; entry < 2; entry++) begin
-        leader_value[entry] <= '0;
-        leader_state[entry] <= '0;
-      end
     end else begin
       for (int state = 0; state < HALF; state++) begin
         low_byte[state]  <= survivor_byte[state];
@@ -783,8 +842,6 @@ module trellis #(
       end
       threshold_last <= threshold_held;
       offset_code    <= offset_code_next;
-      leader_value   <= leader_value_next;
-      leader_state   <= leader_state_next;
     end
   end
 
@@ -799,15 +856,109 @@ module trellis #(
   end
 
   // ---------------------------------------------------------------------------
-  // Cycles m+7 to m+9: newest symbol
+  // Cycles m+5 to m+9: best state and newest symbol
   // ---------------------------------------------------------------------------
+
+  // One round of the search for the best state runs in each cycle: the first
+  // round of each half as its metrics settle, then the rest of the half, then
+  // the two leaders. The best state is read only at the end of m+9.
+  localparam int PAIR_COUNT = HALF / 2;
+
+  logic [16:0]           pair_value_next   [PAIR_COUNT];
+  logic [STATE_BITS-2:0] pair_state_next   [PAIR_COUNT];
+  logic [16:0]           leader_pair_value [PAIR_COUNT];
+  logic [STATE_BITS-2:0] leader_pair_state [PAIR_COUNT];
+  logic [16:0]           leader_value_next;
+  logic [STATE_BITS-2:0] leader_state_next;
+  logic [16:0]           leader_value      [2];
+  logic [STATE_BITS-2:0] leader_state      [2];
+  logic                  pair_clk;
+
+  always_comb begin
+    logic [16:0]           left_value;
+    logic [16:0]           right_value;
+    logic [16:0]           round_value [ROUNDS][PAIR_COUNT];
+    logic [STATE_BITS-2:0] round_state [ROUNDS][PAIR_COUNT];
+    logic                  later;
+
+    for (int entry = 0; entry < PAIR_COUNT; entry++) begin
+      left_value  = stage[5] ? path_metric[HALF + 2*entry]     : path_metric[2*entry];
+      right_value = stage[5] ? path_metric[HALF + 2*entry + 1] : path_metric[2*entry + 1];
+      later       = right_beats(left_value, right_value);
+      pair_value_next[entry] = later ? right_value : left_value;
+      pair_state_next[entry] = (STATE_BITS-1)'(later ? 2*entry + 1 : 2*entry);
+    end
+
+    for (int entry = 0; entry < PAIR_COUNT; entry++) begin
+      round_value[0][entry] = leader_pair_value[entry];
+      round_state[0][entry] = leader_pair_state[entry];
+    end
+    for (int round = 1; round < ROUNDS - 1; round++) begin
+      for (int entry = 0; entry < (PAIR_COUNT >> round); entry++) begin
+        later = right_beats(round_value[round-1][2*entry], round_value[round-1][2*entry+1]);
+        round_value[round][entry] = later ? round_value[round-1][2*entry+1]
+                                          : round_value[round-1][2*entry];
+        round_state[round][entry] = later ? round_state[round-1][2*entry+1]
+                                          : round_state[round-1][2*entry];
+      end
+    end
+    leader_value_next = round_value[ROUNDS-2][0];
+    leader_state_next = round_state[ROUNDS-2][0];
+  end
+
+  clock_gate u_pair_gate (
+    .clk      (clk),
+    .enable   (stage[4] || stage[5]),
+    .scan_en  (scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < PAIR_COUNT; entry++) begin
+        leader_pair_value[entry] <= '0;
+        leader_pair_state[entry] <= '0;
+      end
+    end else begin
+      leader_pair_value <= pair_value_next;
+      leader_pair_state <= pair_state_next;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_leader
+
+    logic [16:0]           value;
+    logic [STATE_BITS-2:0] state;
+    logic                  leader_clk;
+
+    clock_gate u_leader_gate (
+      .clk      (clk),
+      .enable   (stage[5 + half]),
+      .scan_en  (scan_en),
+      .gated_clk(leader_clk)
+    );
+
+    always_ff @(posedge leader_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+        state <= '0;
+      end else begin
+        value <= leader_value_next;
+        state <= leader_state_next;
+      end
+    end
+
+    assign leader_value[half] = value;
+    assign leader_state[half] = state;
+
+  end
 
   state_t best_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_state <= '0;
-    end else if (stage[6]) begin
+    end else if (stage[7]) begin
       best_state <= right_beats(leader_value[0], leader_value[1]) ? {1'b1, leader_state[1]}
                                                                   : {1'b0, leader_state[0]};
     end

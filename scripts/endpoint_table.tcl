@@ -50,7 +50,8 @@ proc unit_of {name} {
 }
 
 # Trellis registers that the recursion passes (block specification, section
-# 7.1): blocking boundaries, candidate terms, finalists and the select banks.
+# 7.1), by their names in releases 1.3 and 1.4: blocking boundaries,
+# candidate terms, finalists and the select banks.
 set loop_patterns {
   u_trellis.g_boundary* u_trellis.boundary* u_trellis.reach*
   u_trellis.reduced_metric* u_trellis.partial_metric*
