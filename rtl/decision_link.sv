@@ -79,11 +79,22 @@ module decision_link (
     end
   end
 
+  // The commit comes after the start, late in the cycle, so it only picks
+  // between the two counts. The kept net stops synthesis from folding it back
+  // into the sum.
+  logic [5:0] free_sent;
+  (* keep *) logic [5:0] free_committed;
+
+  assign free_sent      = fifo_free + 6'(send);
+  assign free_committed = free_sent - fifo_count;
+
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_free <= 6'(DEPTH);
+    end else if (fifo_commit) begin
+      fifo_free <= free_committed;
     end else begin
-      fifo_free <= fifo_free + 6'(send) - (fifo_commit ? fifo_count : 6'd0);
+      fifo_free <= free_sent;
     end
   end
 

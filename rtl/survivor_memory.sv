@@ -98,7 +98,10 @@ module survivor_memory (
   logic [31:0] data_low;
   logic [31:0] data_high;
 
-  assign data_load = survivor_write | (test_grant & test_write);
+  // A test write that waits behind a read loads its data early, which keeps
+  // the read arbitration off the gate enable. The registers reach the array
+  // only in a write, and every write loads them in its own grant cycle.
+  assign data_load = survivor_write | (test_request & test_write & (test_stage == 3'b000));
 
   clock_gate u_data_gate (
     .clk      (clk),

@@ -186,6 +186,10 @@ module traceback #(
   logic [6:0] pending;
   logic       advance;
   logic [4:0] advance_count;
+  logic [4:0] block_length;
+  logic [4:0] length;
+  logic       drop;
+  logic       last_word;
   logic       oldest_load;
   logic       oldest_clk;
   logic       pending_load;
@@ -218,34 +222,52 @@ module traceback #(
     end
   end
 
+  // next count for each outcome, picked by the late trigger
+  logic [6:0] pending_stored;
+  logic [6:0] pending_decided;
+  logic [6:0] pending_dropped;
+
+  assign pending_stored  = pending + 7'(store_event);
+  assign pending_decided = pending_stored - 7'(length);
+  assign pending_dropped = (pending >= 7'(BLOCK_SIZE) ? pending - 7'(BLOCK_SIZE) : 7'd0)
+                         + 7'(store_event);
+
   always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else if (start) begin
       pending <= '0;
+    end else if (drop) begin
+      pending <= pending_dropped;
+    end else if (last_word) begin
+      pending <= pending_decided;
     end else begin
-      pending <= pending + 7'(store_event) - (advance ? 7'(advance_count) : 7'd0);
+      pending <= pending_stored;
     end
   end
 
-  // Age of the oldest symbol, one cycle ahead. The flag is masked for a cycle
-  // after the oldest symbol changes, when it still belongs to the old one. The
-  // new oldest symbol cannot be due in that cycle: after a block of 16 it
-  // arrived at least 80 cycles after the old one, and after a shorter block
-  // it was not yet stored at the trigger.
-  logic [8:0] oldest_stamp;
+  // Age of the oldest symbol, one cycle ahead. The count at which it is due
+  // is registered from its stamp in the cycle before, so the flag is masked
+  // for two cycles after the oldest symbol changes, when it still belongs to
+  // the old one. The new oldest symbol cannot be due in either: after a block
+  // of 16 it arrived at least 80 cycles after the old one, and after a
+  // shorter block it was not yet stored at the trigger.
+  logic [8:0] oldest_due;
+  logic       oldest_moved;
   logic       aged;
   logic       aged_valid;
 
-  assign oldest_stamp = stamp[oldest];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aged       <= 1'b0;
-      aged_valid <= 1'b0;
+      oldest_due   <= '0;
+      oldest_moved <= 1'b0;
+      aged         <= 1'b0;
+      aged_valid   <= 1'b0;
     end else begin
-      aged       <= (cycle_count - oldest_stamp) >= AGE_LIMIT;
-      aged_valid <= ~(start | advance);
+      oldest_due   <= stamp[oldest] + AGE_LIMIT;
+      oldest_moved <= start | advance;
+      aged         <= (cycle_count - oldest_due) < 9'(512 - AGE_LIMIT);
+      aged_valid   <= ~(start | advance | oldest_moved);
     end
   end
 
@@ -256,8 +278,6 @@ module traceback #(
   logic       busy;
   logic       trigger;
   logic       accept;
-  logic       drop;
-  logic [4:0] block_length;
   logic       fifo_room;
 
   assign block_length = (pending >= 7'(BLOCK_SIZE)) ? 5'(BLOCK_SIZE) : pending[4:0];
@@ -308,7 +328,7 @@ module traceback #(
 
   assign read_request = issue;
   assign read_address = busy ? read_pointer : newest_index;
-  assign next_address = read_address - 8'd1;
+  assign next_address = busy ? read_pointer - 8'd1 : stored_count - 8'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,28 +383,37 @@ module traceback #(
   // Path walk
   // ---------------------------------------------------------------------------
 
-  logic [STATE_BITS-1:0]  state;
-  logic [2:0]             margin;
-  logic [5:0]             walk_index;
-  logic [4:0]             length;
-  logic [31:0]            word;
-  logic [7:0]             survivor_byte;
-  logic [STATE_BITS-1:0]  byte_pred;
-  logic [OFFSET_BITS-1:0] byte_offset;
-  logic [2:0]             byte_margin;
-  logic                   final_word;
-  logic                   last_word;
-  logic                   walk_load;
-  logic                   walk_clk;
+  logic [STATE_BITS-1:0]     state;
+  logic [TRELLIS_STATES-1:0] state_select;
+  logic [2:0]                margin;
+  logic [5:0]                walk_index;
+  logic                      within_block;
+  logic [63:0]               word;
+  logic [7:0]                survivor_byte;
+  logic [STATE_BITS-1:0]     byte_pred;
+  logic [OFFSET_BITS-1:0]    byte_offset;
+  logic [2:0]                byte_margin;
+  logic                      final_word;
+  logic                      walk_load;
+  logic                      walk_clk;
 
-  // read data arrive after the falling edge, so this select is late
-  assign word          = state[STATE_BITS-1] ? read_high : read_low;
-  assign survivor_byte = word[8*state[STATE_BITS-2:0] +: 8];
+  // Read data arrive after the falling edge, so the byte is picked by an
+  // AND-OR on the state, which is held one-hot beside its binary copy.
+  assign word = {read_high, read_low};
+
+  always_comb begin
+    survivor_byte = '0;
+    for (int s = 0; s < TRELLIS_STATES; s++) begin
+      survivor_byte |= word[8*s +: 8] & {8{state_select[s]}};
+    end
+  end
+
   assign byte_pred     = survivor_byte[7 -: STATE_BITS];
   assign byte_offset   = survivor_byte[3 +: OFFSET_BITS];
   assign byte_margin   = survivor_byte[2:0];
 
-  // the index compare is done a cycle early to keep it off the pending update
+  // the index compares are done a cycle early to keep them off the pending
+  // update and the FIFO write
   assign last_word = data_ready & final_word & ~start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -410,22 +439,28 @@ module traceback #(
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= '0;
-      margin     <= '0;
-      walk_index <= '0;
-      final_word <= 1'b0;
-      length     <= '0;
+      state        <= '0;
+      state_select <= '0;
+      margin       <= '0;
+      walk_index   <= '0;
+      final_word   <= 1'b0;
+      within_block <= 1'b0;
+      length       <= '0;
     end else if (accept) begin
-      state      <= newest_state[STATE_BITS-1:0];
-      margin     <= newest_margin;
-      walk_index <= pending[5:0] - 6'd1;
-      final_word <= pending == 7'd1;
-      length     <= block_length;
+      state        <= newest_state[STATE_BITS-1:0];
+      state_select <= TRELLIS_STATES'(1) << newest_state[STATE_BITS-1:0];
+      margin       <= newest_margin;
+      walk_index   <= pending[5:0] - 6'd1;
+      final_word   <= pending == 7'd1;
+      within_block <= (pending[5:0] - 6'd1) < 6'(block_length);
+      length       <= block_length;
     end else begin
-      state      <= byte_pred;
-      margin     <= byte_margin;
-      walk_index <= walk_index - 6'd1;
-      final_word <= walk_index == 6'd1;
+      state        <= byte_pred;
+      state_select <= TRELLIS_STATES'(1) << byte_pred;
+      margin       <= byte_margin;
+      walk_index   <= walk_index - 6'd1;
+      final_word   <= walk_index == 6'd1;
+      within_block <= (walk_index - 6'd1) < 6'(length);
     end
   end
 
@@ -433,15 +468,17 @@ module traceback #(
   // Decisions
   // ---------------------------------------------------------------------------
 
-  assign fifo_write  = data_ready & ~start & (walk_index < 6'(length));
+  assign fifo_write  = data_ready & ~start & within_block;
   assign fifo_offset = walk_index[4:0];
   assign fifo_data   = {state, byte_offset, margin == 3'd0, margin};
 
   assign fifo_commit = last_word;
   assign fifo_count  = 6'(length);
 
+  // A start clears the registers that the count feeds, so the count does not
+  // wait for it.
   assign advance       = last_word | drop;
-  assign advance_count = last_word ? length : block_length;
+  assign advance_count = (data_ready & final_word) ? length : block_length;
 
   assign flushed = ~enable & pipeline_empty & (pending == 7'd0) & ~busy;
 
