@@ -35,6 +35,7 @@ TREE_PORT_NAMES = (
     (r"pin_buffer", "pin buffer"),
     (r"root_\d+", "root"),
     (r"level(?P<level>\d+)_\d+", "level"),
+    (r"level(?P<level>\d+)_\d+_delay", "level delay"),
     (r"local_\d+", "local"),
     (r"split", "split"),
 )
@@ -61,6 +62,7 @@ LOGIC_NAMES = (
      "layout repair"),
     (re.compile(r"spare_\d+_[a-z]+\d*$"), "spare cells"),
     (re.compile(r"[a-z_]+_(port_buffer\d*|crossing_buffer)$"), "port buffers"),
+    (re.compile(r"[a-z]+_rst_n_(pin_buffer|root_\d+|level\d+_\d+|logic_buffer)$"), "reset tree"),
 )
 REGISTER_NAMES = (
     (re.compile(r"spare_\d+_flop$"), "spare cells"),
@@ -167,8 +169,8 @@ def tree_role(name, ports):
     for pattern, stage in TREE_PORT_NAMES:
         match = re.fullmatch(rf"(?P<root>{port_pattern})_{pattern}", name)
         if match:
-            if stage == "level":
-                stage = f"level {int(match.group('level'))}"
+            if stage.startswith("level"):
+                stage = stage.replace("level", f"level {int(match.group('level'))}", 1)
             return match.group("root"), stage
     for pattern, stage in TREE_GROUP_NAMES:
         match = re.fullmatch(rf"(?P<root>[a-z]+)_{pattern}", name)
