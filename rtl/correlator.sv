@@ -105,7 +105,6 @@ module correlator (
   // Row and slot window
   // ---------------------------------------------------------------------------
 
-  logic [63:0] row_held;
   logic [2:0]  dropped_held;
   logic        row_clk;
 
@@ -118,23 +117,34 @@ module correlator (
 
   always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_held     <= '0;
       dropped_held <= '0;
     end else begin
-      row_held     <= row;
       dropped_held <= held_symbol[read_select][146:144];
     end
   end
 
-  // group g of eight metrics needs slots 8g-2 to 8g+9
+  // Group g of eight metrics needs slots 8g-2 to 8g+9, and its sums start a
+  // cycle before its metric register loads. The window therefore holds a
+  // group one cycle ahead, group 0 of the entry at read_select already before
+  // the row. It is loaded again after a symbol is stored and after the last
+  // group, since that entry or read_select may then have changed.
+  logic        symbol_stored;
   logic [1:0]  window_group;
   logic [47:0] window_source;
   logic [47:0] window;
   logic        window_load;
   logic        window_clk;
 
-  assign window_load  = row_accept || stage[0] || stage[1] || stage[2];
-  assign window_group = {stage[1] || stage[2], stage[0] || stage[2]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_stored <= 1'b0;
+    end else begin
+      symbol_stored <= symbol_valid;
+    end
+  end
+
+  assign window_load  = symbol_stored || row_accept || stage[0] || stage[1] || stage[3];
+  assign window_group = {stage[0] || stage[1], row_accept || stage[1]};
 
   always_comb begin
     case (window_group)
@@ -164,32 +174,81 @@ module correlator (
   // Weighted sums
   // ---------------------------------------------------------------------------
 
-  logic [7:0] tap [5];
+  // The fetch loads a row only every fifth cycle or later, so the row of cycle
+  // r stays on the port through cycle r+4. The taps and fields are read there
+  // without a copy, group 0 from the row cycle on.
+  logic [7:0] tap    [5];
+  logic [9:0] triple [5];
 
-  assign tap[0] = row_held[7:0];
-  assign tap[1] = row_held[15:8];
-  assign tap[2] = row_held[23:16];
-  assign tap[3] = row_held[31:24];
-  assign tap[4] = row_held[39:32];
+  for (genvar index = 0; index < 5; index++) begin : g_tap
+    assign tap[index]    = row[8*index +: 8];
+    assign triple[index] = 10'(tap[index]) + {1'b0, tap[index], 1'b0};
+  end
 
-  function automatic logic [11:0] weigh(input logic [7:0] weight, input logic [3:0] value);
-    return 12'(weight) * 12'(value);
+  // two bits of a count select none, one, two or three times a tap
+  function automatic logic [9:0] multiple(input logic [7:0] weight, input logic [9:0] thrice,
+                                          input logic [1:0] digit);
+    case (digit)
+      2'd0:    return 10'd0;
+      2'd1:    return 10'(weight);
+      2'd2:    return {1'b0, weight, 1'b0};
+      default: return thrice;
+    endcase
   endfunction
 
-  logic [3:0]   count [12];
-  logic [119:0] group_sum;
+  logic [3:0]  count [12];
+  logic [95:0] lower_next;
+  logic [95:0] upper_next;
 
   for (genvar slot = 0; slot < 12; slot++) begin : g_count
     assign count[slot] = window[4*slot +: 4];
   end
 
+  // first cycle: sums over count bits 1:0 and over bits 3:2
   always_comb begin
     for (int position = 0; position < 8; position++) begin
-      group_sum[15*position +: 15] = 15'(weigh(tap[0], count[position]))
-                                   + 15'(weigh(tap[1], count[position + 1]))
-                                   + 15'(weigh(tap[2], count[position + 2]))
-                                   + 15'(weigh(tap[3], count[position + 3]))
-                                   + 15'(weigh(tap[4], count[position + 4]));
+      lower_next[12*position +: 12] = '0;
+      upper_next[12*position +: 12] = '0;
+      for (int index = 0; index < 5; index++) begin
+        lower_next[12*position +: 12] = lower_next[12*position +: 12]
+          + 12'(multiple(tap[index], triple[index], count[position + index][1:0]));
+        upper_next[12*position +: 12] = upper_next[12*position +: 12]
+          + 12'(multiple(tap[index], triple[index], count[position + index][3:2]));
+      end
+    end
+  end
+
+  logic [95:0] lower_sum;
+  logic [95:0] upper_sum;
+  logic        sums_load;
+  logic        sums_clk;
+
+  assign sums_load = row_accept || stage[0] || stage[1] || stage[2];
+
+  clock_gate u_sums_gate (
+    .clk      (clk),
+    .enable   (sums_load),
+    .scan_en  (scan_en),
+    .gated_clk(sums_clk)
+  );
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_sum <= '0;
+      upper_sum <= '0;
+    end else begin
+      lower_sum <= lower_next;
+      upper_sum <= upper_next;
+    end
+  end
+
+  // second cycle: the metrics
+  logic [119:0] group_sum;
+
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      group_sum[15*position +: 15] = 15'(lower_sum[12*position +: 12])
+                                   + {1'b0, upper_sum[12*position +: 12], 2'b00};
     end
   end
 
@@ -225,7 +284,7 @@ module correlator (
   // Row fields
   // ---------------------------------------------------------------------------
 
-  // The next row can replace row_held before metrics_valid, so the fields are
+  // The fetch can load the next row before metrics_valid, so the fields are
   // copied along with the last group.
   logic field_clk;
 
@@ -242,8 +301,8 @@ module correlator (
       metrics_threshold <= '0;
       metrics_dropped   <= '0;
     end else begin
-      metrics_penalty   <= row_held[51:40];
-      metrics_threshold <= row_held[63:52];
+      metrics_penalty   <= row[51:40];
+      metrics_threshold <= row[63:52];
       metrics_dropped   <= dropped_held;
     end
   end

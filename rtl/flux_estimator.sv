@@ -29,13 +29,17 @@ module flux_estimator (
   assign data_slots  = symbol_slots[8 +: 128];
   assign guard_slots = symbol_slots[4*(34+2) +: 16];
 
-  logic [8:0] data_total;
+  // The data slots are summed in halves, which the accumulator cycle adds.
+  logic [7:0] lower_total;
+  logic [7:0] upper_total;
   logic [5:0] guard_total;
 
   always_comb begin
-    data_total = '0;
-    for (int slot = 0; slot < 32; slot++) begin
-      data_total = data_total + 9'(data_slots[4*slot +: 4]);
+    lower_total = '0;
+    upper_total = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      lower_total = lower_total + 8'(data_slots[4*slot +: 4]);
+      upper_total = upper_total + 8'(data_slots[4*(slot+16) +: 4]);
     end
   end
 
@@ -46,7 +50,8 @@ module flux_estimator (
     end
   end
 
-  logic [8:0] data_sum;
+  logic [7:0] lower_data_sum;
+  logic [7:0] upper_data_sum;
   logic [5:0] background_count;
   logic       sums_valid;
   logic       sums_clk;
@@ -60,11 +65,39 @@ module flux_estimator (
 
   always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_sum         <= '0;
+      lower_data_sum   <= '0;
+      upper_data_sum   <= '0;
       background_count <= '0;
     end else begin
-      data_sum         <= data_total;
+      lower_data_sum   <= lower_total;
+      upper_data_sum   <= upper_total;
       background_count <= guard_total;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Average shift
+  // ---------------------------------------------------------------------------
+
+  // A stream keeps the shift of its start, so the shifters take it from a
+  // copy loaded here at the start, not from the control registers. Its reset
+  // value differs from theirs, which is harmless because the accumulators
+  // stay zero until the first start.
+  logic [2:0] stream_shift;
+  logic       shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk      (clk),
+    .enable   (start),
+    .scan_en  (scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_shift <= '0;
+    end else begin
+      stream_shift <= average_shift;
     end
   end
 
@@ -76,7 +109,8 @@ module flux_estimator (
   logic [9:0] signal_difference;
   logic [8:0] signal_count;
 
-  assign signal_difference = {1'b0, data_sum} - {1'b0, background_count, 3'b000};
+  assign signal_difference = 10'(lower_data_sum) + 10'(upper_data_sum)
+                           - {1'b0, background_count, 3'b000};
   assign signal_count      = signal_difference[9] ? 9'd0 : signal_difference[8:0];
 
   logic [22:0] signal_accumulator;
@@ -101,9 +135,9 @@ module flux_estimator (
       signal_accumulator     <= '0;
       background_accumulator <= '0;
     end else begin
-      signal_accumulator     <= signal_accumulator - (signal_accumulator >> average_shift)
+      signal_accumulator     <= signal_accumulator - (signal_accumulator >> stream_shift)
                               + {7'd0, signal_count, 7'd0};
-      background_accumulator <= background_accumulator - (background_accumulator >> average_shift)
+      background_accumulator <= background_accumulator - (background_accumulator >> stream_shift)
                               + {7'd0, background_count, 7'd0};
     end
   end
@@ -116,8 +150,8 @@ module flux_estimator (
   logic [15:0] signal_now;
   logic [12:0] background_now;
 
-  assign signal_now     = 16'(signal_accumulator >> average_shift);
-  assign background_now = 13'(background_accumulator >> average_shift);
+  assign signal_now     = 16'(signal_accumulator >> stream_shift);
+  assign background_now = 13'(background_accumulator >> stream_shift);
 
   // two steps an octave on signal / 4, the lower step set by the next bit down
   logic [13:0] signal_quarter;

@@ -215,6 +215,8 @@ module kernel_fetch (
     end
   end
 
+  // The correlator reads the row on the port through cycle a+13, and the next
+  // symbol's row loads at the end of a+13 at the earliest.
   logic row_clk;
 
   clock_gate u_row_gate (
