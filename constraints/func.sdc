@@ -9,10 +9,7 @@
 # The core clock runs at 100 MHz in release 1.4 (block specification,
 # section 13). CORE_PERIOD_NS times a layout at another period for
 # measurement only; the sign-off and the flow read the 10.0 ns.
-set core_period 10.0
-if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
-  set core_period $::env(CORE_PERIOD_NS)
-}
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 10.0}]
 create_clock -name core_clk   -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
 

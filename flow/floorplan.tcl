@@ -248,13 +248,49 @@ foreach edge {west east} {
 puts [format "channel pins    %.2f um apart about y %.2f um, channel %.2f to %.2f um" \
   $channel_pin_pitch $channel_mid $channel_y0 $channel_y1]
 
-# North and south pins stand over G2, the widest channel.
-array set edge_name {north top south bottom}
-foreach edge {north south} {
-  set region "$edge_name($edge):[expr {$g2_x0 - $macro_halo}]-[expr {$g2_x1 + $macro_halo}]"
-  set_io_pin_constraint -pin_names [planned_pins [dict get $pin_plan $edge]] -region $region
+# North and south pins stand over G2, the widest channel, where the pin
+# placer put them for release 1.3. They keep exactly those places, read from
+# its abstract, because the placer moves them with each new netlist and the
+# block is a drop-in for that release.
+proc reference_pins {file} {
+  set handle [open $file]
+  set pins {}
+  set name ""
+  set layer ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> found]} {
+      set name  $found
+      set layer ""
+    } elseif {[regexp {^  END (\S+)$} $line]} {
+      set name ""
+    } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;$} $line -> found]} {
+      set layer $found
+    } elseif {$name ne "" && ![dict exists $pins $name] &&
+              [regexp {^\s+RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) ;$} $line -> x0 y0 x1 y1]} {
+      dict set pins $name [list $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  return $pins
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+set reference [reference_pins $pin_reference]
+set tech      [ord::get_db_tech]
+set placed    0
+foreach edge {north south} {
+  foreach name [planned_pins [dict get $pin_plan $edge]] {
+    if {![dict exists $reference $name]} {
+      error "$name has no place in $pin_reference"
+    }
+    lassign [dict get $reference $name] layer x0 y0 x1 y1
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+}
+puts "north and south pins: $placed placed as in $pin_reference"
 
 # =============================================================================
 # Port unit fences

@@ -80,7 +80,7 @@ endef
 
 KIT_VIEWS = $(FLOW_RESULTS)/$(SRAM_NAME).lib $(FLOW_RESULTS)/$(SRAM_NAME).lef
 
-$(eval $(call layout_stage,2_1_floorplan,floorplan,2_1_floorplan,$(NETLIST) $(SDC) $(KIT_VIEWS)))
+$(eval $(call layout_stage,2_1_floorplan,floorplan,2_1_floorplan,$(NETLIST) $(SDC) $(KIT_VIEWS) lib/release-1.3/ppm_demapper.lef))
 $(eval $(call layout_stage,2_2_scan_swap,scan_swap,2_2_scan_swap,$(FLOW_RESULTS)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_floorplan,pdn,2_3_pdn,$(FLOW_RESULTS)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,global_place,3_1_global_place,$(FLOW_RESULTS)/2_floorplan.odb))

@@ -112,7 +112,9 @@ set fence_edge_gap       20.0
 set pin_edge_strip       10.0
 set fence_density_limit  0.40
 set pin_layer_horizontal met3
-set pin_layer_vertical   met2
+
+# abstract whose north and south pin places the floorplan keeps
+set pin_reference        lib/release-1.3/ppm_demapper.lef
 
 # routing layers
 set signal_layers       met1-met4
