@@ -51,7 +51,7 @@ CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
 CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
 PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring \
-                   compare_outputs first_credit
+                   compare_outputs first_credit trellis_compare
 
 .PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
 
@@ -247,6 +247,50 @@ compare_outputs_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	  COMPARE_RTL="$(addprefix $(FAULTS_DIR)/ungated_margin/,$(DESIGN_FILES))",ns  dec_margin  *reference)
 	@! grep -m 1 -e 'exit [1-9]' -e 'did not end with BENCH PASS' $(FAULTS_DIR)/ungated_margin_run.log \
 	  || { echo "compare_outputs_test: the bench itself failed on the fault"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Trellis against release 1.3
+# -----------------------------------------------------------------------------
+
+# tests/trellis_compare_tb.sv drives the trellis of release 1.3 and that of
+# TRELLIS_COMPARE_RTL with the same random metrics, starts, dead times and
+# resets, and compares their outputs in every cycle. The release's trellis
+# and clock gate are renamed, so that both versions load in one simulation.
+TRELLIS_COMPARE_RTL   ?= rtl/clock_gate.sv rtl/trellis.sv
+TRELLIS_COMPARE_SEED  ?= 1
+TRELLIS_COMPARE_DIR    = $(CHECKS_DIR)/trellis_compare
+TRELLIS_COMPARE_BENCH := tests/trellis_compare_tb.sv
+
+.PHONY: trellis_compare trellis_compare_test
+
+trellis_compare: $(TRELLIS_COMPARE_RTL) $(TRELLIS_COMPARE_BENCH) $(MEMORY_LIST)
+	@rm -rf $(TRELLIS_COMPARE_DIR)
+	@mkdir -p $(TRELLIS_COMPARE_DIR)/release
+	git archive -o $(TRELLIS_COMPARE_DIR)/release.tar $(COMPARE_REFERENCE) rtl/clock_gate.sv rtl/trellis.sv
+	tar -x -f $(TRELLIS_COMPARE_DIR)/release.tar -C $(TRELLIS_COMPARE_DIR)/release
+	sed -e 's/^module trellis /module trellis_release /' -e 's/^\( *\)clock_gate /\1clock_gate_release /' \
+	  $(TRELLIS_COMPARE_DIR)/release/rtl/trellis.sv > $(TRELLIS_COMPARE_DIR)/trellis_release.sv
+	sed -e 's/^module clock_gate /module clock_gate_release /' \
+	  $(TRELLIS_COMPARE_DIR)/release/rtl/clock_gate.sv > $(TRELLIS_COMPARE_DIR)/clock_gate_release.sv
+	@grep -q '^module trellis_release ' $(TRELLIS_COMPARE_DIR)/trellis_release.sv \
+	  && grep -q '^module clock_gate_release ' $(TRELLIS_COMPARE_DIR)/clock_gate_release.sv \
+	  && ! grep -q '^ *clock_gate ' $(TRELLIS_COMPARE_DIR)/trellis_release.sv \
+	  || { echo "trellis_compare: the release modules could not be renamed"; exit 1; }
+	$(call sim_file_list,$(TRELLIS_COMPARE_DIR)/trellis_compare.f,\
+	  $(TRELLIS_COMPARE_DIR)/clock_gate_release.sv $(TRELLIS_COMPARE_DIR)/trellis_release.sv \
+	  $(TRELLIS_COMPARE_RTL) $(TRELLIS_COMPARE_BENCH))
+	$(call bench_check,trellis_compare,$(TRELLIS_COMPARE_DIR)/trellis_compare.f,trellis_compare_tb,\
+	  +seed=$(TRELLIS_COMPARE_SEED),$(TRELLIS_COMPARE_DIR)/trellis_compare.log)
+
+# Bit 6 of the loss looked up at a state's boundary group is held at 0. The
+# sign-off's bench cannot see this fault.
+trellis_compare_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(FAULTS_DIR)/trellis_loss_bit
+	mkdir -p $(FAULTS_DIR)/trellis_loss_bit
+	cp -r rtl $(FAULTS_DIR)/trellis_loss_bit/
+	patch -s -p1 -d $(FAULTS_DIR)/trellis_loss_bit < tests/faults/trellis_loss_bit.patch
+	$(call must_fail,trellis_compare,trellis_loss_bit_run,\
+	  TRELLIS_COMPARE_RTL="$(addprefix $(FAULTS_DIR)/trellis_loss_bit/,$(TRELLIS_COMPARE_RTL))",FAIL.* cycles differ)
 
 # -----------------------------------------------------------------------------
 # Credit in the first cycle after reset

@@ -10,7 +10,8 @@
 # routed layout of release 1.3 at a 10.0 ns core period (CORE_PERIOD_NS) to
 # find what the 100 MHz grade must fix, and on later layouts alike.
 #
-# Environment: ENDPOINT_DEF, ENDPOINT_SPEF (file), ENDPOINT_REPORT,
+# Environment: ENDPOINT_DEF, ENDPOINT_SPEF (file, or placement for wires
+# estimated from the placement, as the flow times its first stages), ENDPOINT_REPORT,
 # ENDPOINT_SLACK (bound, ns, default 0), CORE_PERIOD_NS (read by the SDC).
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -21,6 +22,9 @@ set report     [setting_from_env ENDPOINT_REPORT $results_dir/endpoint_table.txt
 set bound      [setting_from_env ENDPOINT_SLACK  0.0]
 
 foreach {what file} [list DEF $def_file parasitics $spef_file] {
+  if {$file eq "placement"} {
+    continue
+  }
   if {$file eq "" || ![file readable $file]} {
     puts "endpoint_table: FAIL, $what file '$file' cannot be read"
     exit 1
@@ -33,10 +37,15 @@ read_lef $sram_lef
 read_liberty $slow_lib
 read_liberty $sram_lib
 read_def $def_file
-read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+if {$spef_file eq "placement"} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef_file
+}
 
 # unit of a pin or port: the first level of the hierarchy in its name
 proc unit_of {name} {
