@@ -68,6 +68,7 @@ REGISTER_NAMES = (
     (re.compile(r"spare_\d+_flop$"), "spare cells"),
 )
 UNIT = re.compile(r"(u_\w+)\.")
+ANTENNA_LOAD = re.compile(r"antload\d+")
 
 
 def fail(message):
@@ -262,6 +263,12 @@ def summarize(folder, limits):
     groups, ports = read_clocks(f"{folder}/clocks.log")
     budgets = read_budgets(limits)
     kinds = [classify(row, ports, budgets) for row in rows]
+
+    # Antenna repair hangs load cells on long clock nets too, and those count
+    # with the clock tree.
+    for row, kind in zip(rows, kinds):
+        if ANTENNA_LOAD.fullmatch(row["instance"]) and row["instance"] in groups["clock"]:
+            kind.update({"class": "clock_buffers", "unit": "clock tree", "tree": ("antenna", "antenna load")})
     check_groups(rows, kinds, groups)
 
     classes = defaultdict(lambda: {"cells": 0, "internal_w": 0.0, "switching_w": 0.0, "leakage_w": 0.0, "total_w": 0.0})
@@ -299,7 +306,8 @@ def summarize(folder, limits):
 
 
 # ports first, each from its pin down to its leaves, then the matched groups
-STAGES = ("pin buffer", "root", "split", "level", "local", "gate leaf", "head", "branch", "leaf buffer")
+STAGES = ("pin buffer", "root", "split", "level", "local", "gate leaf", "head", "branch", "leaf buffer",
+          "antenna load")
 
 
 def stage_order(key, ports):
