@@ -55,14 +55,6 @@ proc is_clock_gate {inst} {
   return [string match *sdlclkp* [[$inst getMaster] getName]]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # Roots stand side by side just inside the die from the pin.
 proc place_root {root pin_box index count} {
@@ -465,46 +457,6 @@ check_placement -verbose
 read_tree_constraints
 estimate_parasitics -placement
 
-# late rising arrival at the output of a buffer, at ss
-proc output_arrival {inst} {
-  tee -quiet -variable text [list report_arrival -scene slow -digits 4 [get_pins [$inst getName]/X]]
-  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no clock arrival at [$inst getName]/X"
-  }
-  return $late
-}
-
-# level-1 buffers of the port by the level-2 buffer above them, and their
-# output arrivals
-proc level1_arrivals {port} {
-  set subtrees {}
-  foreach inst [$::block getInsts] {
-    if {[string match ${port}_level1_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-      set driver [[net_driver [[$inst findITerm A] getNet]] getInst]
-      dict lappend subtrees [$driver getName] [list $inst [output_arrival $inst]]
-    }
-  }
-  return $subtrees
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
-}
-
-# Delay cell and master whose nominal offset comes nearest to GAP
-proc balance_choice {gap cells} {
-  set best ""
-  foreach {cell delay} $cells {
-    foreach {master offset} $::clock_balance_masters {
-      set miss [expr {abs($gap - $delay - $offset)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $cell $master]
-      }
-    }
-  }
-  return [lrange $best 1 2]
-}
-
 proc insert_delay {inst cell} {
   set input [$inst findITerm A]
   set net   [$input getNet]
@@ -518,82 +470,63 @@ proc insert_delay {inst cell} {
   place_at $delay {*}[$inst getLocation]
 }
 
-proc report_level1 {title subtrees} {
-  set values {}
-  dict for {head members} $subtrees {
-    foreach member $members {
-      lappend values [lindex $member 1]
-    }
-  }
-  puts [format "clock balance: %s, level-1 outputs from %.3f to %.3f ns" $title \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  return [tcl::mathfunc::max {*}$values]
-}
-
-# Subtrees first, each to the latest subtree mean
-set subtrees [level1_arrivals $clock_balance_port]
-report_level1 "as built" $subtrees
-set means {}
-dict for {head members} $subtrees {
-  dict set means $head [mean [lmap member $members {lindex $member 1}]]
-}
-set target [tcl::mathfunc::max {*}[dict values $means]]
+report_level1 "as built" [level1_arrivals $clock_balance_port]
 set delays 0
-dict for {head value} $means {
-  lassign [balance_choice [expr {$target - $value}] $clock_balance_cells] cell master
-  puts [format "clock balance: %s mean %.3f, gap %.3f, delay %s, master %s" $head $value \
-    [expr {$target - $value}] [expr {$cell eq "" ? "none" : $cell}] $master]
-  set inst [$block findInst $head]
-  if {$cell ne ""} {
-    insert_delay $inst $cell
-    incr delays
-  }
-  $inst swapMaster [$db findMaster $master]
+
+# Every level-1 buffer takes a delay cell, to a base delay beyond the
+# latest output, since there is no cell below the smallest delay. The pair
+# of cell and master is timed in place, because nominal delays missed by up
+# to 0.1 ns once the cells drove their real loads.
+set members {}
+dict for {head group} [level1_arrivals $clock_balance_port] {
+  lappend members {*}$group
+}
+set outputs [lmap member $members {lindex $member 1}]
+set built   [mean $outputs]
+set target  [expr {[tcl::mathfunc::max {*}$outputs] + $clock_balance_base}]
+foreach member $members {
+  insert_delay [lindex $member 0] [lindex $clock_balance_cells 0]
+  incr delays
 }
 estimate_parasitics -placement
 
-# Then the masters alone, in rounds: the level-2 buffers by their subtree
-# means, then the level-1 buffers by their own outputs, each to the same
-# target. A master that changes its input load moves its neighbours too, so
-# each round is timed anew.
-proc master_offset {inst} {
-  set name [[$inst getMaster] getName]
-  return [expr {[dict exists $::clock_balance_masters $name] ? [dict get $::clock_balance_masters $name] : 0.0}]
-}
+tune_level1 $members $target
 
-proc retrim {inst gap} {
-  lassign [balance_choice [expr {$gap + [master_offset $inst]}] {{} 0.0}] cell master
-  if {$master ne [[$inst getMaster] getName]} {
-    $inst swapMaster [$::db findMaster $master]
-    return 1
-  }
-  return 0
+# The matched branches of the binner and the decoder move with the tree's
+# mean, so that their registers keep their place among the port registers.
+set outputs {}
+dict for {head group} [level1_arrivals $clock_balance_port] {
+  lappend outputs {*}[lmap member $group {lindex $member 1}]
 }
-
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  set subtrees [level1_arrivals $clock_balance_port]
-  report_level1 "round $round" $subtrees
-  set changed 0
-  dict for {head members} $subtrees {
-    set value [mean [lmap member $members {lindex $member 1}]]
-    incr changed [retrim [$block findInst $head] [expr {$target - $value}]]
-  }
+set shift [expr {[mean $outputs] - $built}]
+set split [$block findInst ${clock_balance_port}_split]
+set head  [$block findInst binner_head]
+if {$split ne "NULL" && $head ne "NULL"} {
+  set before [output_arrival $head]
+  insert_delay $split [lindex $clock_balance_cells 0]
   estimate_parasitics -placement
-  dict for {head members} [level1_arrivals $clock_balance_port] {
-    foreach member $members {
-      lassign $member inst value
-      incr changed [retrim $inst [expr {$target - $value}]]
+  set split_delay [$block findInst [$split getName]_delay]
+  set best ""
+  foreach pair [balance_pairs] {
+    lassign $pair cell master
+    $split_delay swapMaster [$db findMaster $cell]
+    $split swapMaster [$db findMaster $master]
+    set miss [expr {abs([output_arrival $head] - $before - $shift)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $cell $master]
     }
   }
-  estimate_parasitics -placement
-  if {$changed == 0} {
-    break
-  }
+  lassign $best miss cell master
+  $split_delay swapMaster [$db findMaster $cell]
+  $split swapMaster [$db findMaster $master]
+  incr delays
+  puts [format "clock balance: tree mean moved %.3f ns, matched split takes %s and %s" $shift $cell $master]
 }
 report_level1 "balanced" [level1_arrivals $clock_balance_port]
-puts "clock balance: $delays delay cells on level-2 buffers"
+puts "clock balance: $delays delay cells"
 
-# The delay cells and resized buffers are legalized in turn.
+# The delay cells and resized buffers are legalized in turn, and the
+# routed layout is tuned again in the balance stage.
 detailed_placement
 check_placement -verbose
 

@@ -132,3 +132,102 @@ proc report_corners {title} {
   report_worst_slack -min -digits 3
   report_tns -min -digits 3
 }
+
+# =============================================================================
+# Clock balance
+# =============================================================================
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# late rising arrival at the output of a buffer, at ss
+proc output_arrival {inst} {
+  tee -quiet -variable text [list report_arrival -scene slow -digits 4 [get_pins [$inst getName]/X]]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clock arrival at [$inst getName]/X"
+  }
+  return $late
+}
+
+# level-1 buffers of the port by the level-2 buffer above them, and their
+# output arrivals
+proc level1_arrivals {port} {
+  set subtrees {}
+  foreach inst [$::block getInsts] {
+    if {[string match ${port}_level1_* [$inst getName]] && ![string match *_delay [$inst getName]]} {
+      set driver [[net_driver [[$inst findITerm A] getNet]] getInst]
+      if {[string match *_delay [$driver getName]]} {
+        set driver [[net_driver [[$driver findITerm A] getNet]] getInst]
+      }
+      dict lappend subtrees [$driver getName] [list $inst [output_arrival $inst]]
+    }
+  }
+  return $subtrees
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc report_level1 {title subtrees} {
+  set values {}
+  dict for {head members} $subtrees {
+    foreach member $members {
+      lappend values [lindex $member 1]
+    }
+  }
+  puts [format "clock balance: %s, level-1 outputs from %.3f to %.3f ns" $title \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return [tcl::mathfunc::max {*}$values]
+}
+
+# delay cell and master pairs that a level-1 buffer may take
+proc balance_pairs {} {
+  set pairs {}
+  foreach cell $::clock_balance_cells {
+    foreach master $::clock_balance_masters {
+      lappend pairs [list $cell $master]
+    }
+  }
+  return $pairs
+}
+
+# Each level-1 buffer of MEMBERS, with the delay cell ahead of it, takes the
+# pair whose output comes nearest TARGET, each pair timed in place. Two
+# passes take in how each choice moves its neighbours. Returns the buffers
+# whose pair changed.
+proc tune_level1 {members target} {
+  set db [ord::get_db]
+  set changed {}
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach member $members {
+      set inst  [lindex $member 0]
+      set delay [$::block findInst [$inst getName]_delay]
+      set before [list [[$delay getMaster] getName] [[$inst getMaster] getName]]
+      set best  ""
+      foreach pair [balance_pairs] {
+        lassign $pair cell master
+        $delay swapMaster [$db findMaster $cell]
+        $inst swapMaster [$db findMaster $master]
+        set miss [expr {abs([output_arrival $inst] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $cell $master]
+        }
+      }
+      lassign $best miss cell master
+      $delay swapMaster [$db findMaster $cell]
+      $inst swapMaster [$db findMaster $master]
+      if {[list $cell $master] ne $before} {
+        lappend changed $inst $delay
+      }
+    }
+    report_level1 "pass $pass" [level1_arrivals $::clock_balance_port]
+  }
+  return [lsort -unique $changed]
+}

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corner_stage 5_3_fill
+load_corner_stage 5_4_balance
 read_tree_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_corners

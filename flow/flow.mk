@@ -96,7 +96,8 @@ $(eval $(call layout_stage,4_cts,clock_repair,4_2_clock_repair,$(FLOW_RESULTS)/4
 $(eval $(call layout_stage,5_1_global_route,global_route,5_1_global_route,$(FLOW_RESULTS)/4_cts.odb $(CORNER_INPUTS)))
 $(eval $(call layout_stage,5_2_route,detail_route,5_2_detail_route,$(FLOW_RESULTS)/5_1_global_route.odb $(CORNER_INPUTS)))
 $(eval $(call layout_stage,5_3_fill,fill,5_3_fill,$(FLOW_RESULTS)/5_2_route.odb $(CORNER_INPUTS)))
-$(eval $(call layout_stage,6_1_eco,eco,6_1_eco,$(FLOW_RESULTS)/5_3_fill.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,5_4_balance,balance,5_4_balance,$(FLOW_RESULTS)/5_3_fill.odb $(CORNER_INPUTS)))
+$(eval $(call layout_stage,6_1_eco,eco,6_1_eco,$(FLOW_RESULTS)/5_4_balance.odb $(CORNER_INPUTS)))
 $(eval $(call layout_stage,6_2_decap,decap,6_2_decap,$(FLOW_RESULTS)/6_1_eco.odb $(FLOW_RESULTS)/decap_cells.tsv $(CORNER_INPUTS)))
 $(eval $(call layout_stage,final,final,6_3_final,$(FLOW_RESULTS)/6_2_decap.odb $(CORNER_INPUTS)))
 

@@ -330,25 +330,30 @@ set clock_branch_span   600.0
 
 # Level-1 outputs of core_clk fired from 1.58 to 2.05 ns at ss in release
 # 1.3, and the worst path lost about 0.2 ns to that skew, mostly from the
-# trunks' different lengths. Once the tree is built, each level-2 buffer's
-# subtree is brought to the latest subtree by a delay cell ahead of it and
-# its own master, and then each level-1 buffer to the latest output of its
-# level by its master. Delays at ss in ns: a delay cell's into one clkbuf_16,
-# a master's against the clkbuf_16 at the loads of these levels.
+# trunks' different lengths. Every level-1 buffer gets one of these delay
+# cells ahead of it and one of these masters, the pair whose output comes
+# nearest a target, timed in place: at the clock tree on the placement
+# estimate, to the base delay in ns beyond the latest output as built, and
+# again on the routed layout, to the mean. The smallest pair adds about
+# 0.21 ns, which sets the base.
 set clock_balance_port   core_clk
 set clock_balance_cells {
-  {}                                0.00
-  sky130_fd_sc_hd__clkbuf_2         0.29
-  sky130_fd_sc_hd__clkdlybuf4s15_2  0.46
-  sky130_fd_sc_hd__clkdlybuf4s25_2  0.58
-  sky130_fd_sc_hd__clkdlybuf4s50_2  0.98
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-set clock_balance_rounds 3
 set clock_balance_masters {
-  sky130_fd_sc_hd__buf_16     -0.067
-  sky130_fd_sc_hd__buf_12     -0.035
-  sky130_fd_sc_hd__clkbuf_16   0.000
+  sky130_fd_sc_hd__buf_16
+  sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__clkbuf_16
 }
+set clock_balance_base   0.22
 
 # Greatest difference between the two group means, and of any register from
 # its group mean, in ns by corner
