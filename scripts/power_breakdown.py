@@ -38,6 +38,7 @@ TREE_PORT_NAMES = (
     (r"level(?P<level>\d+)_\d+_delay", "level delay"),
     (r"local_\d+", "local"),
     (r"split", "split"),
+    (r"split_delay", "split delay"),
 )
 TREE_GROUP_NAMES = (
     (r"head", "head"),
@@ -306,7 +307,7 @@ def summarize(folder, limits):
 
 
 # ports first, each from its pin down to its leaves, then the matched groups
-STAGES = ("pin buffer", "root", "split", "level", "local", "gate leaf", "head", "branch", "leaf buffer",
+STAGES = ("pin buffer", "root", "split", "split delay", "level", "local", "gate leaf", "head", "branch", "leaf buffer",
           "antenna load")
 
 
