@@ -51,7 +51,7 @@ CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
 CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
 PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring \
-                   compare_outputs first_credit trellis_compare
+                   compare_outputs first_credit trellis_compare flux_compare
 
 .PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
 
@@ -291,6 +291,51 @@ trellis_compare_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	patch -s -p1 -d $(FAULTS_DIR)/trellis_loss_bit < tests/faults/trellis_loss_bit.patch
 	$(call must_fail,trellis_compare,trellis_loss_bit_run,\
 	  TRELLIS_COMPARE_RTL="$(addprefix $(FAULTS_DIR)/trellis_loss_bit/,$(TRELLIS_COMPARE_RTL))",FAIL.* cycles differ)
+
+# -----------------------------------------------------------------------------
+# Flux estimator against release 1.3
+# -----------------------------------------------------------------------------
+
+# tests/flux_compare_tb.sv drives the flux estimator of release 1.3 and that of
+# FLUX_COMPARE_RTL with the same random slot counts, starts, average shifts and
+# resets, and compares their outputs in every cycle. The release's estimator
+# and clock gate are renamed, so that both versions load in one simulation.
+FLUX_COMPARE_RTL   ?= rtl/clock_gate.sv rtl/flux_estimator.sv
+FLUX_COMPARE_SEED  ?= 1
+FLUX_COMPARE_DIR    = $(CHECKS_DIR)/flux_compare
+FLUX_COMPARE_BENCH := tests/flux_compare_tb.sv
+
+.PHONY: flux_compare flux_compare_test
+
+flux_compare: $(FLUX_COMPARE_RTL) $(FLUX_COMPARE_BENCH) $(MEMORY_LIST)
+	@rm -rf $(FLUX_COMPARE_DIR)
+	@mkdir -p $(FLUX_COMPARE_DIR)/release
+	git archive -o $(FLUX_COMPARE_DIR)/release.tar $(COMPARE_REFERENCE) rtl/clock_gate.sv rtl/flux_estimator.sv
+	tar -x -f $(FLUX_COMPARE_DIR)/release.tar -C $(FLUX_COMPARE_DIR)/release
+	sed -e 's/^module flux_estimator /module flux_estimator_release /' \
+	  -e 's/^\( *\)clock_gate /\1clock_gate_release /' \
+	  $(FLUX_COMPARE_DIR)/release/rtl/flux_estimator.sv > $(FLUX_COMPARE_DIR)/flux_estimator_release.sv
+	sed -e 's/^module clock_gate /module clock_gate_release /' \
+	  $(FLUX_COMPARE_DIR)/release/rtl/clock_gate.sv > $(FLUX_COMPARE_DIR)/clock_gate_release.sv
+	@grep -q '^module flux_estimator_release ' $(FLUX_COMPARE_DIR)/flux_estimator_release.sv \
+	  && grep -q '^module clock_gate_release ' $(FLUX_COMPARE_DIR)/clock_gate_release.sv \
+	  && ! grep -q '^ *clock_gate ' $(FLUX_COMPARE_DIR)/flux_estimator_release.sv \
+	  || { echo "flux_compare: the release modules could not be renamed"; exit 1; }
+	$(call sim_file_list,$(FLUX_COMPARE_DIR)/flux_compare.f,\
+	  $(FLUX_COMPARE_DIR)/clock_gate_release.sv $(FLUX_COMPARE_DIR)/flux_estimator_release.sv \
+	  $(FLUX_COMPARE_RTL) $(FLUX_COMPARE_BENCH))
+	$(call bench_check,flux_compare,$(FLUX_COMPARE_DIR)/flux_compare.f,flux_compare_tb,\
+	  +seed=$(FLUX_COMPARE_SEED),$(FLUX_COMPARE_DIR)/flux_compare.log)
+
+# Bit 7 of the upper data sum is held at 0 where the two halves are added.
+# The sign-off's bench never drives an upper sum of 128 or more.
+flux_compare_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(FAULTS_DIR)/flux_upper_bit
+	mkdir -p $(FAULTS_DIR)/flux_upper_bit
+	cp -r rtl $(FAULTS_DIR)/flux_upper_bit/
+	patch -s -p1 -d $(FAULTS_DIR)/flux_upper_bit < tests/faults/flux_upper_bit.patch
+	$(call must_fail,flux_compare,flux_upper_bit_run,\
+	  FLUX_COMPARE_RTL="$(addprefix $(FAULTS_DIR)/flux_upper_bit/,$(FLUX_COMPARE_RTL))",FAIL.* cycles differ)
 
 # -----------------------------------------------------------------------------
 # Credit in the first cycle after reset
