@@ -539,3 +539,108 @@ layout.
        (level 0 from 4.94 to 0.91 mW, gate leaves 0.75 mW); the sign-off's
        ``clocks`` and ``electrical`` (clock slew 124 ps at tt, worst slew
        0.455 ns at ss against 0.5 ns)
+
+8. Findings on the release 1.4 plan
+===================================
+
+The plan for release 1.4 (release 1.3 closed at a 10.0 ns core clock, as a
+drop-in for it) was read against the requirements, the RTL, the
+constraints and the worst paths of release 1.3. The findings below are
+fixed in the plan, and the test or run named last in each row covers the
+fix. ``signoff-14`` is ``make signoff`` at commit ``7682cda``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A state's blocking boundary for the next symbol depends on the
+       offset that the previous select chose, so moving the boundaries
+       ahead of the loop would score blocked groups with a stale offset,
+       and splitting a stage without freeing one would make six cycles a
+       symbol.
+     - serious
+     - Only the terms that do not depend on the offset move ahead of the
+       loop, the boundary is a 7-bit add and clamp at the head of the term
+       stage, and the freed cycle takes the offset lookup; the shared
+       add-compare-select stays (7.1, 13.3).
+     - ``compare_outputs`` on every bench run at 12.5 and 10 ns (blocking
+       and workload among them, no difference), ``bench_symbol_cycles`` 5,
+       ``trellis_compare``, and setup at func ss on every loop register in
+       ``signoff-14`` (worst loop endpoint +0.240 ns)
+   * - V2
+     - Bounding every crossing by a 10.0 ns core period breaks the reset
+       crossings, whose budgets count from the fabric clock.
+     - serious
+     - Each bound follows its receiving clock and reason: the bridge's
+       request and word into the core 10.0 ns, the crossings into the
+       fabric clock 12.5 ns, and the reset crossings the 12.5 ns derived
+       from the reset's length and the fabric period (5.2, 13.2).
+     - the sign-off's ``slack`` (recovery bound +1.965 ns, setup bound
+       +1.226 ns at func ss on the endpoint table) and ``exceptions`` in
+       ``signoff-14``
+   * - V3
+     - A registered reset stage holds the decision link in reset one cycle
+       longer, so a credit in the first cycle after reset is lost, which
+       the locked bench cannot see.
+     - serious
+     - No reset stage: a buffer tree from the port, balanced to its sinks
+       and kept from repair, inside the 3.1 ns that 10 ns leaves (13.4).
+     - recovery +0.637 ns at ss and removal +0.188 ns at ff in
+       ``signoff-14``; ``first_credit`` (no difference from release 1.3)
+       and ``first_credit_test``, which fails on a registered reset stage
+   * - V4
+     - A new layout moves the insertion figure at which the chip balances
+       the binner and decoder, and changes the pins' antenna areas.
+     - serious, taken in part
+     - The abstract keeps 1.3's outline, pins, layers and obstructions; the
+       north and south pins keep 1.3's places. The integration notes list
+       the new insertion at each corner and the changed antenna areas. The
+       group means are not held to 1.3's figures.
+     - ``check_lef_release`` (outline, pins, layers and obstructions equal,
+       antenna data changed on 146 pins) and ``clock_insertion`` at ss, tt
+       and ff beside 1.3's in the integration notes, section 3
+   * - V5
+     - A power figure without a target at 80 MHz looks like easing 1.3's
+       48.0 mW.
+     - moderate
+     - 50.0 mW at 100 MHz is at most 46.0 mW at 80 MHz, since all but the
+       SRAM budget scales with the clock; the figure is reported (13.8).
+     - ``power_mw`` 47.11 mW at 100 MHz in ``signoff-14``, 43.69 mW derived
+       at 80 MHz
+   * - V6
+     - Restating the planned size would reopen the count window.
+     - moderate
+     - The window of 10% around 30,506 cells holds.
+     - ``count`` (32,095 cells, +5.2%) and the sign-off's ``size``
+   * - V7
+     - At 10 ns every fabric edge falls at one phase of the core clock, at
+       12.5 ns at five, so a comparison at one period misses phases.
+     - moderate
+     - ``compare_outputs`` and ``first_credit`` run at both periods
+       (13.1).
+     - ``compare_outputs`` in ``make signoff`` (24 runs, 2,984,946 cycles,
+       no difference) and ``compare_outputs_test``
+   * - V8
+     - Registering the survivor read data would move every decision by a
+       cycle.
+     - moderate
+     - The state select is a registered one-hot ahead of the read; the
+       read data stay unregistered (13.3).
+     - ``compare_outputs``, and the survivor read path at func ss in
+       ``signoff-14`` (+0.557 ns into the decision FIFO, +0.732 ns into
+       the traceback state)
+   * - V9
+     - A change of the upper tree alone cost 1.8 mW in a trial of 1.3, and
+       the room of 2.7 mW was not derived.
+     - moderate
+     - The balanced tree was costed on the flow's clock-tree power before
+       it was taken (13.5).
+     - ``runs/speed-1.4.rst``, section 6: clock buffers 6.90 mW without and
+       7.11 mW with the balance at the clock tree; clock power by level in
+       the power breakdown of ``make signoff``

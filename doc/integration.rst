@@ -8,19 +8,21 @@ HESSITE-PPMD slot demapper: integration notes
 ``ppm_demapper`` is a flat hard block of 1,873.58 by 1,253.92 um on sky130hd,
 with six ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Signals use met1
 to met4, and the supplies are met5 straps that run to the west and east die
-edges. Release 1.3 is a new layout that draws less power on the workload,
-from the RTL of release 1.2 with clock gates added, and keeps the outline,
-macros, pins and pin order, grid, layers and scan chains of release 1.2
-(block specification, section 12). Nothing seen at the ports changes in
-any cycle after reset. The views of release 1.3 are built by ``make
-views`` in ``build/views``, with the file names listed below. Its Liberty
-models are also kept in ``lib/``, and its pin and spare tables, which
-sections 2 and 10 include, stand beside these notes.
-Figures in these notes come from the ``signoff-13`` run, ``make signoff``
-at commit ``2eed807``, unless another run is named. That sign-off failed
-only ``record``, because the figures of release 1.3 were not yet recorded.
-The release run of commit ``08f172c`` rebuilt the same routed DEF, byte for
-byte, and gave the same figures (``runs/release-1.3.rst``).
+edges. Release 1.4 is the 100 MHz grade of release 1.3: the same outline,
+macros, pins and pin order, grid and layers, the same function in every
+cycle, and a core clock of 10.0 ns in functional mode (block
+specification, section 13). Its netlist, layout and views are new. What
+changes for the chip is the insertion figure of the binner and decoder and
+of ``fabric_clk`` at each corner (section 3), the antenna areas of the
+pins in the LEF abstract (section 9), the Liberty models, whose arcs carry
+the new insertions and the 10.0 ns clock, and the lengths of the scan
+chains (section 5). The views of release 1.4 are built by ``make views``
+in ``build/views``, with the file names listed below. Its Liberty models
+are also kept in ``lib/``, and its pin and spare tables, which sections 2
+and 10 include, stand beside these notes. Figures in these notes come from
+the ``signoff-14`` run, ``make signoff`` at commit ``7682cda``, unless
+another run is named. That sign-off failed only ``record``, because the
+figures of release 1.4 were not yet recorded.
 
 =====================================  ==============================================
 View                                   File in ``build/views``
@@ -36,7 +38,9 @@ Constraints by mode and corner         ``ppm_demapper.MODE.CORNER.sdc``
 
 The modes are ``func`` and ``shift``, and the corners are ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95. ``check_lef`` holds the abstract to the DEF,
-and ``check_timing_model`` times every port on each model against the flat
+``check_lef_release`` holds its outline, pins, layers and obstructions to
+the abstract of release 1.3 (``lib/release-1.3/ppm_demapper.lef``), and
+``check_timing_model`` times every port on each model against the flat
 routed block with its parasitics, within 10 ps.
 
 Earlier releases are rebuilt from their own commits, given in the following
@@ -50,6 +54,7 @@ Release  Commit       Views
 1.0      ``a072994``  ``build/views``, committed in ``lib/``
 1.1      ``01fd00e``  ``build/views``, committed in ``lib/``
 1.2      ``8225153``  ``build/eco/views``, committed in ``eco/views``
+1.3      ``08f172c``  ``build/views``, committed in ``lib/``
 =======  ===========  =========================================================
 
 At commit ``8225153`` ``make signoff`` rebuilds the routed database of
@@ -72,27 +77,30 @@ written from the routed DEF.
 3. Clocks
 =========
 
-``core_clk`` (12.5 ns) and ``fabric_clk`` (20 ns) are asynchronous. Both
+``core_clk`` (10.0 ns, 12.5 ns up to release 1.3) and ``fabric_clk``
+(20 ns) are asynchronous. Both
 trees are built inside the block. The chip balances the slot binner and the
 decoder at one insertion figure, the mean over the binner and decoder port
 registers, which are built as two matched groups (block specification,
 section 7.3). The fabric side is balanced at the mean of ``fabric_clk``. The
 figures of the clock insertion check in functional mode are given below.
 
-==========  ============================  ==================  ==================
-Corner      Binner and decoder, ns        Groups apart, ps    ``fabric_clk``, ns
-==========  ============================  ==================  ==================
-ss          2.655                         3.3                 1.332
-tt          1.452                         3.8                 0.722
-ff          0.957                         6.1                 0.481
-==========  ============================  ==================  ==================
+==========  ===================  ===================  ================  ==================
+Corner      Binner and decoder,  Binner and decoder,  Groups apart,     ``fabric_clk``,
+            1.4, ns              1.3, ns              1.4, ps           1.4, ns
+==========  ===================  ===================  ================  ==================
+ss          3.003                2.655                55.7              1.330
+tt          1.642                1.452                33.2              0.720
+ff          1.082                0.957                22.8              0.481
+==========  ===================  ===================  ================  ==================
 
 Every register of both groups lies within the 100 ps tolerance of its
-group mean at ss, the earliest decoder register 95 ps before its mean
-(block specification, section 7.3). The insertions are 0.02 to 0.10 ns
-later than in release 1.2 (binner and decoder 2.556 ns, ``fabric_clk``
-1.251 ns at ss), so a chip that was balanced to the models of 1.2 must
-take those of 1.3. The Liberty
+group mean at ss, the earliest decoder register 61 ps before its mean
+(block specification, section 7.3). The binner and decoder insertion is
+0.13 to 0.35 ns later than in release 1.3, because level 1 of the core
+tree now has a delay cell ahead of every buffer to balance it, and the
+fabric insertion is unchanged within 3 ps. A chip of the 100 MHz grade
+balances its binner and decoder to the models of 1.4. The Liberty
 models carry these insertions in their port arcs, so a chip that times
 with the models needs no latency of its own for the block.
 
@@ -101,7 +109,10 @@ with the models needs no latency of its own for the block.
 
 Each domain has its own active-low reset, asserted asynchronously and
 released synchronously to its own clock by the chip (block specification,
-section 5.2). Both must be held low for at least 16 cycles of the slower
+section 5.2). The block takes a transfer in the first cycle after either
+reset ends, as in release 1.3. Inside the block ``core_rst_n`` now reaches
+its registers through a buffer tree of its own, which the chip does not
+see; its budget stays 6.2 ns of input delay. Both must be held low for at least 16 cycles of the slower
 clock in their path, 320 ns. They can be asserted and released in any
 order. A core reset alone clears the whole core domain and returns the
 credits to 8, and the AHB slave answers every transfer with ERROR until it
@@ -119,19 +130,20 @@ Scan uses ``sky130_fd_sc_hd__sdfrtp`` flops in eight chains, seven on
 chains of each release are given below. In release 1.2 the spare flop that
 holds ``STATUS.ERASURE_SENT`` joins chain 3, which the chip's test program
 must shift one cycle longer. In release 1.3 the bit is a register of the
-RTL, stitched with the others, and no spare flop is in use. The chains of
-1.3 keep the lengths of 1.2, as the ``scan_shift`` check of ``signoff-13``
-measured them.
+RTL, stitched with the others, and no spare flop is in use. The re-timed
+RTL of 1.4 has 254 more core flops, and its chains are longer, as the
+``scan_shift`` check of ``signoff-14`` measured them.
 
-=========  ============  ============  ============  ============
-Chain      Clock         Flops, 1.1    Flops, 1.2    Flops, 1.3
-=========  ============  ============  ============  ============
-0          core_clk      739           739           739
-1, 2       core_clk      740           740           740
-3          core_clk      739           740           740
-4 to 6     core_clk      740           740           740
-7          fabric_clk    135           135           135
-=========  ============  ============  ============  ============
+=========  ============  ============  ============  ============  ============
+Chain      Clock         Flops, 1.1    Flops, 1.2    Flops, 1.3    Flops, 1.4
+=========  ============  ============  ============  ============  ============
+0          core_clk      739           739           739           776
+1, 2       core_clk      740           740           740           776
+3          core_clk      739           740           740           776
+4, 5       core_clk      740           740           740           776
+6          core_clk      740           740           740           777
+7          fabric_clk    135           135           135           135
+=========  ============  ============  ============  ============  ============
 
 To shift, ``test_mode`` and ``scan_en`` are set to 1 and both resets are held
 at 1. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` forces
@@ -170,9 +182,10 @@ on-chip variation to the models as it does to its own cells.
 7. Power
 ========
 
-The block draws 43.82 mW on the sign-off's workload at tt, 30.00 mW of it
-the SRAMs' budget, against a goal of 48.0 mW and 56.81 mW in release 1.2
-(block specification, section 12). The SRAM figure is the fixed budget of
+The block draws 47.11 mW on the sign-off's workload at tt and 100 MHz,
+30.00 mW of it the SRAMs' budget, against a goal of 50.0 mW (block
+specification, section 13.8). At 80 MHz it would draw 43.69 mW, since all
+but the SRAM budget scales with the clock (release 1.3: 43.82 mW). The SRAM figure is the fixed budget of
 the sign-off's limits, 5.00 mW a macro.
 
 The block takes its supplies on met5 only, as 45 ``VPWR`` and 45 ``VGND``
@@ -181,10 +194,10 @@ from y = 38.08 um), which run the full width of the die. The chip must join
 every strap at both ends on met5 at the west and east die edges. The static
 IR-drop run feeds the grid at exactly these 180 points, which are written
 from the routed layout into ``signoff/power_sources.toml``. The block uses
-0.13% (2.29 mV) of the 3% budget at the sign-off's workload (release 1.2:
-0.16%). There are no supply pins on the north or south edges or on met4.
+0.13% (2.37 mV) of the 3% budget at the sign-off's workload (release 1.3:
+0.13%). There are no supply pins on the north or south edges or on met4.
 
-The free sites of the standard-cell rows hold 30,489 decap cells
+The free sites of the standard-cell rows hold 30,916 decap cells
 (``decap_3`` to ``decap_12``) with 1.048 nF between the rails, and filler in
 the rest. The target is 953 pF, the charge that the standard cells draw in
 a core cycle at a droop of 5% less the capacitance of the nets that hold
@@ -200,8 +213,11 @@ The SRAM macros have a typical view only. The block times them with delays
 derated late by 2.16 and early by 0.53 at every corner, the widest corner
 ratios of the kit's own cells at the SRAM pins, and with setup, hold and
 pulse checks scaled by 2.153 and negative holds taken as 0 (block
-specification, section 9.2). Paths through the SRAMs remain estimates. The
-chip sees no SRAM pin, since every SRAM is inside the block.
+specification, section 9.2). Paths through the SRAMs remain estimates. At
+the 10 ns clock the kernel read keeps 2.33 ns, the survivor read 0.56 ns
+into the decision FIFO and 0.73 ns into the traceback state, and the host
+test read 1.64 ns at ss (block specification, section 9.6). The chip sees
+no SRAM pin, since every SRAM is inside the block.
 
 9. Density and metal fill
 =========================
@@ -220,11 +236,11 @@ read from the density deck's log of the sign-off run.
 Layer  Cover   Clear area  Least       Flow's fill  Cover with
                            clear area               flow's fill
 =====  ======  ==========  ==========  ===========  ============
-li1    30.1%   69.9%       40%         --           30.1%
-met1   22.4%   77.6%       40%         1.5%         23.9%
-met2   13.7%   86.3%       40%         3.9%         17.5%
-met3   10.0%   90.0%       40%         5.2%         15.2%
-met4   12.3%   87.7%       40%         4.4%         16.7%
+li1    30.3%   69.7%       40%         --           30.3%
+met1   22.2%   77.8%       40%         1.5%         23.7%
+met2   13.7%   86.3%       40%         3.8%         17.5%
+met3   9.2%    90.8%       40%         5.4%         14.6%
+met4   11.4%   88.6%       40%         4.5%         15.9%
 met5   11.5%   88.5%       24%         14.9%        26.4%
 =====  ======  ==========  ==========  ===========  ============
 
@@ -235,36 +251,41 @@ use.
 
 The timing cost of fill was measured by laying the sky130hd platform's
 density fill over a scratch copy of the routed block and timing func mode
-at ss and ff with the flow's extraction (``make fill_cost``). The extraction
-counts fill shapes at less than half the capacitance that the same shapes
-add as grounded metal, so the fill was also timed as wires of a grounded
-net, which bounds the cost. Wire capacitance at ss rises by 0.9% with the
-fill as extracted and by 2.0% with grounded fill. The change in worst slack
-is given in the following table. The slacks without fill are the flow's,
-which read about 0.18 ns below the sign-off's at ss.
+at ss and ff with the layout tool's own extraction (``make fill_cost``).
+That extraction reads setup at ss about 0.29 ns below the sign-off's
+(``runs/speed-1.4.rst``, section 3), so only the change that the fill
+makes is taken from it. The extraction counts fill shapes at less than half
+the capacitance that the same shapes add as grounded metal, so the fill
+was also timed as wires of a grounded net, which bounds the cost. Wire
+capacitance at ss rises by 0.9% with the fill as extracted and by 2.2%
+with grounded fill. The change in worst slack is given in the following
+table.
 
-=============================  ======  ============  ============  =============
-Check (func)                   Corner  Without fill  Fill as       Grounded
-                                       (ns)          extracted     fill
-=============================  ======  ============  ============  =============
-Setup, ``core_clk``            ss      -0.008        -0.008        -0.035
-Setup, ``fabric_clk``          ss      6.955         -0.038        -0.091
-Recovery, reset inputs         ss      0.088         -0.028        -0.069
-Crossing bounds                ss      3.965         -0.029        -0.067
-Hold, ``core_clk``             ff      0.144         0.000         0.000
-Hold, ``fabric_clk``           ff      0.127         0.000         0.000
-Removal, reset inputs          ff      0.167         0.000         +0.001
-=============================  ======  ============  ============  =============
+=============================  ======  ============  =============
+Check (func)                   Corner  Fill as       Grounded
+                                       extracted     fill
+=============================  ======  ============  =============
+Setup, ``core_clk``            ss      -0.005        -0.031
+Setup, ``fabric_clk``          ss      -0.017        -0.053
+Recovery, reset inputs         ss      -0.027        -0.072
+Crossing bounds                ss      -0.038        -0.075
+Hold, ``core_clk``             ff      +0.000        +0.001
+Hold, ``fabric_clk``           ff      +0.001        +0.001
+Removal, reset inputs          ff      -0.000        -0.001
+=============================  ======  ============  =============
 
-No check loses more than 0.091 ns, and hold at ff moves by less than 1 ps,
+No check loses more than 0.075 ns, and hold at ff moves by less than 2 ps,
 so the block keeps positive slack at its sign-off figures (setup
-+0.170 ns, recovery +0.116 ns, hold +0.137 ns) with any fill that the chip
++0.233 ns, recovery +0.637 ns, hold +0.141 ns) with any fill that the chip
 adds. Crosstalk through the fill and shift mode were not timed with fill.
 
 Antenna rules are repaired inside the block with ``diode_2`` cells and pass
 the sign-off's antenna check. The LEF abstract gives the gate and metal
 areas of every pin, so that the chip's router can repair the nets that it
-brings to the pins.
+brings to the pins. With the new netlist of release 1.4 these areas changed
+on 146 of the 163 pins; ``check_lef_release`` lists each pin's old and new
+values in ``build/checks/views/check_lef_release.rpt``, and the chip's
+antenna check must be run again with the new abstract.
 
 10. Spare cells
 ===============
@@ -280,9 +301,10 @@ takes a spare's inputs off its tie net and wires them and its output in
 metal and vias alone, so the base layers stay as they are.
 
 Release 1.2 took 17 gates and one flop for ``STATUS.ERASURE_SENT`` (block
-specification, section 11). In release 1.3 the bit is in the RTL, and no
-spare cell is in use. The groups, their clocks and their places in the
-routed layout of release 1.3 are given below.
+specification, section 11). In releases 1.3 and 1.4 the bit is in the
+RTL, and no spare cell is in use. The 62 groups, with 558 cells, their
+clocks and their places in the routed layout of release 1.4 are given
+below.
 
 .. include:: spares.rst
 
@@ -293,4 +315,9 @@ The following were not checked by any run: timing with the chip's own
 metal fill, crosstalk, timing with the SRAMs at other than their typical
 view, the GDS, DEF and pin table of the views against the layout (they are
 copies), the netlist with supplies, and the switch of ``scan_en`` between
-shift and capture, which is timed in neither mode.
+shift and capture, which is timed in neither mode. The sign-off's ``rtl``
+check rests 20 of its 17,095 compare points (the correlator's partial sums
+``lower_sum`` and ``upper_sum``) on 20,000 random cycles rather than a
+proof. The project's own equivalence proves the placed netlist against the
+RTL in full, those points included, and the routed netlist against the
+placed one (``equivalence-final``).

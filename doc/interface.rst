@@ -11,7 +11,7 @@ straight into registers. The ports are listed in the following table.
 ==================  =====  ==========  =============  ===========================================
 Port                Dir    Clock       Edge           Description
 ==================  =====  ==========  =============  ===========================================
-``core_clk``        in     --          south          core clock, 80 MHz
+``core_clk``        in     --          south          core clock, 100 MHz (80 MHz to 1.3)
 ``core_rst_n``      in     core_clk    south          core reset, active low
 ``fabric_clk``      in     --          north          fabric clock, 50 MHz
 ``fabric_rst_n``    in     fabric_clk  north          fabric reset, active low
@@ -46,6 +46,16 @@ spends less power through clock gates whose enables are the load
 conditions of their registers, and every output of every bench run is
 compared with that of release 1.2 in every cycle after reset, with no
 difference allowed (block specification, section 12.1).
+
+Release 1.4 is the 100 MHz grade of release 1.3. Every port, its edge, its
+place and its bit order are those of release 1.3, and the port budgets
+stay in nanoseconds (slot counts 4.4 ns in, decisions and ``dec_credit``
+6.2 ns, ``core_rst_n`` 6.2 ns, AHB 9.0 ns in and 10.0 ns out), since they
+are the neighbours' own delays. One symbol is taken every five core cycles,
+20 Msymbol/s at 100 MHz, and the latency stays at most 400 core cycles
+(4.0 us). Every output equals that of release 1.3 in every cycle after
+reset, at 12.5 and at 10 ns, and a credit in the first cycle after a core
+reset is counted as before (block specification, section 13.1).
 
 2. Decision link
 ================

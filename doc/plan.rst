@@ -19,10 +19,10 @@ macros. Its main figures are given in the following table.
 =============================  ===================================================
 Item                           Value
 =============================  ===================================================
-Core clock ``core_clk``        80 MHz (12.5 ns), synchronous with binner and decoder
+Core clock ``core_clk``        100 MHz (10.0 ns), synchronous with binner and decoder
 Fabric clock ``fabric_clk``    50 MHz (20 ns), asynchronous to the core clock
 Symbol                         40 slots: data slots 0 to 31, guard slots 32 to 39
-Throughput                     one symbol every 5 core cycles (16 Msymbol/s)
+Throughput                     one symbol every 5 core cycles (20 Msymbol/s)
 Latency                        at most 400 core cycles, last slot to decision
 Trellis states                 ``TRELLIS_STATES`` = 8 (4 accepted)
 Traceback                      depth 32, block length 16
@@ -388,9 +388,13 @@ given in the following table.
 ==============  ===========  ============  =================  ================
 Clock           func period  shift period  setup uncertainty  hold uncertainty
 ==============  ===========  ============  =================  ================
-``core_clk``    12.5 ns      40 ns         0.4 ns             0.05 ns
+``core_clk``    10.0 ns      40 ns         0.4 ns             0.05 ns
 ``fabric_clk``  20 ns        40 ns         0.6 ns             0.05 ns
 ==============  ===========  ============  =================  ================
+
+Releases 1.0 to 1.3 ran the core clock at 12.5 ns in functional mode. The
+longest period of the sign-off limits stays 12.5 ns, and the configuration
+holds the 100 MHz grade as a goal (section 13).
 
 5.2 Resets
 ----------
@@ -404,12 +408,22 @@ asserted and released at ``core_clk`` edges, two cycles late, so every SRAM pin
 changes only at a clock edge. Each side of the bridge sees the other side's
 reset through a reset synchronizer that asserts at once and releases after two
 of its own clock edges. The constraints bound each reset port to the other
-domain's synchronizer to one core period (12.5 ns), so the layout drives
+domain's synchronizer to 12.5 ns from the source clock's edge. A reset is
+held for at least 320 ns (below), so only its release is timed, and the
+bound keeps the release at a synchronizer well inside one period of the
+slower clock in its path (20 ns of ``fabric_clk``, less its 0.6 ns
+uncertainty), so that the synchronizer releases within three cycles of that
+clock after the port, which the 320 ns length covers many times. The bound
+follows from the reset's length and the fabric period, not from the core
+period, and stays 12.5 ns at the 10 ns core clock. The layout drives
 both synchronizers from a buffer of their own on the reset port. At the end
 of the core reset's own buffer tree the path took 3.9 ns in 14 buffers and
 kept 0.195 ns at ss in release 1.0, and on the port buffer's net it would
 share the delay cells that hold repair adds for the removal of the port's
-own domain. The effect of each reset alone is
+own domain. From release 1.4 on, ``core_rst_n`` reaches its 4,769 reset
+pins through a buffer tree of its own (section 13.4), since its release
+has about 3.1 ns at ss after the 6.2 ns input budget at the 10 ns clock.
+The effect of each reset alone is
 given below.
 
 ===================  =================================================================
@@ -471,7 +485,9 @@ kernel_fetch         ``row_valid`` event in cycle a+9 with ``row`` = {word 1, wo
                      table port: ``table_request`` held until the ``table_done`` event,
                      ``table_address`` = {row, word}, read data with ``table_done``
 correlator           ``metrics_valid`` event in cycle a+15 with ``branch_metrics`` (BM[p] in
-                     bits ``15p+14 : 15p``), the row's ``P`` and ``E``, and d
+                     bits ``15p+14 : 15p``), the row's ``P`` and ``E``, and d; reads
+                     ``row`` from the fetch's port in cycles a+9 to a+13, since the
+                     fetch loads the next row at the end of a+13 at the earliest
 trellis              ``survivor_write`` event in cycle a+23 with the two survivor words,
                      which are on the SRAM pins in a+24; ``newest_state`` and
                      ``newest_margin`` change at the end of a+24
@@ -502,6 +518,36 @@ unit for every state. Each state's blocking is reduced to one boundary,
 follows. Offset margins are held as their 3-bit codes against the symbol's own
 threshold, and the survivor margin is taken as the smaller code, which is the
 code of the smaller margin because the code is monotonic.
+
+The recursion runs through a state's offset, boundary, candidate terms,
+compares and select, since the new offset sets the last pulse ``q_s`` of
+the next symbol's boundary. From release 1.4 on, ``D - 39 - 8d`` and every
+term that does not depend on ``q_s`` (the group values, offsets and margins
+for every ``k``, the penalty terms) are formed ahead of the loop, so that
+the boundary is a 7-bit add and clamp at the head of the candidate-term
+stage. The schedule of a symbol's cycles after ``metrics_valid`` in cycle
+``m`` is given below. Half A of the target states runs a cycle ahead of
+half B.
+
+=============  =============================================================
+Cycle          Work
+=============  =============================================================
+m              lower metric compares, from the ports
+m+1            upper compares, half A's group values, ``D - 39 - 8d``
+m+2, m+3       boundary from the fresh offsets, loss lookup and candidate
+               terms (A, then B)
+m+3, m+4       compares down to two finalists
+m+4, m+5       select: path metric, predecessor, margin code
+m+5, m+6       offset lookup, which the split of the long stage freed
+m+6            survivor bytes
+m+5 to m+8     best state, one compare round a cycle
+=============  =============================================================
+
+The shared add-compare-select stays, and the unit's outputs change in the
+same cycles as in release 1.3. A blocked winner always holds the largest
+metric, so its loss is exactly ``P``, and one loss bank serves both halves.
+No cycle of the trellis holds more than 7.5 ns of logic at ss in a
+synthesis of the unit alone.
 
 7.2 Traceback
 -------------
@@ -547,16 +593,29 @@ set the spread of the port registers. Level 2 takes at most 6 within
 The top level of ``fabric_clk`` is its gates and level-0 buffer near the
 pin, and each of its roots drives two of them, since eight roots crowded
 the pin's tile and left it short of decap. One pin buffer drives the roots.
+From release 1.4 on, every level-1 buffer of ``core_clk`` has a delay cell
+ahead of it (``clkbuf_1``, ``clkbuf_2``, ``clkbuf_4`` or a
+``clkdlybuf4s15``, ``s18``, ``s25`` or ``s50``) and one of the masters
+``buf_16``, ``buf_12`` or ``clkbuf_16``. The pair whose output comes
+nearest a target is chosen by timing each pair in place, at the clock tree
+on the placement estimate to 0.22 ns beyond the latest output as built, the
+smallest step that a pair adds, and again on the routed layout to the mean
+of the outputs, in a stage of its own that legalizes and reroutes what it
+changed. The split buffer of the matched branches takes a delay cell that
+moves it with the tree's mean. On the sign-off's parasitics of
+``signoff-14`` the level-1 outputs fire within 93 ps of each other at ss
+(2.256 to 2.349 ns), against 355 ps in release 1.3.
+
 The insertion delay at the latest sink of each clock, measured on the
-routed design in the ``signoff-13`` run (section 12), is given below.
+routed design in the ``signoff-14`` run (section 13), is given below.
 
 ==============  ========  ========  ========
 Clock, mode     ss ns     tt ns     ff ns
 ==============  ========  ========  ========
-core, func      2.94      1.62      1.07
-core, shift     2.99      1.65      1.09
-fabric, func    1.43      0.76      0.51
-fabric, shift   1.48      0.79      0.53
+core, func      3.28      1.77      1.17
+core, shift     3.33      1.80      1.20
+fabric, func    1.42      0.76      0.50
+fabric, shift   1.47      0.79      0.52
 ==============  ========  ========  ========
 
 The chip clocks the slot binner and the decoder at one insertion figure, so
@@ -589,20 +648,23 @@ decoder link that the chip cannot balance away and must carry in its own
 uncertainty. At ss the tolerance is 100 ps, a quarter of the 0.4 ns setup
 uncertainty of ``core_clk``. At tt and ff it is scaled by the tree's mean
 insertion and rounded up to 10 ps. The tolerances and the figures measured
-in functional mode in the ``signoff-13`` run are given below, with the
+in functional mode in the ``signoff-14`` run are given below, with the
 offset of each group mean from the mean of all ``core_clk`` registers.
 
 ======  =========  ===========  ============  ==========  ==========  ===============
 Corner  Tolerance  Binner mean  Decoder mean  Difference  Largest     Offset from
         ps         ns           ns            ps          spread ps   tree mean ps
 ======  =========  ===========  ============  ==========  ==========  ===============
-ss      100        2.656        2.653         3.3         94.8        -13, -16
-tt      60         1.453        1.449         3.8         35.8        -14, -18
-ff      40         0.959        0.953         6.1         19.2        -15, -21
+ss      100        3.016        2.961         55.7        60.9        -40, -96
+tt      60         1.650        1.617         33.2        23.6        -17, -50
+ff      40         1.088        1.065         22.8        16.3        -14, -37
 ======  =========  ===========  ============  ==========  ==========  ===============
 
 The largest spread at ss is that of the decoder group. Its earliest
-register lies 95 ps before the group mean, 5 ps inside the tolerance.
+register lies 61 ps before the group mean, 39 ps inside the tolerance
+(release 1.3: 95 ps). The chip balances the binner and the decoder at the
+mean of both groups, 3.003, 1.642 and 1.082 ns at ss, tt and ff (release
+1.3: 2.655, 1.452 and 0.957 ns).
 
 7.4 Spare cells
 ---------------
@@ -741,9 +803,10 @@ The routed design measures 44.8% by this definition.
 9.2 Stage budget
 ----------------
 
-At the slow corner a stage has 12.5 ns, less 0.4 ns of uncertainty, about
+At the slow corner a stage has 10.0 ns, less 0.4 ns of uncertainty, about
 0.8 ns of clock-to-output and 0.7 ns of setup of ``sdfrtp``, and 5% of
-on-chip variation, which leaves about 10 ns of logic.
+on-chip variation, which leaves about 7.5 ns of logic (about 10 ns at the
+12.5 ns of releases 1.0 to 1.3).
 
 The SRAM macros have a typical view only (``TT_1p8V_25C``). Their delays are
 therefore scaled by the widest corner ratios of the kit's own cells, taken
@@ -811,17 +874,21 @@ Ceiling of the sign-off limits      72,000
 --------------
 
 The worst setup path of each SRAM class on the routed design at ss, with
-the derates of section 9.2, is given in the following table. The paths are
-reported by ``make sram_paths``.
+the derates of section 9.2, is given in the following table at the 12.5 ns
+of release 1.3 and at the 10 ns of release 1.4 (``signoff-14``). The paths
+are reported by ``make sram_paths``. The survivor read into the decision
+FIFO, whose data are not registered, keeps 0.557 ns (endpoint table of
+``runs/speed-1.4.rst``).
 
-==========================================  ==========
-Path class                                  Slack ns
-==========================================  ==========
-Kernel read to bank multiplexer register    3.634
-Survivor read to traceback state            2.242
-Host test read                              3.411
-SRAM input setup                            8.361
-==========================================  ==========
+==========================================  ===========  ===========
+Path class                                  1.3, ns      1.4, ns
+==========================================  ===========  ===========
+Kernel read to bank multiplexer register    3.634        2.329
+Survivor read to traceback state            2.242        0.732
+Host test read                              3.411        1.636
+SRAM input setup                            8.361        5.722
+Bank multiplexer register to row register   --           6.387
+==========================================  ===========  ===========
 
 9.7 Decoupling capacitance
 --------------------------
@@ -1253,3 +1320,175 @@ level 0 took it to 44.03 mW, so a layout that lost either saving would
 fail the goal. The 4.2 mW above the 43.82 mW of ``signoff-13`` leaves room
 for later layout changes, since the trial trees of this release drew 42.75
 to 45.11 mW.
+
+13. Release 1.4: 100 MHz
+========================
+
+13.1 Function
+-------------
+
+Release 1.4 is release 1.3 closed at a 10.0 ns core clock in functional
+mode, as a drop-in for it: the same outline, macros, pins and pin order,
+layers and grid, and the same function in every cycle. The RTL is re-timed
+inside the schedule of section 3, so every output equals that of release
+1.3 in every cycle after reset. ``compare_outputs`` runs every bench run on
+the RTL of release 1.3 (commit ``08f172c``) and on the present RTL at the
+bench's 12.5 ns and at 10 ns, since the core period sets the phases at
+which the fabric crossing sees the core: at 10 ns every fabric edge falls
+at one phase of the core clock, at 12.5 ns at five. In ``signoff-14`` it
+compared 2,984,946 cycles over the 24 runs and found no difference.
+``first_credit`` drives ``dec_credit`` in the first core cycle after each
+of six core resets and compares every output with release 1.3, and
+``trellis_compare`` and ``flux_compare`` compare those units with their
+release 1.3 copies under random inputs, since the bench never drives the
+losses and counts that two surviving mutants need. The workload run of the
+sign-off's bench runs at 10 ns; the other runs keep the bench's 12.5 ns.
+
+13.2 Constraints and goals
+--------------------------
+
+``constraints/func.sdc`` gives ``core_clk`` 10.0 ns, and ``design.json``
+the same period and target. Uncertainties, derates, the SRAM derates, the
+port budgets in nanoseconds, the extraction rules and the repair margins
+are those of release 1.3, and shift mode is unchanged. Each crossing is
+bounded by its receiving clock. The bridge's request and word into the core
+synchronizers are bounded by one core period, now 10.0 ns. The crossings
+into ``fabric_clk`` keep 12.5 ns, since that clock does not change, and the
+two reset crossings keep the 12.5 ns that section 5.2 derives from the
+reset's length and the fabric period. At 10 ns the ``fabric_rst_n``
+crossing would fail by 0.34 ns only because its 9.0 ns fabric budget would
+be counted against a core period.
+
+The sign-off configuration holds ``period_ns`` at most 10.0 and
+``power_mw`` at most 50.0 as goals. The locked limits keep 12.5 ns as the
+longest period, so the earlier releases still compare with them.
+
+13.3 Re-timing
+--------------
+
+On the routed layout of release 1.3 at 10 ns, 4,351 endpoints missed at
+ss: 3,025 of them reset recovery, the rest in the trellis (945), the
+correlator (312), the flux estimator, the traceback, the survivor read and
+data gate, the decision link and the SRAM reset synchronizer's input
+(``runs/speed-1.4.rst``, section 2). Each class was given its fix in the
+RTL, as given below, before the layout depended on it.
+
+=====================  ========================================================
+Unit                   Change
+=====================  ========================================================
+trellis                the loop of section 7.1; copies of the stage flag drive
+                       the wide compare selects; one loss bank for both halves;
+                       the predecessor margin coded in the select; the best
+                       state searched one round a cycle
+correlator             each metric as two partial sums over the count's bit
+                       pairs in its first cycle and their sum in the next; taps
+                       read from the fetch's row port (section 6)
+flux_estimator         the data slots summed in two halves; the average shift
+                       taken from a copy loaded at start
+traceback              next pending count, read pointer and age flag formed from
+                       registers and selected at the end
+survivor_memory        the data gate's enable free of the read arbitration; a
+                       registered one-hot state select, the read data not
+                       registered
+decision_link          the free count takes the commit as a final select
+kernel_fetch           none; the kernel read keeps 2.33 ns at 10 ns
+=====================  ========================================================
+
+The synthesized netlist holds 32,095 cells, 5.2% over the planned 30,506
+and inside the window of section 9.5. New banks that load in one cycle of
+five or fewer have clock gates of their own.
+
+13.4 Reset tree
+---------------
+
+``core_rst_n`` has 3.1 ns at ss from the port to its 4,769 reset pins,
+after its 6.2 ns input budget, the 0.4 ns uncertainty and the recovery time
+at the 10 ns clock. In release 1.3 it passed about 20 repair buffers in
+series in 5.5 ns. Once the cells are spread, the placement stage builds a
+tree from the port: a pin buffer and seven roots of ``buf_16`` beside the
+pin, 7 ``buf_16`` and 54 ``buf_12`` above 566 ``buf_8`` leaves of at most 20
+pins within 80 um, each level split into groups of equal count, and the
+three pins that take the reset as data on a ``buf_4`` of their own. Every
+tree cell and net is ``dont_touch``, so repair neither chains buffers onto
+it nor resizes it, and the other domain's synchronizer keeps its crossing
+buffer on the port. No register stage is added, because a transfer in the
+first cycle after reset is taken. Recovery at func ss is +0.637 ns and
+removal at ff +0.188 ns.
+
+13.5 Clock tree
+---------------
+
+The level-1 outputs of the core tree are balanced as section 7.3 says, to
+93 ps at ss (release 1.3: 355 ps). On the flow's clock-tree power at
+100 MHz the balance costs 0.21 mW (6.90 to 7.11 mW in the clock buffers).
+It raises the insertion by about 0.3 ns, to 3.33 ns at the latest sink
+against the limit of 3.5 ns, and the chip balances the binner and decoder
+at the new figures of section 7.3.
+
+13.6 Flow timing
+----------------
+
+The flow read the worst setup paths at ss up to 0.32 ns below the
+sign-off, because the layout tool's extractor gives the metal of every via
+a capacitance that the sign-off's extraction leaves out. The flow now
+extracts each routed corner with OpenROAD's extractor and the kit's via
+resistances, as the sign-off does, and reads the constraints again once
+the parasitics stand. ``scripts/timer_compare.tcl`` holds the two readings
+within 20 ps on the worst hundred endpoints. On the final layout they
+agree exactly.
+
+13.7 Timing and figures
+-----------------------
+
+The figures of the ``signoff-14`` run are given below beside those of
+release 1.3, with the limits of the sign-off and of the project's checks.
+
+=====================================  ==============  ==============  ===============
+Figure                                 Release 1.3     Release 1.4     Limit
+=====================================  ==============  ==============  ===============
+Core clock period, func                12.5 ns         10.0 ns         10.0 ns (goal)
+Workload power, tt                     43.82 mW        47.11 mW        50.0 mW (goal)
+Setup, func, ss                        +0.170 ns       +0.233 ns       0 or more
+Recovery, func, ss                     +0.116 ns       +0.637 ns       0 or more
+Removal, func, ff                      --              +0.188 ns       0 or more
+Hold, func, ff                         +0.137 ns       +0.141 ns       0 or more
+Port-register spread, core, ss         0.338 ns        0.232 ns        0.5 ns
+Clock slew at the registers, tt        124 ps          124 ps          150 ps
+Latest core sink, shift, ss            2.99 ns         3.33 ns         3.5 ns
+Binner and decoder groups apart, ss    3.3 ps          55.7 ps         100 ps
+Static IR drop                         0.13%           0.13%           3%
+Standard cells, synthesized            30,648          32,095          within 10% of 30,506
+Mutants caught, all and control        28/30, 17/20    27/30, 17/20    85% and 70%
+Scan chains                            6 x 740,        6 x 776,        --
+                                       1 x 739,        1 x 777,
+                                       1 x 135         1 x 135
+Spare cells                            549             558             1% to 2%
+Decap                                  1,048 pF        1,048 pF        953 pF
+=====================================  ==============  ==============  ===============
+
+The worst setup path at func ss runs from ``u_kernel_fetch.row[24]`` into a
+partial sum of the correlator, +0.233 ns, and the worst endpoints of the
+trellis loop keep +0.240 ns.
+
+13.8 Power
+----------
+
+The same activity a cycle costs a quarter more at 100 MHz. The workload
+draws 47.11 mW at tt and 100 MHz, of which 30.00 mW is the SRAMs' fixed
+budget. The rest scales with the clock, so at 80 MHz the block would draw
+30.00 + 0.8 x 17.11 = 43.69 mW, within the 48.0 mW of release 1.3 and the
+46.0 mW that the goal of 50.0 mW at 100 MHz allows. The power by class is
+given below.
+
+===================  ===========  ===========
+Class                Release 1.3  Release 1.4
+                     (80 MHz)     (100 MHz)
+===================  ===========  ===========
+SRAM budget          30.00        30.00
+SRAM clock pins      1.21         1.43
+Clock buffers        5.75         7.16
+Clock gates          1.90         2.22
+Registers            2.54         3.55
+Logic                2.42         2.75
+Total                43.82        47.11
+===================  ===========  ===========

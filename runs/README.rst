@@ -32,6 +32,9 @@ base-12     9c0d2d3  routed      +0.253       (met)      0.000   +0.130   none  
 release-12  8225153  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
 signoff-13  2eed807  routed      +0.116       (met)      0.000   +0.137   none      0     482,754
 release-13  08f172c  routed      +0.116       (met)      0.000   +0.137   none      0     482,754
+base-14     8216267  routed      -0.103       (met)      -0.518  +0.126   none      --    --
+trial-14    39f4123  routed      +0.106       (met)      0.000   +0.141   none      0     482,740
+signoff-14  7682cda  routed      +0.233       (met)      0.000   +0.141   none      0     488,097
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
@@ -42,7 +45,13 @@ only ``record`` (no row for the ECO yet), and ``base-12`` is
 PASS with 32 checks passed. ``signoff-13`` is ``make signoff`` of release
 1.3 before its figures were recorded, which failed only ``record``; its
 core figure is the recovery of ``core_rst_n`` (setup alone +0.170 ns), and
-``release-13`` built the same DEF, byte for byte.
+``release-13`` built the same DEF, byte for byte. ``base-14`` is the
+layout of release 1.3's RTL synthesized at the 10.0 ns core clock of
+release 1.4, timed by ``signoff run --only timing``; its core figure is
+the recovery of ``core_rst_n`` (setup alone +0.104 ns). ``trial-14``
+and ``signoff-14`` are ``make signoff`` of release 1.4 before and after
+the balance of the upper clock tree, each of which failed only
+``record``; their core figures are setup at func ss with a 10.0 ns clock.
 
 2. Records
 ==========
@@ -80,5 +89,8 @@ core figure is the recovery of ``core_rst_n`` (setup alone +0.170 ns), and
 - ``power-1.3.rst``: the power recovery of release 1.3, the figure of
   each step at the clock tree, on the routed layout and at sign-off, and
   every attempt that failed.
-- ``layout.png``: the routed layout of ``signoff-13``, the layout of
-  release 1.3, written by ``make final_image``.
+- ``speed-1.4.rst``: the speed grade of release 1.4, the failing
+  endpoints of the 1.3 layout at 10 ns by class, the flow's timer against
+  the sign-off's, each step's figures and every attempt that failed.
+- ``layout.png``: the routed layout of ``signoff-14``, the layout of
+  release 1.4, written by ``make final_image``.
