@@ -603,7 +603,7 @@ fix. ``signoff-14`` is ``make signoff`` at commit ``7682cda``.
        the new insertion at each corner and the changed antenna areas. The
        group means are not held to 1.3's figures.
      - ``check_lef_release`` (outline, pins, layers and obstructions equal,
-       antenna data changed on 146 pins) and ``clock_insertion`` at ss, tt
+       antenna data changed on 130 pins) and ``clock_insertion`` at ss, tt
        and ff beside 1.3's in the integration notes, section 3
    * - V5
      - A power figure without a target at 80 MHz looks like easing 1.3's

@@ -283,7 +283,7 @@ Antenna rules are repaired inside the block with ``diode_2`` cells and pass
 the sign-off's antenna check. The LEF abstract gives the gate and metal
 areas of every pin, so that the chip's router can repair the nets that it
 brings to the pins. With the new netlist of release 1.4 these areas changed
-on 146 of the 163 pins; ``check_lef_release`` lists each pin's old and new
+on 130 of the 163 pins; ``check_lef_release`` lists each pin's old and new
 values in ``build/checks/views/check_lef_release.rpt``, and the chip's
 antenna check must be run again with the new abstract.
 

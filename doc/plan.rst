@@ -420,7 +420,7 @@ both synchronizers from a buffer of their own on the reset port. At the end
 of the core reset's own buffer tree the path took 3.9 ns in 14 buffers and
 kept 0.195 ns at ss in release 1.0, and on the port buffer's net it would
 share the delay cells that hold repair adds for the removal of the port's
-own domain. From release 1.4 on, ``core_rst_n`` reaches its 4,769 reset
+own domain. From release 1.4 on, ``core_rst_n`` reaches its 5,023 reset
 pins through a buffer tree of its own (section 13.4), since its release
 has about 3.1 ns at ss after the 6.2 ns input budget at the 10 ns clock.
 The effect of each reset alone is
@@ -1401,12 +1401,12 @@ five or fewer have clock gates of their own.
 13.4 Reset tree
 ---------------
 
-``core_rst_n`` has 3.1 ns at ss from the port to its 4,769 reset pins,
+``core_rst_n`` has 3.1 ns at ss from the port to its 5,023 reset pins,
 after its 6.2 ns input budget, the 0.4 ns uncertainty and the recovery time
 at the 10 ns clock. In release 1.3 it passed about 20 repair buffers in
 series in 5.5 ns. Once the cells are spread, the placement stage builds a
 tree from the port: a pin buffer and seven roots of ``buf_16`` beside the
-pin, 7 ``buf_16`` and 54 ``buf_12`` above 566 ``buf_8`` leaves of at most 20
+pin, 7 ``buf_16`` and 55 ``buf_12`` above 569 ``buf_8`` leaves of at most 20
 pins within 80 um, each level split into groups of equal count, and the
 three pins that take the reset as data on a ``buf_4`` of their own. Every
 tree cell and net is ``dont_touch``, so repair neither chains buffers onto

@@ -35,6 +35,7 @@ release-13  08f172c  routed      +0.116       (met)      0.000   +0.137   none  
 base-14     8216267  routed      -0.103       (met)      -0.518  +0.126   none      --    --
 trial-14    39f4123  routed      +0.106       (met)      0.000   +0.141   none      0     482,740
 signoff-14  7682cda  routed      +0.233       (met)      0.000   +0.141   none      0     488,097
+release-14  45d0d71  routed      +0.233       (met)      0.000   +0.141   none      0     488,097
 ==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
 
 The run marked * ran on the working tree that became that commit, before
@@ -52,6 +53,7 @@ the recovery of ``core_rst_n`` (setup alone +0.104 ns). ``trial-14``
 and ``signoff-14`` are ``make signoff`` of release 1.4 before and after
 the balance of the upper clock tree, each of which failed only
 ``record``; their core figures are setup at func ss with a 10.0 ns clock.
+``release-14`` built the DEF of ``signoff-14``, byte for byte.
 
 2. Records
 ==========
@@ -62,7 +64,7 @@ the balance of the upper clock tree, each of which failed only
 - ``first_signoff.rst``: clock trees, routing and the whole sign-off runs,
   with the report of the passing run.
 - ``signoff.csv``: the figures of the last release run of each
-  configuration, ``ppm_demapper`` (release 1.3) and ``ppm_demapper-eco``
+  configuration, ``ppm_demapper`` (release 1.4) and ``ppm_demapper-eco``
   (release 1.2), written by the sign-off command with ``--record``.
 - ``closure.rst``: the layout with the fixes of the layout review, its
   trial layouts and the whole sign-off run on it.
@@ -89,6 +91,11 @@ the balance of the upper clock tree, each of which failed only
 - ``power-1.3.rst``: the power recovery of release 1.3, the figure of
   each step at the clock tree, on the routed layout and at sign-off, and
   every attempt that failed.
+- ``release-1.4.rst``: the release run of release 1.4 from a clean
+  checkout beside the locked limits, with the figures of 1.4 beside those
+  of 1.3.
+- ``worst_paths-1.4.txt``: an excerpt of the reports of ``make worst_paths``
+  in that run.
 - ``speed-1.4.rst``: the speed grade of release 1.4, the failing
   endpoints of the 1.3 layout at 10 ns by class, the flow's timer against
   the sign-off's, each step's figures and every attempt that failed.

@@ -1,19 +1,19 @@
 name,figure,value
 ppm_demapper,bench_latency_cycles,323
 ppm_demapper,bench_symbol_cycles,5
-ppm_demapper,cell_area_um2,482754
+ppm_demapper,cell_area_um2,488097
 ppm_demapper,core_area_um2,2.28361e+06
 ppm_demapper,die_area_um2,2.34932e+06
 ppm_demapper,excepted_endpoints,1404
 ppm_demapper,exceptions,26
-ppm_demapper,hold_slack_ns,0.137382
-ppm_demapper,max_delays_ns,12.5
-ppm_demapper,period_ns,12.5
-ppm_demapper,power_mw,43.8189
-ppm_demapper,setup_slack_ns,0.1155
-ppm_demapper,synth_cells,30648
-ppm_demapper,timed_endpoints,28429
-ppm_demapper,wire_length_um,2.3704e+06
+ppm_demapper,hold_slack_ns,0.140893
+ppm_demapper,max_delays_ns,22.5
+ppm_demapper,period_ns,10
+ppm_demapper,power_mw,47.1125
+ppm_demapper,setup_slack_ns,0.232871
+ppm_demapper,synth_cells,32095
+ppm_demapper,timed_endpoints,29601
+ppm_demapper,wire_length_um,2.21988e+06
 ppm_demapper-eco,bench_latency_cycles,323
 ppm_demapper-eco,bench_symbol_cycles,5
 ppm_demapper-eco,cell_area_um2,490888

@@ -10,7 +10,9 @@ mode. In the ``signoff-14`` run (``make signoff`` at commit ``7682cda``)
 setup at func ss is +0.233 ns, recovery +0.637 ns and hold +0.141 ns
 (func, ff), and the sign-off ended with every check passed except
 ``record``, whose figures are those of release 1.3 until the release run
-records its own. Every output is as in release 1.3 in every cycle after
+records its own. The release run of commit ``45d0d71`` built the same
+routed DEF and ended in SIGNOFF PASS with nothing open
+(``runs/release-1.4.rst``). Every output is as in release 1.3 in every cycle after
 reset over the twelve bench runs at 12.5 and at 10 ns (``compare_outputs``,
 2,984,946 cycles). The workload draws 47.11 mW at tt and 100 MHz against
 the goal of 50.0 mW.
@@ -40,8 +42,7 @@ Survivor read                      decision_link        22         -0.686
 Traceback                          traceback            10         -2.047
 Survivor data gate enable          survivor_memory      9          -0.711
 Decision link                      decision_link        2          -0.629
-Ports (reset into the SRAM reset   sram_reset           1          -1.504
-synchronizer)
+SRAM reset synchronizer input      sram_reset           1          -1.504
 Kernel read and bank multiplexer   kernel_fetch         0          +1.180
 Crossings                          bridge, resets       0          +1.562
 Total                                                   4,351
@@ -66,16 +67,18 @@ following table as the mean share in the flow-minus-sign-off figure.
 =============================================  ============  ==================
 Cause                                          Mean ps       Worst ps
 =============================================  ============  ==================
-The layout tool's extractor gives the metal    -151.0        -316.7
-of every via a capacitance (7.7% more wire
-capacitance, a third more on nets under 2 fF)
-Constraints read before the parasitics, so     +8.2          +37 (recovery)
-``at_mean_arrival`` picked its reference on
-unwired nets
-Platform via resistance (via3 0.377, via4      +2.1          +3
-0.0058 ohm, the kit's 3.41 and 0.38)
+Via metal counted as capacitance               -151.0        -316.7
+Constraints read before the parasitics         +8.2          +37 (recovery)
+Platform via resistances                       +2.1          +3
 Two corners in one session                     -0.2          -0.8 (ports)
 =============================================  ============  ==================
+
+The layout tool's extractor gives the metal of every via a capacitance
+that the sign-off's leaves out, 7.7% more wire capacitance in all and a
+third more on nets under 2 fF. Read before any parasitics,
+``at_mean_arrival`` picked its reference register on unwired nets. The
+platform's RC script sets via3 to 0.377 and via4 to 0.0058 ohm, where the
+kit gives 3.41 and 0.38 ohm.
 
 ``define_process_corner``, a ``set_load`` after the parasitics and the
 platform's RC script on wired nets changed nothing. The flow now extracts
@@ -106,17 +109,15 @@ Step                               Commit    Placement       Tree    Global  Rou
 reset tree                         --        +0.135 (1,200)  +0.155  +0.032  -0.004  not run
 first upper-tree balance           --        +0.135 (1,200)  +0.236  +0.125  -0.004  not run
 extraction as the sign-off's       6c088d8   +0.135 (1,200)  +0.236  +0.125  +0.143  +0.145, +0.627
-trellis, traceback, survivor and   7984bc9   +0.119 (301)    +0.237  +0.091  +0.112  not run
-link re-timed
-correlator and flux estimator      dc42156   not kept        +0.172  +0.080  +0.083  not run
-re-timed
-north and south pins at 1.3's      39f4123   +0.131 (115)    +0.242  +0.121  +0.106  +0.106, +0.583
-places
-level-1 balance timed in place     7682cda   +0.131 (115)    +0.252  +0.146  +0.232  +0.233, +0.637
-and tuned on the routed layout
+trellis and traceback re-timed     7984bc9   +0.119 (301)    +0.237  +0.091  +0.112  not run
+correlator and flux re-timed       dc42156   not kept        +0.172  +0.080  +0.083  not run
+pins at 1.3's places               39f4123   +0.131 (115)    +0.242  +0.121  +0.106  +0.106, +0.583
+level-1 balance in place           7682cda   +0.131 (115)    +0.252  +0.146  +0.232  +0.233, +0.637
 =================================  ========  ==============  ======  ======  ======  =================
 
-The first row failed only recovery at the sign-off: seven registers behind
+The trellis row re-times the survivor memory and the decision link too,
+and the last row tunes the level-1 pairs again on the routed layout. The
+first row failed only recovery at the sign-off: seven registers behind
 the repair chain on ``core_rst_n`` missed by up to 0.103 ns. The reset tree
 took recovery to +0.627 ns. The re-timed RTL took the endpoints that missed
 at placement before repair from 1,200 to 115 and the synthesized cells from
@@ -158,8 +159,8 @@ Survivor read                      The state select is a registered one-hot. The
                                    data are not registered.
 Decision link                      The free count takes the commit as a final select.
 Kernel read                        No change. The path had 3.56 ns of slack at 10 ns.
-Reset recovery and the SRAM reset  The reset tree (section 6).
-synchronizer's input
+Reset recovery                     The reset tree (section 6), which also feeds the SRAM
+                                   reset synchronizer's input from its pin buffer.
 =================================  =======================================================
 
 The first RTL of 1.4 that passed the bench (``7984bc9``, the trellis,
@@ -174,9 +175,9 @@ and saturated inputs and fail on those two mutants (README section 6).
 6. Reset tree and clock tree
 ============================
 
-``core_rst_n`` reaches 4,769 reset pins. Once the cells are spread, the
-placement stage builds a tree for it from the port: 566 ``buf_8`` leaves of
-at most 20 pins within 80 um, 54 ``buf_12`` and 7 ``buf_16`` above them,
+``core_rst_n`` reaches 5,023 reset pins. Once the cells are spread, the
+placement stage builds a tree for it from the port: 569 ``buf_8`` leaves of
+at most 20 pins within 80 um, 55 ``buf_12`` and 7 ``buf_16`` above them,
 seven roots beside the pin and a pin buffer, with the three logic pins on a
 buffer of their own (``flow/reset_tree.tcl``). Every tree cell and net is
 ``dont_touch``, so repair neither chains buffers onto it nor resizes it.
@@ -252,6 +253,8 @@ now keep the places of 1.3's abstract.
   difference of two such readings: 5 ps of setup at ss with the fill as
   extracted and 31 ps with it grounded.
 - ``scripts/endpoint_table.tcl`` reads recovery about 0.1 ns below the
-  sign-off on the final layout (+0.538 against +0.637 ns); its setup
-  figures agree. The cause was not found.
+  sign-off on the final layout (+0.538 against +0.637 ns), while
+  ``scripts/worst_paths.tcl`` on the same parasitics reads +0.636 ns; its
+  setup figures agree. The cause was not found, so its recovery rows are
+  pessimistic.
 - The level-1 delay cells add about 0.3 ns of insertion and 0.2 mW.
