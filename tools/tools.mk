@@ -125,7 +125,7 @@ count_test: $(SYNTH_NETLIST)
 # Equivalence
 # -----------------------------------------------------------------------------
 
-EQ_DIR         := build/eq
+EQ_DIR         ?= build/eq
 EQ_BUDGET      := 1800
 FLOW_RESULTS   ?= build/flow
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
