@@ -56,10 +56,23 @@ proc is_clock_gate {inst} {
 }
 
 
-# Roots stand side by side just inside the die from the pin.
+# Roots stand side by side just inside the die from the pin, in a row for a
+# pin on the north or south edge and in a column for one on the west or
+# east edge.
 proc place_root {root pin_box index count} {
   set offset [expr {round($::clock_root_offset * $::dbu)}]
   set step   [expr {round($::clock_root_step * $::dbu)}]
+  set die    [[ord::get_db_block] getDieArea]
+  if {[$pin_box xMin] == [$die xMin] || [$pin_box xMax] == [$die xMax]} {
+    set y [expr {[$pin_box yMin] + ($index - $count / 2) * $step}]
+    if {[$pin_box xMin] == [$die xMin]} {
+      set x [expr {[$pin_box xMax] + $offset}]
+    } else {
+      set x [expr {[$pin_box xMin] - $offset - [[$root getMaster] getWidth]}]
+    }
+    place_at $root $x $y
+    return [list $x $y]
+  }
   set x [expr {[$pin_box xMin] + ($index - $count / 2) * $step}]
   if {[$pin_box yMin] == 0} {
     set y [expr {[$pin_box yMax] + $offset}]
@@ -435,7 +448,12 @@ foreach port $clock_ports {
       [expr {$split_x / $dbu}] [expr {$split_y / $dbu}] [expr {$length / $dbu}] $repeaters]
   }
 
-  $pin_buffer setLocation [$pin_box xMin] $root_y
+  set die [$block getDieArea]
+  if {[$pin_box xMin] == [$die xMin] || [$pin_box xMax] == [$die xMax]} {
+    $pin_buffer setLocation $root_x [$pin_box yMin]
+  } else {
+    $pin_buffer setLocation [$pin_box xMin] $root_y
+  }
   $pin_buffer setPlacementStatus PLACED
   puts [format "%-10s  %4d roots" $port $index]
 }

@@ -76,16 +76,25 @@ foreach {master count span} $reset_levels {
 }
 
 # Pin buffer and roots. The pin buffer stands just inside the core from the
-# pin and the roots in a row beyond it, and each top-level buffer moves part of the way towards its root,
-# which splits the long trunk between them.
+# pin and the roots in a row beyond it, or in a column for a pin on the west
+# or east edge, and each top-level buffer moves part of the way towards its
+# root, which splits the long trunk between them.
 set pin_box  [[lindex [$reset_bterm getBPins] 0] getBBox]
 set core     [$block getCoreArea]
-set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set row_y    [expr {[$pin_box yMin] <= [$core yMin] ? [$core yMin] + round(12.0 * $dbu)
-                                                     : [$core yMax] - round(20.0 * $dbu)}]
+set die      [$block getDieArea]
 set step     [expr {round(8.0 * $dbu)}]
-
-set pin_buffer [reset_buffer $reset_root ${reset_tree_port}_pin_buffer $pin_x $row_y]
+set side_pin [expr {[$pin_box xMin] == [$die xMin] || [$pin_box xMax] == [$die xMax]}]
+if {$side_pin} {
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set column_x [expr {[$pin_box xMin] == [$die xMin] ? [$core xMin] + round(12.0 * $dbu)
+                                                     : [$core xMax] - round(20.0 * $dbu)}]
+  set pin_buffer [reset_buffer $reset_root ${reset_tree_port}_pin_buffer $column_x $pin_y]
+} else {
+  set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set row_y    [expr {[$pin_box yMin] <= [$core yMin] ? [$core yMin] + round(12.0 * $dbu)
+                                                       : [$core yMax] - round(20.0 * $dbu)}]
+  set pin_buffer [reset_buffer $reset_root ${reset_tree_port}_pin_buffer $pin_x $row_y]
+}
 set pin_net    [reset_net ${reset_tree_port}_pin_net]
 foreach iterm [$reset_net getITerms] {
   if {[$iterm isInputSignal] && ![string match $crossing_pattern [[$iterm getInst] getName]]} {
@@ -101,8 +110,13 @@ lappend reset_objects $reset_net
 set index 0
 set count [llength $sinks]
 foreach sink $sinks {
-  set root_x [expr {$pin_x + round(($index - ($count - 1) / 2.0) * $step)}]
-  set root_y [expr {$row_y + ([$pin_box yMin] <= [$core yMin] ? $step : -$step)}]
+  if {$side_pin} {
+    set root_x [expr {$column_x + ([$pin_box xMin] == [$die xMin] ? $step : -$step)}]
+    set root_y [expr {$pin_y + round(($index - ($count - 1) / 2.0) * $step)}]
+  } else {
+    set root_x [expr {$pin_x + round(($index - ($count - 1) / 2.0) * $step)}]
+    set root_y [expr {$row_y + ([$pin_box yMin] <= [$core yMin] ? $step : -$step)}]
+  }
   set root   [reset_buffer $reset_root ${reset_tree_port}_root_$index $root_x $root_y]
   set trunk  [reset_net ${reset_tree_port}_trunk_$index]
   [$root findITerm A] connect $pin_net

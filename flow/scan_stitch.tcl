@@ -83,6 +83,18 @@ proc strip_chains {members count} {
   return $chains
 }
 
+# With the test pins on the west edge (scan_strip_axis horizontal) the
+# strips lie across the core from south to north instead, and each chain
+# runs east along one half and back west along the other: the places are
+# given to the same procedures with x and y swapped.
+if {[info exists scan_strip_axis] && $scan_strip_axis eq "horizontal"} {
+  foreach port [array names flops] {
+    set flops($port) [lmap member $flops($port) {list [lindex $member 0] [lindex $member 2] [lindex $member 1]}]
+  }
+} elseif {[info exists scan_strip_axis] && $scan_strip_axis ne "vertical"} {
+  error "scan_strip_axis is '$scan_strip_axis', not vertical or horizontal"
+}
+
 set chains [concat [strip_chains $flops(core_clk) $core_chains] \
                    [strip_chains $flops(fabric_clk) $scan_fabric_chains]]
 

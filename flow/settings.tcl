@@ -456,3 +456,14 @@ set decap_power_density {clock 238.4 flop 15.1 logic 8.0}
 set decap_clock_cells   {*__clkbuf_* *__clkinv_* *__clkinvlp_* *__dlclkp_* *__sdlclkp_* *__clkdlybuf*}
 set decap_flop_cells    {*__*df*}
 set decap_passive_cells {*__fill_* *__tap* *__decap_* *__diode_*}
+
+# =============================================================================
+# Configuration
+# =============================================================================
+
+# A configuration other than the east-west block, such as the north-south
+# derivative, names a settings file of its own in FLOW_CONFIG_SETTINGS,
+# which sets again only what its geometry changes.
+if {[info exists ::env(FLOW_CONFIG_SETTINGS)] && $::env(FLOW_CONFIG_SETTINGS) ne ""} {
+  source $::env(FLOW_CONFIG_SETTINGS)
+}

@@ -335,9 +335,20 @@ set cover  [expr {($spare_reach - $spare_reach_margin) * $dbu}]
 set group_width [expr {$group_sites * $site_width}]
 set samples {}
 set row_index 0
+set row_box    [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
 foreach key $row_list {
   lassign [dict get $row_info $key] row x0 y0 sites y1
-  if {[incr row_index] % 2 || $sites * $site_width < $group_width} {
+
+  # Rows cut by macros are listed with all the first pieces ahead of the
+  # rest, so every other row of the list can miss a whole channel. With
+  # spare_sample_by height, every other row by its height is taken instead.
+  if {[info exists spare_sample_by] && $spare_sample_by eq "height"} {
+    set skip [expr {(($y0 - [$core yMin]) / $row_height) % 2}]
+  } else {
+    set skip [expr {[incr row_index] % 2}]
+  }
+  if {$skip || $sites * $site_width < $group_width} {
     continue
   }
   set y [expr {($y0 + $y1) / 2}]
