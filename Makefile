@@ -4,15 +4,15 @@
 
 .DEFAULT_GOAL := all
 
-FLOW_NETLIST := build/flow/3_place.v
+include flow/config.mk
+
+FLOW_NETLIST := $(FLOW_RESULTS)/3_place.v
 
 include tools/tools.mk
 include flow/flow.mk
 
 SIGNOFF      ?= signoff
-PLACED_DEF   := build/flow/3_place.def
-
-SIGNOFF_CFG  := signoff/ppm_demapper.toml
+PLACED_DEF   := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: all bench early ci
 
@@ -27,10 +27,10 @@ all: synth count place_checks equivalence-flow place_image
 # =============================================================================
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_DIR)/signoff/bench
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j 4 --out $(BUILD_DIR)/signoff/early
 
 # =============================================================================
 # Continuous integration
@@ -43,7 +43,7 @@ ci:
 # Project checks
 # =============================================================================
 
-CHECKS_DIR      := build/checks
+CHECKS_DIR      := $(BUILD_DIR)/checks
 FAULTS_DIR      := $(CHECKS_DIR)/faults
 CHECKS_NETLIST  ?= $(FLOW_NETLIST)
 CHECKS_DEF      ?= $(PLACED_DEF)
@@ -495,7 +495,7 @@ decap_test: $(FLOW_RESULTS)/final.odb
 # Power
 # =============================================================================
 
-POWER_OUT        := build/power
+POWER_OUT        := $(BUILD_DIR)/power
 ACTIVITY_VCD     := $(POWER_OUT)/workload.vcd
 ACTIVITY_RUN     := +test=workload +period_ns=10.0
 ACTIVITY_SCOPE   := activity_dump.bench.dut
@@ -508,7 +508,7 @@ DUTY_REPORT       = $(PYTHON) scripts/duty_report.py --vcd $(ACTIVITY_VCD) --sco
 # sign-off power folder of the breakdown, and a second one to compare with
 POWER_FOLDER     ?= $(SIGNOFF_OUT)/power
 POWER_AGAINST    ?=
-POWER_LIMITS     := signoff/ppm_demapper.limits.toml
+POWER_LIMITS     := signoff/$(CONFIG).limits.toml
 POWER_BREAKDOWN   = $(PYTHON) scripts/power_breakdown.py --limits $(POWER_LIMITS) $(if $(POWER_AGAINST),--against $(POWER_AGAINST))
 
 # Stage databases of the flow's own figures. Register outputs and gated
@@ -522,7 +522,7 @@ POWER_CTS_RC     ?= placement
 POWER_ROUTE_RC   ?= extract
 POWER_ANNOTATION ?= all
 
-# A label keeps the figures of several layouts apart: build/power/cts_LABEL.
+# A label keeps the figures of several layouts apart: $(POWER_OUT)/cts_LABEL.
 POWER_LABEL      ?=
 power_dir         = $(POWER_OUT)/$(1)$(if $(POWER_LABEL),_$(POWER_LABEL))
 
@@ -612,18 +612,31 @@ PROJECT_CHECKS += clock_insertion decap
 FINAL_NETLIST  := $(FLOW_RESULTS)/final.v
 FINAL_DEF      := $(FLOW_RESULTS)/final.def
 SIGNOFF_JOBS   ?= 8
-SIGNOFF_OUT    ?= build/signoff/full
+SIGNOFF_RUN    ?= full
+SIGNOFF_OUT    ?= $(BUILD_DIR)/signoff/$(SIGNOFF_RUN)
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS  = $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS)) equivalence-final equivalence-final_test \
                   check_floorplan check_floorplan_test power_sources_test count_spares count_spares_test \
                   fill_cost fill_cost_test
+ifeq ($(CONFIG),ppm_demapper)
+SIGNOFF_CHECKS += release_sums_test
+endif
 
-.PHONY: signoff decap decap_test
+.PHONY: signoff signoff-config decap decap_test
 
-# Every check runs, and the target fails if any of them or the verdict does.
-# The worst paths and the power breakdown are reported last, from the
-# sign-off's parasitics and power.
+# Both configurations are signed off from the one synthesized netlist, each
+# in its own build folder, and the target fails if either does, once both
+# have run.
 signoff:
+	$(MAKE) --no-print-directory synth count count_test
+	@status=0; for config in $(CONFIGS); do \
+	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
+	done; exit $$status
+
+# Every check of one configuration runs, and the target fails if any of
+# them or the verdict does. The worst paths and the power breakdown are
+# reported last, from the sign-off's parasitics and power.
+signoff-config:
 	$(MAKE) --no-print-directory synth count count_test layout gds views
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) \
 	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
@@ -639,18 +652,75 @@ signoff:
 # =============================================================================
 
 # The release is built from a clean checkout into an empty build folder. The
-# sign-off records its figures in one run, since a release run may not, and
-# the release run then compares with them and must pass with nothing open.
-RELEASE_OUT := build/signoff/release
+# sign-off records the figures of each configuration in one run, since a
+# release run may not, and the release run of each then compares with them
+# and must pass with nothing open. The shared netlist and the east-west
+# routed DEF are then compared with release 1.4's, built from its commit in
+# the same conditions.
+RELEASE_OUT := $(BUILD_DIR)/signoff/release
 
-.PHONY: release
+.PHONY: release release-config
 
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has local changes"; exit 1; }
 	@test -z "$$(ls -A build/ 2>/dev/null)" || { echo "release: build/ is not empty"; exit 1; }
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_OUT=build/signoff/record
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=record
+	@status=0; for config in $(CONFIGS); do \
+	  $(MAKE) --no-print-directory release-config CONFIG=$$config || status=1; \
+	done; exit $$status
+	$(MAKE) --no-print-directory release_sums
+
+release-config:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1; \
 	verdict=$$?; cat $(RELEASE_OUT).log; \
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
+
+# -----------------------------------------------------------------------------
+# Netlist and east-west layout against release 1.4
+# -----------------------------------------------------------------------------
+
+# Synthesis reads no floorplan, and the east-west block keeps its floorplan
+# script and settings, so the synthesized netlist that both configurations
+# share and the east-west routed DEF must both be release 1.4's byte for
+# byte. The release's commit is unpacked into build/release_sums and built
+# there from its own files, with the same tools and thread count, and the
+# SHA-256 sums of both files must be equal.
+SUMS_REFERENCE ?= 45d0d71
+SUMS_DIR       := build/release_sums
+SUMS_TREE      := $(SUMS_DIR)/tree
+
+.PHONY: release_sums release_sums_test
+
+release_sums:
+	@test -r build/flow/final.def || { echo "release_sums: build/flow/final.def is missing, make layout first"; exit 1; }
+	@rm -rf $(SUMS_DIR)
+	@mkdir -p $(SUMS_TREE)
+	git archive -o $(SUMS_DIR)/release.tar $(SUMS_REFERENCE)
+	tar -x -f $(SUMS_DIR)/release.tar -C $(SUMS_TREE)
+	@echo "release_sums: building $(SUMS_REFERENCE) in $(SUMS_TREE), log in $(SUMS_DIR)/build.log"
+	@$(MAKE) --no-print-directory -C $(SUMS_TREE) synth layout > $(SUMS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SUMS_DIR)/build.log; exit 1; }
+	@$(PYTHON) scripts/compare_sums.py --label "$(SUMS_REFERENCE)" \
+	    --reference $(SUMS_TREE)/build/synth/ppm_demapper.v --present build/synth/ppm_demapper.v
+	@$(PYTHON) scripts/compare_sums.py --label "$(SUMS_REFERENCE)" \
+	    --reference $(SUMS_TREE)/build/flow/final.def --present build/flow/final.def
+
+# A copy of the routed DEF with one placement moved by a database unit, and
+# a DEF that is not there, must each fail the comparison.
+release_sums_test:
+	@test -r build/flow/final.def || { echo "release_sums_test: build/flow/final.def is missing"; exit 1; }
+	@mkdir -p $(FAULTS_DIR)
+	sed -e '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( \1 1 /' build/flow/final.def > $(FAULTS_DIR)/moved_cell.def
+	@test "$$(cmp -l build/flow/final.def $(FAULTS_DIR)/moved_cell.def 2>/dev/null | wc -l)" -ge 1 \
+	  || { echo "release_sums_test: no placement was moved"; exit 1; }
+	@if $(PYTHON) scripts/compare_sums.py --label moved_cell --reference build/flow/final.def \
+	    --present $(FAULTS_DIR)/moved_cell.def > $(FAULTS_DIR)/moved_cell.log 2>&1; then \
+	  echo "release_sums_test: a moved cell passed"; exit 1; fi
+	grep 'compare_sums: FAIL' $(FAULTS_DIR)/moved_cell.log
+	@if $(PYTHON) scripts/compare_sums.py --label missing --reference $(FAULTS_DIR)/missing.def \
+	    --present build/flow/final.def > $(FAULTS_DIR)/missing_def.log 2>&1; then \
+	  echo "release_sums_test: a missing DEF passed"; exit 1; fi
+	grep 'compare_sums: FAIL' $(FAULTS_DIR)/missing_def.log
+	@echo "release_sums_test: refused the moved cell and the missing DEF, as it must"
 
 include flow/views.mk

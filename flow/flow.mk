@@ -21,8 +21,15 @@ SRAM_VIEW    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)
 
 OPENROAD     ?= openroad
 
-FLOW_ENV    = NETLIST=$(NETLIST) SDC=$(SDC) RESULTS_DIR=$(FLOW_RESULTS)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
+# The east-west block's floorplan script reads release 1.3's abstract; a
+# configuration that sets FLOW_CONFIG_SETTINGS reads its own settings and
+# floorplan script (flow/config.mk).
+FLOORPLAN_SCRIPT     ?= floorplan
+FLOORPLAN_INPUTS     ?= lib/release-1.3/ppm_demapper.lef
+FLOW_CONFIG_SETTINGS ?=
+
+FLOW_ENV    = NETLIST=$(NETLIST) SDC=$(SDC) RESULTS_DIR=$(FLOW_RESULTS)$(if $(FLOW_CONFIG_SETTINGS), FLOW_CONFIG_SETTINGS=$(FLOW_CONFIG_SETTINGS))
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_CONFIG_SETTINGS)
 
 # $(call run_stage,SCRIPT,LOG) runs one stage and shows the end of its log
 # if it fails.
@@ -80,7 +87,7 @@ endef
 
 KIT_VIEWS = $(FLOW_RESULTS)/$(SRAM_NAME).lib $(FLOW_RESULTS)/$(SRAM_NAME).lef
 
-$(eval $(call layout_stage,2_1_floorplan,floorplan,2_1_floorplan,$(NETLIST) $(SDC) $(KIT_VIEWS) lib/release-1.3/ppm_demapper.lef))
+$(eval $(call layout_stage,2_1_floorplan,$(FLOORPLAN_SCRIPT),2_1_floorplan,$(NETLIST) $(SDC) $(KIT_VIEWS) $(FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,2_2_scan_swap,scan_swap,2_2_scan_swap,$(FLOW_RESULTS)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_floorplan,pdn,2_3_pdn,$(FLOW_RESULTS)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,global_place,3_1_global_place,$(FLOW_RESULTS)/2_floorplan.odb))
@@ -108,6 +115,19 @@ $(FLOW_RESULTS)/report_place.txt: $(FLOW_RESULTS)/report_place.sha
 	$(call run_stage,report_place,report_place)
 
 endif
+
+# The derivative's committed pin plan is written by its floorplan script
+# from the pin rules of its settings, in a folder of its own.
+PIN_PLAN_DIR = $(FLOW_RESULTS)/pin_plan
+
+.PHONY: pin_plan
+pin_plan: $(NETLIST) $(SDC) $(KIT_VIEWS)
+	@test -n "$(FLOW_CONFIG_SETTINGS)" || { echo "pin_plan: the east-west block places its pins from release 1.3's abstract"; exit 1; }
+	@mkdir -p $(PIN_PLAN_DIR)
+	cp $(KIT_VIEWS) $(PIN_PLAN_DIR)/
+	@$(FLOW_ENV) RESULTS_DIR=$(PIN_PLAN_DIR) PIN_PLAN_WRITE=1 $(PNR) flow/$(FLOORPLAN_SCRIPT).tcl \
+	    > $(PIN_PLAN_DIR)/pin_plan.log 2>&1 || { tail -20 $(PIN_PLAN_DIR)/pin_plan.log; exit 1; }
+	@grep -e '^pin plan written' -e '^bands' -e '^pins ' $(PIN_PLAN_DIR)/pin_plan.log
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -162,6 +182,11 @@ PLACED_STAGE   = $(if $(LAYOUT_FIXED),,$(FLOW_RESULTS)/3_place.odb)
 check_floorplan: $(PLACED_STAGE)
 	$(FLOW_ENV) CHECK_DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
+# The derivative has bad inputs of its own.
+ifeq ($(CONFIG),ppm_demapper_ns)
+include flow/ns/floorplan_checks.mk
+else
+
 # A macro turned the wrong way must fail the check, and so must a west pin
 # moved beside a macro, both for its place and for its order, a frozen
 # outline one site wider than the placed core, and the spare group nearest
@@ -201,6 +226,7 @@ check_floorplan_test: $(PLACED_STAGE)
 	fi
 	grep -m 3 'FAIL register .* from the nearest spare group' $(FLOW_RESULTS)/bad_spares.log
 	@echo "check_floorplan refused the four bad floorplans, as it must"
+endif
 
 # Spare cells of the placed netlist, counted apart from the function's
 # cells, against the plan in the layout settings

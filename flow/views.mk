@@ -7,8 +7,9 @@ VIEW_WORK     = $(VIEWS_DIR)/work
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func shift
 VIEW_TOP     := ppm_demapper
-VIEW_MODELS  := lib
-VIEW_ENV      = RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_MODELS  ?= lib
+VIEW_DOCS    ?= doc
+VIEW_ENV      = RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR)$(if $(FLOW_CONFIG_SETTINGS), FLOW_CONFIG_SETTINGS=$(FLOW_CONFIG_SETTINGS))
 
 VIEW_BASE     = $(VIEWS_DIR)/$(VIEW_TOP)
 VIEW_PAIRS    = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode).,$(VIEW_CORNERS)))
@@ -105,16 +106,22 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # notes are compared with the built ones at sign-off, so they are copied
 # over after each layout that changes them.
 copy_models: $(VIEW_LIBS) $(VIEW_BASE).pins.rst $(VIEW_BASE).spares.rst
-	mkdir -p $(VIEW_MODELS)
+	mkdir -p $(VIEW_MODELS) $(VIEW_DOCS)
 	cp $(VIEW_LIBS) $(VIEW_MODELS)/
-	cp $(VIEW_BASE).pins.rst doc/pins.rst
-	cp $(VIEW_BASE).spares.rst doc/spares.rst
+	cp $(VIEW_BASE).pins.rst $(VIEW_DOCS)/pins.rst
+	cp $(VIEW_BASE).spares.rst $(VIEW_DOCS)/spares.rst
 
 # =============================================================================
 # Checks
 # =============================================================================
 
+# The east-west block's abstract is held to release 1.3's, the derivative's
+# to its own committed pin plan.
+ifeq ($(CONFIG),ppm_demapper_ns)
+PROJECT_CHECKS += check_lef check_pin_plan check_timing_model
+else
 PROJECT_CHECKS += check_lef check_lef_release check_timing_model
+endif
 VIEW_CHECKS     = $(CHECKS_DIR)/views
 VIEW_FAULTS     = $(FAULTS_DIR)/views
 
@@ -141,14 +148,54 @@ check_lef: $(CHECK_LEF_FILE) $(VIEW_BASE).def
 	  cat $(VIEW_CHECKS)/check_lef.log; exit $$status
 
 # The abstract as the layout tool writes it, blocked over its own pins, and
-# the abstract with one pin moved off its place in the DEF
+# the abstract with one pin on the west die edge moved off its place in the
+# DEF
+ifeq ($(CONFIG),ppm_demapper_ns)
+CHECK_LEF_MOVED := core_clk
+else
+CHECK_LEF_MOVED := slot_valid
+endif
+
 check_lef_test: $(VIEW_WORK)/$(VIEW_TOP).blocked.lef $(VIEW_BASE).lef $(VIEW_BASE).def
 	@mkdir -p $(VIEW_FAULTS)
 	$(call view_refused,check_lef,$(call check_lef_command,$<),$(VIEW_FAULTS)/blocked_pins.log,covers pin)
-	sed -e '/^  PIN slot_valid$$/,/^  END slot_valid$$/s/RECT  0 /RECT  0.46 /' $(VIEW_BASE).lef \
+	sed -e '/^  PIN $(CHECK_LEF_MOVED)$$/,/^  END $(CHECK_LEF_MOVED)$$/s/RECT  0 /RECT  0.46 /' $(VIEW_BASE).lef \
 	  > $(VIEW_FAULTS)/moved_pin.lef
-	@! cmp -s $(VIEW_BASE).lef $(VIEW_FAULTS)/moved_pin.lef || { echo "check_lef_test: slot_valid was not moved"; exit 1; }
-	$(call view_refused,check_lef,$(call check_lef_command,$(VIEW_FAULTS)/moved_pin.lef),$(VIEW_FAULTS)/moved_pin.log,pin slot_valid shapes differ)
+	@! cmp -s $(VIEW_BASE).lef $(VIEW_FAULTS)/moved_pin.lef || { echo "check_lef_test: $(CHECK_LEF_MOVED) was not moved"; exit 1; }
+	$(call view_refused,check_lef,$(call check_lef_command,$(VIEW_FAULTS)/moved_pin.lef),$(VIEW_FAULTS)/moved_pin.log,pin $(CHECK_LEF_MOVED) shapes differ)
+
+# -----------------------------------------------------------------------------
+# Abstract against the committed pin plan
+# -----------------------------------------------------------------------------
+
+# The derivative's signal pins must stand exactly where its committed pin
+# plan puts them, on the planned edges.
+PIN_PLAN           := flow/ns/pin_plan.tsv
+CHECK_PIN_PLAN_LEF ?= $(VIEW_BASE).lef
+check_pin_plan_command = $(PYTHON) scripts/check_pin_plan.py --plan $(PIN_PLAN) --lef $(1)
+
+check_pin_plan: $(CHECK_PIN_PLAN_LEF) $(PIN_PLAN) scripts/check_pin_plan.py scripts/compare_lef.py
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call check_pin_plan_command,$(CHECK_PIN_PLAN_LEF)) > $(VIEW_CHECKS)/check_pin_plan.log 2>&1; status=$$?; \
+	  cat $(VIEW_CHECKS)/check_pin_plan.log; exit $$status
+
+# The abstract with slot_valid moved one met2 track east along the north
+# edge, and with dec_valid moved from the south edge to the west edge
+check_pin_plan_test: $(CHECK_PIN_PLAN_LEF) $(PIN_PLAN) scripts/check_pin_plan.py
+	@mkdir -p $(VIEW_FAULTS)
+	awk '/^  PIN slot_valid$$/ { pin = 1 } /^  END slot_valid$$/ { pin = 0 } \
+	     pin && $$1 == "RECT" { $$2 += 0.46; $$4 += 0.46; $$0 = "        RECT  " $$2 " " $$3 " " $$4 " " $$5 " ;" } 1' \
+	  $(CHECK_PIN_PLAN_LEF) > $(VIEW_FAULTS)/plan_moved_pin.lef
+	@! cmp -s $(CHECK_PIN_PLAN_LEF) $(VIEW_FAULTS)/plan_moved_pin.lef || { echo "check_pin_plan_test: slot_valid was not moved"; exit 1; }
+	$(call view_refused,check_pin_plan,$(call check_pin_plan_command,$(VIEW_FAULTS)/plan_moved_pin.lef),\
+	  $(VIEW_FAULTS)/plan_moved_pin.log,pin slot_valid shapes differ)
+	awk '/^  PIN dec_valid$$/ { pin = 1 } /^  END dec_valid$$/ { pin = 0 } \
+	     pin && $$1 == "LAYER" { $$0 = "      LAYER met3 ;" } \
+	     pin && $$1 == "RECT" { $$0 = "        RECT  0 900.07 0.8 900.37 ;" } 1' \
+	  $(CHECK_PIN_PLAN_LEF) > $(VIEW_FAULTS)/plan_wrong_edge.lef
+	@! cmp -s $(CHECK_PIN_PLAN_LEF) $(VIEW_FAULTS)/plan_wrong_edge.lef || { echo "check_pin_plan_test: dec_valid was not moved"; exit 1; }
+	$(call view_refused,check_pin_plan,$(call check_pin_plan_command,$(VIEW_FAULTS)/plan_wrong_edge.lef),\
+	  $(VIEW_FAULTS)/plan_wrong_edge.log,pin dec_valid lies on the west edge, planned south)
 
 # -----------------------------------------------------------------------------
 # Abstract against release 1.3

@@ -28,6 +28,30 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+proc pin_edge {bterm} {
+  set box [$bterm getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  return inside
+}
+
+proc planned_pins {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matches {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matches [$bterm getName]
+      }
+    }
+    lappend names {*}[lsort -dictionary $matches]
+  }
+  return $names
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -76,60 +100,73 @@ if {[llength $frozen_core] == 2} {
 }
 
 # =============================================================================
+# North-south derivative
+# =============================================================================
+
+# The derivative's macros, keep-outs, port fences and pins follow rules of
+# their own, in place of the east-west sections below.
+set derivative [expr {[info exists config_name] && $config_name eq "ppm_demapper_ns"}]
+if {$derivative} {
+  source [file join [file dirname [info script]] check_floorplan_ns.tcl]
+}
+
+# =============================================================================
 # Macros
 # =============================================================================
 
-array set placed {}
-foreach {unit column row orient} $macro_plan {
-  set found {}
-  foreach inst $macros {
-    if {[string match "*.$unit.*" [$inst getName]]} {
-      lappend found $inst
+if {!$derivative} {
+  array set placed {}
+  foreach {unit column row orient} $macro_plan {
+    set found {}
+    foreach inst $macros {
+      if {[string match "*.$unit.*" [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      fail "$unit matches [llength $found] macros"
+      continue
+    }
+    set inst [lindex $found 0]
+    set box  [$inst getBBox]
+    set placed($column,$row) $box
+    if {[$inst getOrient] ne $orient} {
+      fail "$unit is placed [$inst getOrient], planned $orient"
+    }
+    if {$row eq "north" && [$box yMax] != [$core yMax]} {
+      fail "$unit is not flush with the north core edge"
+    }
+    if {$row eq "south" && [$box yMin] != [$core yMin]} {
+      fail "$unit is not flush with the south core edge"
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || [$halo xMin] < round($macro_halo * $dbu)} {
+      fail "$unit has no halo of [format %.1f $macro_halo] um"
+    }
+    set phase [expr {fmod([um [$box yMax]], $sram_edge_pitch)}]
+    lassign $sram_edge_window phase_low phase_high
+    if {$phase < $phase_low || $phase > $phase_high} {
+      fail [format "$unit top edge is %.2f um above a %.1f um grid line" $phase $sram_edge_pitch]
     }
   }
-  if {[llength $found] != 1} {
-    fail "$unit matches [llength $found] macros"
-    continue
-  }
-  set inst [lindex $found 0]
-  set box  [$inst getBBox]
-  set placed($column,$row) $box
-  if {[$inst getOrient] ne $orient} {
-    fail "$unit is placed [$inst getOrient], planned $orient"
-  }
-  if {$row eq "north" && [$box yMax] != [$core yMax]} {
-    fail "$unit is not flush with the north core edge"
-  }
-  if {$row eq "south" && [$box yMin] != [$core yMin]} {
-    fail "$unit is not flush with the south core edge"
-  }
-  set halo [$inst getHalo]
-  if {$halo eq "NULL" || [$halo xMin] < round($macro_halo * $dbu)} {
-    fail "$unit has no halo of [format %.1f $macro_halo] um"
-  }
-  set phase [expr {fmod([um [$box yMax]], $sram_edge_pitch)}]
-  lassign $sram_edge_window phase_low phase_high
-  if {$phase < $phase_low || $phase > $phase_high} {
-    fail [format "$unit top edge is %.2f um above a %.1f um grid line" $phase $sram_edge_pitch]
-  }
-}
 
-foreach row {north south} {
-  if {![info exists placed(west,$row)] || ![info exists placed(middle,$row)] || ![info exists placed(east,$row)]} {
-    continue
-  }
-  set west_space [um [expr {[$placed(west,$row) xMin] - [$core xMin]}]]
-  set east_space [um [expr {[$core xMax] - [$placed(east,$row) xMax]}]]
-  set gap_g1     [um [expr {[$placed(middle,$row) xMin] - [$placed(west,$row) xMax]}]]
-  set gap_g2     [um [expr {[$placed(east,$row) xMin] - [$placed(middle,$row) xMax]}]]
-  puts [format "%s row: edges %.2f and %.2f um, G1 %.2f um, G2 %.2f um" $row $west_space $east_space $gap_g1 $gap_g2]
-  foreach space [list $west_space $east_space] {
-    if {abs($space - $macro_edge_space) > 1.0} {
-      fail [format "$row row keeps %.2f um from a core edge, planned %.1f um" $space $macro_edge_space]
+  foreach row {north south} {
+    if {![info exists placed(west,$row)] || ![info exists placed(middle,$row)] || ![info exists placed(east,$row)]} {
+      continue
     }
-  }
-  if {$gap_g1 < $macro_gap_min || $gap_g2 <= $gap_g1} {
-    fail [format "$row row gaps G1 %.2f and G2 %.2f um" $gap_g1 $gap_g2]
+    set west_space [um [expr {[$placed(west,$row) xMin] - [$core xMin]}]]
+    set east_space [um [expr {[$core xMax] - [$placed(east,$row) xMax]}]]
+    set gap_g1     [um [expr {[$placed(middle,$row) xMin] - [$placed(west,$row) xMax]}]]
+    set gap_g2     [um [expr {[$placed(east,$row) xMin] - [$placed(middle,$row) xMax]}]]
+    puts [format "%s row: edges %.2f and %.2f um, G1 %.2f um, G2 %.2f um" $row $west_space $east_space $gap_g1 $gap_g2]
+    foreach space [list $west_space $east_space] {
+      if {abs($space - $macro_edge_space) > 1.0} {
+        fail [format "$row row keeps %.2f um from a core edge, planned %.1f um" $space $macro_edge_space]
+      }
+    }
+    if {$gap_g1 < $macro_gap_min || $gap_g2 <= $gap_g1} {
+      fail [format "$row row gaps G1 %.2f and G2 %.2f um" $gap_g1 $gap_g2]
+    }
   }
 }
 
@@ -137,15 +174,17 @@ foreach row {north south} {
 # Keep-outs
 # =============================================================================
 
-set soft_blockages 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft_blockages
+if {!$derivative} {
+  set soft_blockages 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      incr soft_blockages
+    }
   }
-}
-puts "soft placement blockages: $soft_blockages"
-if {$soft_blockages < 4} {
-  fail "$soft_blockages soft blockages, expected one at each of the 4 channel mouths"
+  puts "soft placement blockages: $soft_blockages"
+  if {$soft_blockages < 4} {
+    fail "$soft_blockages soft blockages, expected one at each of the 4 channel mouths"
+  }
 }
 
 # =============================================================================
@@ -240,101 +279,79 @@ foreach name [lrange $blocked_pins 0 9] {
 # Pins
 # =============================================================================
 
-proc pin_edge {bterm} {
-  set box [$bterm getBBox]
-  set die [[ord::get_db_block] getDieArea]
-  if {[$box xMin] == [$die xMin]} { return west }
-  if {[$box xMax] == [$die xMax]} { return east }
-  if {[$box yMax] == [$die yMax]} { return north }
-  if {[$box yMin] == [$die yMin]} { return south }
-  return inside
-}
+if {!$derivative} {
+  set max_layer    [[[$block getTech] findLayer $max_signal_layer] getRoutingLevel]
+  set g2_low       [expr {[info exists placed(middle,north)] ? [$placed(middle,north) xMax] : [$core xMin]}]
+  set g2_high      [expr {[info exists placed(east,north)] ? [$placed(east,north) xMin] : [$core xMax]}]
 
-proc planned_pins {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set matches {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend matches [$bterm getName]
+  # channel between the macro rows, less the halos
+  set channel_low  [$core yMin]
+  set channel_high [$core yMax]
+  foreach column {west middle east} {
+    if {[info exists placed($column,south)]} {
+      set channel_low [expr {max($channel_low, [$placed($column,south) yMax])}]
+    }
+    if {[info exists placed($column,north)]} {
+      set channel_high [expr {min($channel_high, [$placed($column,north) yMin])}]
+    }
+  }
+  set channel_low  [expr {$channel_low + round($macro_halo * $dbu)}]
+  set channel_high [expr {$channel_high - round($macro_halo * $dbu)}]
+  puts [format "west and east pins held to y %.2f to %.2f um" [um $channel_low] [um $channel_high]]
+
+  set checked_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set expected ""
+    foreach {edge patterns} $pin_plan {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          set expected $edge
+        }
       }
     }
-    lappend names {*}[lsort -dictionary $matches]
-  }
-  return $names
-}
-
-set max_layer    [[[$block getTech] findLayer $max_signal_layer] getRoutingLevel]
-set g2_low       [expr {[info exists placed(middle,north)] ? [$placed(middle,north) xMax] : [$core xMin]}]
-set g2_high      [expr {[info exists placed(east,north)] ? [$placed(east,north) xMin] : [$core xMax]}]
-
-# channel between the macro rows, less the halos
-set channel_low  [$core yMin]
-set channel_high [$core yMax]
-foreach column {west middle east} {
-  if {[info exists placed($column,south)]} {
-    set channel_low [expr {max($channel_low, [$placed($column,south) yMax])}]
-  }
-  if {[info exists placed($column,north)]} {
-    set channel_high [expr {min($channel_high, [$placed($column,north) yMin])}]
-  }
-}
-set channel_low  [expr {$channel_low + round($macro_halo * $dbu)}]
-set channel_high [expr {$channel_high - round($macro_halo * $dbu)}]
-puts [format "west and east pins held to y %.2f to %.2f um" [um $channel_low] [um $channel_high]]
-
-set checked_pins 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set expected ""
-  foreach {edge patterns} $pin_plan {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        set expected $edge
+    set edge [pin_edge $bterm]
+    incr checked_pins
+    if {$expected eq ""} {
+      fail "[$bterm getName] has no planned edge"
+    } elseif {$edge ne $expected} {
+      fail "[$bterm getName] is on the $edge edge, planned $expected"
+    } elseif {$edge in {north south}} {
+      set box [$bterm getBBox]
+      if {[$box xMin] < $g2_low || [$box xMax] > $g2_high} {
+        fail "[$bterm getName] is not over gap G2"
+      }
+    } else {
+      set box [$bterm getBBox]
+      if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
+        fail [format "%s lies at y %.2f um, outside the channel from %.2f to %.2f um" [$bterm getName] \
+          [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um $channel_low] [um $channel_high]]
       }
     }
-  }
-  set edge [pin_edge $bterm]
-  incr checked_pins
-  if {$expected eq ""} {
-    fail "[$bterm getName] has no planned edge"
-  } elseif {$edge ne $expected} {
-    fail "[$bterm getName] is on the $edge edge, planned $expected"
-  } elseif {$edge in {north south}} {
-    set box [$bterm getBBox]
-    if {[$box xMin] < $g2_low || [$box xMax] > $g2_high} {
-      fail "[$bterm getName] is not over gap G2"
-    }
-  } else {
-    set box [$bterm getBBox]
-    if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
-      fail [format "%s lies at y %.2f um, outside the channel from %.2f to %.2f um" [$bterm getName] \
-        [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um $channel_low] [um $channel_high]]
-    }
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach shape [$bpin getBoxes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $max_layer} {
-        fail "[$bterm getName] has a pin above $max_signal_layer"
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[[$shape getTechLayer] getRoutingLevel] > $max_layer} {
+          fail "[$bterm getName] has a pin above $max_signal_layer"
+        }
       }
     }
   }
-}
-puts "signal pins checked: $checked_pins"
+  puts "signal pins checked: $checked_pins"
 
-# West and east pins run from south to north in the planned order.
-foreach edge {west east} {
-  set last_y    ""
-  set last_name ""
-  foreach name [planned_pins [dict get $pin_plan $edge]] {
-    set box [[$block findBTerm $name] getBBox]
-    if {$last_y ne "" && [$box yMin] <= $last_y} {
-      fail "$name stands south of $last_name, against the planned order"
+  # West and east pins run from south to north in the planned order.
+  foreach edge {west east} {
+    set last_y    ""
+    set last_name ""
+    foreach name [planned_pins [dict get $pin_plan $edge]] {
+      set box [[$block findBTerm $name] getBBox]
+      if {$last_y ne "" && [$box yMin] <= $last_y} {
+        fail "$name stands south of $last_name, against the planned order"
+      }
+      set last_y    [$box yMin]
+      set last_name $name
     }
-    set last_y    [$box yMin]
-    set last_name $name
   }
 }
 

@@ -45,6 +45,11 @@ step place       make place_checks
 step equivalence make equivalence-flow
 step early       signoff_step build/ci/early make early
 
+# the north-south derivative through placement, from the same netlist
+step place_ns       make place_checks CONFIG=ppm_demapper_ns
+step equivalence_ns make equivalence-flow CONFIG=ppm_demapper_ns
+step early_ns       signoff_step build/ci/early_ns make early CONFIG=ppm_demapper_ns
+
 # project checks on the placed netlist
 step checks      make project-checks
 

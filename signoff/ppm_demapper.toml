@@ -6,6 +6,15 @@ synth = "build/synth/ppm_demapper.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# run-time copy of the kit LEF with a gate area on every input pin, which the
+# layout was made with, so that antenna checks see the macro inputs
+lef = "build/flow/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+# run-time copy of the typical view without the 0.04 ns pin slew limit, with
+# setup, hold and pulse checks scaled by the slow ratio of the kit's cells
+lib = "build/flow/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
+
 # -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
