@@ -2,17 +2,20 @@
 # endpoint_table.tcl : failing setup-side endpoints by unit and path class
 # -----------------------------------------------------------------------------
 #
-# Times a routed layout on given parasitics at the slow corner in functional
-# mode and sorts every late endpoint below a slack bound into the path
-# classes of the block specification's timing section: the trellis loop and
-# its feed, the correlator, the kernel read and bank multiplexer, the survivor
-# read, the traceback, ports, reset recovery and crossings. Used on the
-# routed layout of release 1.3 at a 10.0 ns core period (CORE_PERIOD_NS) to
-# find what the 100 MHz grade must fix, and on later layouts alike.
+# Times a routed layout on given parasitics, or a placed stage on wires
+# estimated from the placement, at the slow corner in functional mode and
+# sorts every late endpoint below a slack bound into the path classes of the
+# block specification's timing section: the trellis loop and its feed, the
+# correlator, the kernel read and bank multiplexer, the survivor read, the
+# traceback, ports, reset recovery and crossings. Used on the routed layout
+# of release 1.3 at a 10.0 ns core period (CORE_PERIOD_NS) to find what the
+# 100 MHz grade must fix, and on later layouts alike.
 #
-# Environment: ENDPOINT_DEF, ENDPOINT_SPEF (file, or placement for wires
-# estimated from the placement, as the flow times its first stages), ENDPOINT_REPORT,
-# ENDPOINT_SLACK (bound, ns, default 0), CORE_PERIOD_NS (read by the SDC).
+# Environment: ENDPOINT_DEF (DEF, or stage database), ENDPOINT_SPEF (file,
+# or placement for wires estimated from the placement, as the flow times its
+# first stages), ENDPOINT_REPORT, ENDPOINT_SLACK (bound, ns, default 0),
+# ENDPOINT_CLOCKS (ideal before the clock tree, default propagated),
+# CORE_PERIOD_NS (read by the SDC).
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -20,8 +23,9 @@ set def_file   [setting_from_env ENDPOINT_DEF    $results_dir/final.def]
 set spef_file  [setting_from_env ENDPOINT_SPEF   ""]
 set report     [setting_from_env ENDPOINT_REPORT $results_dir/endpoint_table.txt]
 set bound      [setting_from_env ENDPOINT_SLACK  0.0]
+set clocks     [setting_from_env ENDPOINT_CLOCKS propagated]
 
-foreach {what file} [list DEF $def_file parasitics $spef_file] {
+foreach {what file} [list layout $def_file parasitics $spef_file] {
   if {$file eq "placement"} {
     continue
   }
@@ -30,16 +34,36 @@ foreach {what file} [list DEF $def_file parasitics $spef_file] {
     exit 1
   }
 }
+if {$clocks ni {ideal propagated}} {
+  puts "endpoint_table: FAIL, ENDPOINT_CLOCKS is '$clocks', not ideal or propagated"
+  exit 1
+}
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
+# A stage database keeps the routing layers, which the wire estimates of a
+# placement need and a DEF does not hold.
 read_liberty $slow_lib
 read_liberty $sram_lib
-read_def $def_file
-set ::clock_tree_built 1
+if {[file extension $def_file] eq ".odb"} {
+  read_db $def_file
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  read_def $def_file
+}
+
+# Before the clock tree the flow times with ideal clocks, and
+# ENDPOINT_CLOCKS=ideal does the same. The flag must stay unset then,
+# because with it the SDC propagates every clock through the unbuffered
+# clock nets and refers the port delays to a register's arrival there,
+# which put the placed trellis 24 ns late.
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 if {$spef_file eq "placement"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
