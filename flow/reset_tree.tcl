@@ -129,11 +129,30 @@ foreach sink $sinks {
   incr index
 }
 
+# With reset_logic_at_pin set, the logic buffer stands beside the pin
+# buffer, so that the long wire to its loads hangs on its own output and
+# not on the net into the roots, and a repeater of the same master half way
+# to the loads splits that wire.
 if {[llength $logic] > 0} {
-  set logic_buffer [reset_buffer $reset_logic_buffer ${reset_tree_port}_logic_buffer {*}[centre_of $logic]]
-  set logic_net    [reset_net ${reset_tree_port}_logic_net]
+  if {[info exists reset_logic_at_pin] && $reset_logic_at_pin} {
+    lassign [$pin_buffer getLocation] logic_x logic_y
+    set logic_y [expr {$logic_y - $step}]
+    lassign [centre_of $logic] load_x load_y
+    set logic_buffer [reset_buffer $reset_logic_buffer ${reset_tree_port}_logic_buffer $logic_x $logic_y]
+    set repeater     [reset_buffer $reset_logic_buffer ${reset_tree_port}_logic_repeater \
+      [expr {($logic_x + $load_x) / 2}] [expr {($logic_y + $load_y) / 2}]]
+    set feed_net     [reset_net ${reset_tree_port}_logic_feed]
+    set logic_net    [reset_net ${reset_tree_port}_logic_net]
+    [$logic_buffer findITerm X] connect $feed_net
+    [$repeater findITerm A] connect $feed_net
+    set logic_driver $repeater
+  } else {
+    set logic_buffer [reset_buffer $reset_logic_buffer ${reset_tree_port}_logic_buffer {*}[centre_of $logic]]
+    set logic_net    [reset_net ${reset_tree_port}_logic_net]
+    set logic_driver $logic_buffer
+  }
   [$logic_buffer findITerm A] connect $pin_net
-  [$logic_buffer findITerm X] connect $logic_net
+  [$logic_driver findITerm X] connect $logic_net
   move_sinks $logic $logic_net
 }
 puts "reset tree: $count roots beside the pin, [llength $logic] logic pins on their own buffer"

@@ -136,3 +136,48 @@ set spare_sample_by     height
 # of 1 to 2 %. At 150 um the grid holds 56 and the cover pass adds 7, and
 # every register lies within 93 um of a group at global placement.
 set spare_pitch         150.0
+
+# =============================================================================
+# Reset tree
+# =============================================================================
+
+# From the west pin the trunks run up to 1,500 um. With the east-west
+# block's levels the sign-off read up to 0.512 ns at the inputs of the
+# roots and level-1 and level-2 buffers at ss, against 0.5 ns, and 0.584 ns
+# at the logic buffer, which stood 800 um from the pin on the roots' net.
+# Level 1 takes 10 sinks and level 2 six, and the logic buffer stands at
+# the pin with a stronger master and a repeater half way to its loads.
+set reset_levels {
+  sky130_fd_sc_hd__buf_8     20    80.0
+  sky130_fd_sc_hd__buf_12    10   400.0
+  sky130_fd_sc_hd__buf_16     6  1200.0
+}
+set reset_logic_at_pin  1
+set reset_logic_buffer  sky130_fd_sc_hd__buf_8
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Band A is 100 um high and 1,190 um wide, and a level-0 buffer there drove
+# clock gates up to 250 um apart: the sign-off read 0.546 ns at a gate's
+# clock pin at ss. Level 0 spans at most 200 um and level 1 takes 16 sinks.
+set clock_levels {
+  12   200.0
+  16  1200.0
+  6   1200.0
+}
+
+# The routes of the cells that the routed balance changed moved one level-1
+# output 70 ps past the others, 145 ps between level-1 outputs at ss
+# against 98 ps without it, so the balance tunes and routes twice.
+set clock_balance_rounds 2
+
+# =============================================================================
+# Clock tree repair
+# =============================================================================
+
+# The survivor read from the macros at the north edge into the traceback
+# ended at +0.005 ns at ss with repair aimed at zero, so repair aims
+# 0.1 ns past it.
+set setup_margin        0.10
