@@ -644,3 +644,91 @@ fix. ``signoff-14`` is ``make signoff`` at commit ``7682cda``.
      - ``runs/speed-1.4.rst``, section 6: clock buffers 6.90 mW without and
        7.11 mW with the balance at the clock tree; clock power by level in
        the power breakdown of ``make signoff``
+
+9. Findings on the release 1.5 plan
+===================================
+
+The plan for release 1.5 (the netlist of release 1.4 in a 2:3 outline, long
+north-south, beside the east-west block) was read against the requirements,
+the records, settings and floorplan script of release 1.4, the SRAM
+abstract and the locked limits, and its geometry and budgets were worked
+again. The reading confirmed that the channel between the macro columns
+is about 192 um wide inside the halos, that every new edge has room for
+its pins (34 slot pins in about 90 um, 96 AHB pins in about 88 um), and
+that a west clock pin reaches its farthest sink in about 2,000 um against
+2,030 um from the south pin of release 1.4. It expected the shorter met5
+straps to lower the IR drop. The findings below are fixed in the plan,
+except X3, which is kept as planned for the reason given, and the test or
+run named last in each row covers the fix or the reason. ``trial-15`` is
+the derivative's layout of commit ``94c109e`` with the sign-off groups
+and project checks listed in ``runs/README.rst``, and ``release-15`` the
+release run of release 1.5 (``runs/release-1.5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Three macro rows leave about 660 um of height. With a band at each
+       pin edge and band A between the kernel rows, the middle band keeps
+       at most 400 um, and the trellis alone fills 61% of it before the
+       correlator joins it (release 1.4 places at 52%). A fence 70 um deep
+       in the 192 um channel holds 13,444 um2 against about 29,200 um2 in
+       release 1.4, and the decision link's FIFO alone would take 58% of
+       it against the fence limit of 40%.
+     - serious
+     - Rows 1 and 3 flush with the north and south core edges, the port
+       fences sized by area (192.5 by 152.0 um, 29,263 um2, at least
+       29,200 um2), the flux estimator with the fetch in band A, and the
+       bands sized from their units' cell area at about 50% density, which
+       gives the middle band 568 um (14.3).
+     - the placement density map and the worst slack by path class of
+       both arrangements in ``runs/derivative-1.5.rst``, and the floorplan
+       check's fence limit (38.1% and 37.1% of the fences on the placed layout
+       of ``trial-15``, against 40%)
+   * - X2
+     - ``check_lef_release`` holds the abstract to release 1.3's outline
+       and pin places, and every signal pin of the derivative moves to
+       another edge, so the derivative could never pass every project
+       check.
+     - serious
+     - ``check_lef_release`` holds the east-west block only, and
+       ``check_pin_plan`` holds the derivative's abstract to its own
+       committed pin plan, pin by pin and edge by edge (14.5, 14.8).
+     - both checks in ``make signoff``, ``check_lef_release`` on the
+       east-west block and ``check_pin_plan`` on the derivative, and their
+       tests, each of which must see a moved pin refused
+       (``check_pin_plan_test`` also a pin on the wrong edge)
+   * - X3
+     - With the module name kept, the derivative's LEF, Liberty and GDS
+       top cell are ``ppm_demapper`` at 1,253.04 by 1,882.24 um beside the
+       released one at 1,873.58 by 1,253.92 um.
+     - minor, not changed
+     - The name stays, because the locked bench and the sign-off run the
+       top by it, and a renamed copy would hand the chip views that the
+       sign-off did not check. The derivative's views stand in folders of
+       their own (``build/ns/views``, ``lib/ns/``, ``doc/ns/``), and the
+       integration notes say that a chip takes one of the two (14.8).
+     - the rebuilt checks of each configuration on its own folder in
+       ``release-15``: the committed models and pin and spare tables of
+       ``lib/`` and ``doc/`` against ``build/views``, and those of
+       ``lib/ns/`` and ``doc/ns/`` against ``build/ns/views``
+   * - X4
+     - The east-west geometry lives in the floorplan script, and the DEF
+       lists pins, regions and blockages in the order in which they were
+       made, so a shared rewrite of that script can change the east-west
+       DEF with no change of settings.
+     - minor
+     - The east-west floorplan script and settings stay as released, with
+       only a hook at the end of the settings that reads a configuration's
+       own settings file, and the derivative has its own floorplan script
+       and settings (14.8).
+     - ``release_sums`` in the release record of ``release-15``, which
+       builds ``45d0d71`` in the same conditions and compares the SHA-256
+       sums of the synthesized netlist and the east-west routed DEF, and
+       ``release_sums_test``, which refuses a moved cell and a missing DEF

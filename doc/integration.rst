@@ -24,6 +24,11 @@ the ``signoff-14`` run, ``make signoff`` at commit ``7682cda``, unless
 another run is named. That sign-off failed only ``record``, because the
 figures of release 1.4 were not yet recorded.
 
+Release 1.5 adds ``ppm_demapper_ns``, a north-south derivative of this
+block with the same netlist and cell name, whose notes are in section 12.
+Sections 1 to 11 describe the east-west block, which stays as released in
+1.4.
+
 =====================================  ==============================================
 View                                   File in ``build/views``
 =====================================  ==============================================
@@ -321,3 +326,141 @@ check rests 20 of its 17,095 compare points (the correlator's partial sums
 proof. The project's own equivalence proves the placed netlist against the
 RTL in full, those points included, and the routed netlist against the
 placed one (``equivalence-final``).
+
+12. North-south derivative
+==========================
+
+12.1 Block and views
+--------------------
+
+``ppm_demapper_ns`` is a flat hard block of 1,253.04 by 1,882.24 um, long
+north-south, with the netlist, macros, function, ports, timing and budgets
+of release 1.4 (block specification, section 14). It serves a chip that
+places the slot binner north of the block, the decoder south of it and the
+fabric to the east. Its cell name is ``ppm_demapper``, as is the east-west
+block's, because the bench and the sign-off run the top by that name. A
+chip takes one of the two blocks, with every view from that block's own
+folder, since the abstract, GDS, netlists and models of one describe that
+layout alone. Figures in this section come from the ``trial-15`` run on
+the layout of commit ``94c109e``, which the release run repeats.
+
+The derivative's views are built by ``make views CONFIG=ppm_demapper_ns``
+in ``build/ns/views``, with the file names of section 1. Its Liberty models
+are also kept in ``lib/ns/``, and its pin and spare tables in
+``doc/ns/pins.rst`` and ``doc/ns/spares.rst``. These copies are marked as
+generated, and the sign-off compares them with the rebuilt ones. The checks
+and the folders of each block are given in the following table.
+
+===========================  ==============================  ==============================
+Item                         East-west block                 Derivative
+===========================  ==============================  ==============================
+Outline                      1,873.58 x 1,253.92 um          1,253.04 x 1,882.24 um
+Views                        ``build/views``                 ``build/ns/views``
+Liberty models, committed    ``lib/``                        ``lib/ns/``
+Pin and spare tables         ``doc/pins.rst``,               ``doc/ns/pins.rst``,
+                             ``doc/spares.rst``              ``doc/ns/spares.rst``
+Abstract against the DEF     ``check_lef``                   ``check_lef``
+Abstract against its plan    ``check_lef_release``           ``check_pin_plan``
+                             (release 1.3's abstract)        (committed pin plan)
+Models against the block     ``check_timing_model``          ``check_timing_model``
+===========================  ==============================  ==============================
+
+``check_lef_release`` does not apply to the derivative, since every signal
+pin stands on another edge. ``check_pin_plan`` holds each signal pin of its
+abstract to the committed pin plan and fails a moved pin or a pin on the
+wrong edge.
+
+12.2 Pins
+---------
+
+The pin edges of the east-west block are turned a quarter turn clockwise.
+The slot inputs are on the north edge and the decision link on the south
+edge, on met2 at a pitch of 2.76 um across the channel between the macro
+columns, from west to east in bit order. The AHB-Lite pins,
+``fabric_clk`` and ``fabric_rst_n`` are on the east edge, and ``core_clk``,
+``core_rst_n`` and the test pins on the west edge, on met3 at a pitch of
+2.72 um beside the band of logic between the survivor and kernel macro
+rows, from north to south. The place of every pin is given in the
+derivative's pin table, ``doc/ns/pins.rst``, which is written from its
+routed DEF.
+
+12.3 Clocks and resets
+----------------------
+
+Both trees are built inside the block, ``core_clk`` from the west pin and
+``fabric_clk`` from the east pin, and level 1 of the core tree is balanced
+as in release 1.4. The chip balances the binner and the decoder at one
+insertion figure, the mean over their port registers, as for the east-west
+block (section 3). The figures of the clock insertion check in functional
+mode are given below beside the east-west block's.
+
+======  ======================  ==========================  ======================  ==========================
+Corner  Binner and decoder, ns  East-west block, ns         Groups apart, ps        ``fabric_clk``, ns
+======  ======================  ==========================  ======================  ==========================
+ss      3.029                   3.003                       64.9                    1.298
+tt      1.651                   1.642                       34.5                    0.701
+ff      1.089                   1.082                       23.7                    0.467
+======  ======================  ==========================  ======================  ==========================
+
+A chip that takes the derivative balances its binner and decoder to these
+figures, which the derivative's Liberty models carry in their port arcs.
+The resets behave as in section 4. Inside the block ``core_rst_n`` reaches
+its registers through a buffer tree built from the west pin, which the chip
+does not see.
+
+12.4 Scan
+---------
+
+The eight chains keep their clocks, seven on ``core_clk`` and one on
+``fabric_clk``. They take horizontal strips of the block, so both ends of
+each chain lie near the test pins on the west edge. Their lengths, as the
+``scan_shift`` check measured them, are 6 x 776, 1 x 777, 1 x 135. Shift and capture
+are as in section 5.
+
+12.5 Power
+----------
+
+The derivative draws 48.12 mW on the sign-off's workload at tt and
+100 MHz, 30.00 mW of it the SRAMs' budget, against the goal of 50.0 mW.
+
+It takes its supplies on met5 only, as 68 ``VPWR`` and
+``VGND`` straps of the east-west block's width and pitch, which run the
+full 1,253.04 um width of the die. The chip must join every strap at both
+ends on met5 at the west and east die edges. The static IR-drop run feeds
+the grid at exactly these 136 points, which are written from
+the routed layout into ``signoff/power_sources_ns.toml``. The block uses
+0.07% of the 3% budget at the sign-off's workload.
+
+The free sites of the rows hold 31,162 decap cells with
+1,048 pF between the rails. ``make decap`` holds them to the target
+of 953 pF, to the floor of every 100 um tile and to at most 55% li1 in every
+tile.
+
+12.6 Density, fill and antennas
+-------------------------------
+
+The block contains no metal fill, and the chip adds it as for the east-west
+block (section 9). The kit's density rules run on the derivative's GDS with
+the SRAM layouts and the decap cells, and all of the six
+pass. Over the die of 2,358,522 um2 the li1 cover is 30.2%,
+against the ceiling of 60%. With the flow's density fill on a scratch copy of the routed
+derivative, no check loses more than 0.006 ns with grounded fill
+(``fill_cost``).
+
+Antenna rules are repaired inside the block with ``diode_2`` cells. The
+derivative's abstract gives the gate and metal areas of every pin for its
+own layout, which differ from the east-west block's, so the chip's antenna
+check must be run with the derivative's abstract.
+
+12.7 Spare cells
+----------------
+
+The spare groups follow the rules of section 10. The derivative holds
+63 groups with 567 cells, none in use, whose
+clocks and places are listed in its spare table, ``doc/ns/spares.rst``.
+
+12.8 Not checked
+----------------
+
+What section 11 lists as not checked holds for the derivative as well. The
+views of the two blocks are not compared with each other.

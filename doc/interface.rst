@@ -57,6 +57,23 @@ are the neighbours' own delays. One symbol is taken every five core cycles,
 reset, at 12.5 and at 10 ns, and a credit in the first cycle after a core
 reset is counted as before (block specification, section 13.1).
 
+Release 1.5 adds the north-south derivative ``ppm_demapper_ns``, the same
+netlist in a 2:3 outline (block specification, section 14). It has exactly
+the ports above, with the same directions, clocks, timing, budgets and
+behaviour, and only their edges and layers change, as given in the
+following table. Buses run from bit 0 in order, west to east on the north
+and south edges and north to south on the west and east edges. The place
+of every pin is in the derivative's pin table in the integration notes.
+
+===============================================  ===============  ===========
+Ports                                            East-west block  Derivative
+===============================================  ===============  ===========
+``slot_counts``, ``slot_valid``, ``slot_first``  west, met3       north, met2
+``dec_*``                                        east, met3       south, met2
+``ahb_*``, ``fabric_clk``, ``fabric_rst_n``      north, met2      east, met3
+Test pins, ``core_clk``, ``core_rst_n``          south, met2      west, met3
+===============================================  ===============  ===========
+
 2. Decision link
 ================
 

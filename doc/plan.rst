@@ -14,7 +14,12 @@ decoder over a credit link. A 32-bit AHB-Lite slave on the fabric clock gives
 the host the kernel tables, the control registers and a memory-test window.
 
 The block is flat, on sky130hd, with six ``sky130_sram_1kbyte_1rw1r_32x256_8``
-macros. Its main figures are given in the following table.
+macros. From release 1.5 the same netlist is laid out in two outlines, the
+east-west block of releases 1.0 to 1.4 (3:2, long east-west) and the
+north-south derivative ``ppm_demapper_ns`` (2:3, long north-south, section
+14). Both keep the cell name ``ppm_demapper``, and a chip takes one of the
+two. Sections 7.3, 7.4, 8 and 9 describe the east-west block. The main
+figures of both are given in the following table.
 
 =============================  ===================================================
 Item                           Value
@@ -561,8 +566,9 @@ ages are no longer read.
 7.3 Clock trees
 ---------------
 
-Both trees are built by script from their pins in gap G2, ``core_clk`` from
-the south edge and ``fabric_clk`` from the north edge. Every local group of
+In the east-west block both trees are built by script from their pins in
+gap G2, ``core_clk`` from the south edge and ``fabric_clk`` from the north
+edge (section 14.6 gives the derivative's). Every local group of
 registers (at most 10 within 60 um) gets a ``clkbuf_4`` leaf, whether its
 registers are gated or free. A clock gate stands at level 0, where a
 level-0 buffer would stand, and drives the leaves of its own registers. It
@@ -734,10 +740,11 @@ which lengthens that chain by one (section 11.5). The gates and ties carry
 8. Floorplan
 ============
 
-The six macros stand in two rows of three, flush with the north and south
-core edges, with the logic in the channel between the rows along the data
-flow from west to east. The placement of the macros is given in the
-following table.
+This section describes the east-west block, and section 14.3 the
+derivative's floorplan. The six macros stand in two rows of three, flush
+with the north and south core edges, with the logic in the channel between
+the rows along the data flow from west to east. The placement of the
+macros is given in the following table.
 
 ===================  ======  ======  ===========  ================================
 Instance             Column  Row     Orientation  Control pins face
@@ -786,7 +793,8 @@ flops. The first routed layout measured 46% of growth over that: taps (4%),
 slew and fanout repair (12%), setup repair at placement (13%), and the clock
 tree with its gate copies, hold repair and the routed repair rounds (17%).
 The cells then take 512,492 um2, which at 45% needs 1,139,336 um2 beside the
-macros. At 3:2 this gives the outline below, on 453 rows.
+macros. At 3:2 this gives the outline below, on 453 rows. Section 14.2
+derives the derivative's outline by the same rule.
 
 =================  ==============================
 Item               Value
@@ -1492,3 +1500,339 @@ Registers            2.54         3.55
 Logic                2.42         2.75
 Total                43.82        47.11
 ===================  ===========  ===========
+
+14. Release 1.5: north-south derivative
+=======================================
+
+14.1 Function
+-------------
+
+Release 1.5 adds ``ppm_demapper_ns``, a second configuration of the same
+sources for a chip that places the slot binner north of the demapper, the
+decoder south of it and the fabric to the east. It is a layout derivative
+of release 1.4 in a 2:3 outline, long north-south. The RTL, the model, the
+bench and the synthesized netlist are those of release 1.4, and the netlist
+must equal 1.4's byte for byte, since synthesis reads no floorplan.
+
+Every target of release 1.4 holds. These include the 10.0 ns core clock in
+functional mode, the fabric and shift clocks, the uncertainties, derates
+and 5% on-chip variation, the port budgets in nanoseconds, the crossing
+bounds, the insertion cap of 3.5 ns with the binner and decoder groups
+within 100 ps, the port-register spread of 0.5 ns, clock slew of 150 ps at
+tt, IR within 3% per rail with 5 mW a macro, signals on met1 to met4 and
+the grid on met4 and met5, full scan in 8 chains with none crossing clocks,
+clock gating, the spares, at least 953 pF of decap after the last repair,
+the kit's density rules and at most 50.0 mW on the workload at tt. The
+reset tree of section 13.4 and the level-1 balance of section 7.3 are kept
+as methods and rebuilt for the new floorplan.
+
+Only the outline, the pin edges and what follows from them change, so the
+derivative's layout, antenna areas, clock insertion, chain lengths and
+views are its own. The east-west block stays as released in 1.4, and its
+floorplan script and settings keep their values (section 14.8).
+
+14.2 Outline
+------------
+
+The outline follows the rule of section 9.1. At 45% the 512,492 um2 of
+cells of the first synthesis with their growth need 1,139,336 um2 beside
+the macros, a core of 2,283,611 um2, which at 2:3 is about 1,234 by
+1,851 um, or 680 rows. The top edges of the north and south macro rows must lie 0.8
+to 1.5 um above a multiple of 6.9 um, as in the east-west block, because
+the router reaches the macro pins well there. The north row ends at the
+core's top edge and the south row one macro height above its bottom edge.
+With the east-west block's margins of 10.88 um in y and 10.12 um in x, the
+nearest row count that puts both edges in the window is 684 (1,860.48 um),
+with the edges 1.46 and 1.28 um above a grid line.
+
+At 684 rows the area needs 2,669 sites. The core is frozen at 2,680 sites
+(1,232.80 um), which holds 2,293,600 um2, 0.44% over the east-west core,
+and the netlist of release 1.4 (521,602 um2 of cells with the growth of
+section 9.1) plans at 45.4% in it. The outline is given in the following
+table beside the east-west block's.
+
+=================  ==========================  ==========================
+Item               East-west block             Derivative
+=================  ==========================  ==========================
+Aspect             3:2                         2:3
+Core               1,853.34 x 1,232.16 um      1,232.80 x 1,860.48 um
+Sites and rows     4,029 x 453                 2,680 x 684
+Die                1,873.58 x 1,253.92 um      1,253.04 x 1,882.24 um
+Die area           2,349,319 um2               2,358,522 um2 (+0.39%)
+=================  ==========================  ==========================
+
+The derivative's sign-off limits hold the die area within 1% of the
+east-west die, from 2,325,826 to 2,372,812 um2.
+
+14.3 Floorplan
+--------------
+
+The layout cannot be release 1.4 turned, because the rows, the preferred
+directions of the layers and the macro faces do not turn with it. A
+macro's port-0 data, mask and clock pins are met4 shapes on its bottom
+face, and its address, chip-select and write-enable pins are met3 shapes
+on its west face within 171 um of the bottom. Every macro therefore stands
+R0, MY, MX or R180 with its bottom face towards the logic and its control
+pins towards the channel between the columns. R90 is not used, since it
+would put met4 pins on a vertical face.
+
+The macros stand in two columns of three rows. Two macros side by side take
+959.56 um of the width, and with each column 30.36 um from its core edge
+the channel between the columns is 212.52 um wide, 192.52 um inside the
+10 um halos. Three macros stacked take 1,192.50 um of the height, and the
+667.98 um left is split into two bands across the core. Rows 1 and 3 are
+flush with the north and south core edges, and row 2 stands so that band A
+is at most 100 um high with the top edge of row 2 in the track window. The
+placement of the macros is given in the following table, with the lower
+edge of each row.
+
+=====================  ======  ============  ===========  =====================
+Instance               Column  Row, y um     Orientation  Bottom face towards
+=====================  ======  ============  ===========  =====================
+``u_states_low``       west    1, 1,473.86   MY           middle band
+``u_states_high``      east    1, 1,473.86   R0           middle band
+``u_bank0_low``        west    2, 507.90     MY           band A
+``u_bank0_high``       east    2, 507.90     R0           band A
+``u_bank1_low``        west    3, 10.88      R180         band A
+``u_bank1_high``       east    3, 10.88      MX           band A
+=====================  ======  ============  ===========  =====================
+
+Both kernel banks face band A, which holds the fetch with its bank
+multiplexer and the flux estimator. The survivor macros face the middle
+band, which holds the correlator, the trellis, the survivor memory and the
+traceback. Each band is sized from the cell area of its units at about 50%
+placement density (release 1.4 places at 52%), not from the depths of
+release 1.4, as given in the following table.
+
+===========  ============  ==========  ===============  ====================
+Band         Between rows  Height um   Cells um2        Units
+===========  ============  ==========  ===============  ====================
+Middle band  1 and 2       568.46      about 360,000    correlator, trellis,
+                                                        survivor memory,
+                                                        traceback
+Band A       2 and 3       99.52       about 33,000     kernel fetch, bank
+                                                        multiplexer, flux
+                                                        estimator
+===========  ============  ==========  ===============  ====================
+
+At 50% band A needs about 66,000 um2, 54 um over the core's width. It also
+holds the repeaters of the 256 read-data nets of four macros, so it is
+planned at 100 um. The middle band takes the rest of the height, about
+676,000 um2 inside the halos.
+
+Soft placement blockages cover the channel inside the halos (x 530.26 to
+722.78 um) for 200 um from the bottom face of each row, where the macros'
+control pins lie, at y 1,473.86 to 1,673.86, 507.90 to 707.90 and 208.38
+to 408.38 um. They keep logic out of the channel that the control nets run
+in. The placement keeps strips of 20 um free along every core edge.
+
+The slot input and the decision link are fenced at the north and south ends
+of the channel, beside their pins, 20 um from the core edge. Each fence
+spans the channel inside the halos and is sized by area, 192.5 by 152.0 um
+(29,263 um2), at least the 29,200 um2 of the east-west fences. Each holds
+its unit's cells at 30% density at the floorplan and at 38.1% and 37.1%
+once placed, against the limit of 40%. As in the east-west
+block, the fences are taken off once the cells are placed.
+
+14.4 Arrangement
+----------------
+
+Two arrangements were laid out through placement from the same netlist.
+``kernel_north``, the arrangement first planned, stands the kernel banks in
+rows 1 and 2 around band A at the north and the survivor macros in row 3 at
+the south. ``kernel_south`` is the arrangement of section 14.3. Their
+figures on the flow's timer, with placement parasitics and ideal clocks,
+and on the wire and routing estimates are given in the following table.
+
+==========================================  ============  ============  =============
+Figure                                      kernel_north  kernel_south  East-west 1.4
+==========================================  ============  ============  =============
+Worst setup slack before repair             -3.670 ns     -0.649 ns     -0.740 ns
+Failing endpoints before repair             412           129           115
+Worst slack after repair                    -0.115 ns     +0.094 ns     --
+Failing endpoints after repair              153           0             --
+Wire estimate                               2.59 m        2.11 m        1.98 m
+Routing estimate, busiest 1% of tiles       1.53 of       1.21 of       --
+                                            target        target
+==========================================  ============  ============  =============
+
+The slot input must stand at the north pins. With band A at the north, the
+placer put the correlator in the channel between the bank 1 macros, halfway
+between the slot input and the trellis. With the survivor macros at the
+north, the slot input's fence stands in the channel between them, just
+north of the middle band where the correlator and the trellis are placed
+together. ``kernel_south`` is therefore taken. The floorplan keeps
+``kernel_north`` for the comparison (``MACRO_ARRANGEMENT=kernel_north``),
+and the density maps and worst slack by path class of both arrangements
+are in ``runs/derivative-1.5.rst``.
+
+14.5 Pins
+---------
+
+The pin edges of release 1.4 are turned a quarter turn clockwise, so that
+each link meets its neighbour on the chip, as given in the following table.
+Buses run from bit 0 in order, west to east on the north and south edges
+and north to south on the west and east edges. North and south pins are
+centred on the channel between the macro columns, and west and east pins
+on the middle band.
+
+======  ============================================  ======  =========  ============================
+Edge    Ports                                         Layer   Pitch um   Span um
+======  ============================================  ======  =========  ============================
+North   ``slot_counts[31:0]``, ``slot_valid``,        met2    2.76       x 581.14 to 672.36
+        ``slot_first``
+South   ``dec_symbol[4:0]``, ``dec_margin[2:0]``,     met2    2.76       x 612.88 to 640.62
+        ``dec_erasure``, ``dec_valid``,
+        ``dec_credit``
+East    AHB-Lite, ``fabric_clk``, ``fabric_rst_n``    met3    2.72       y 1,319.01 to 1,060.31
+West    ``core_clk``, ``core_rst_n``, ``scan_en``,    met3    2.72       y 1,215.65 to 1,163.67
+        ``test_mode``, ``scan_in[7:0]``,
+        ``scan_out[7:0]``
+======  ============================================  ======  =========  ============================
+
+The pitches are six met2 tracks and four met3 tracks. The places are
+committed in the derivative's pin plan (``flow/ns/pin_plan.tsv``), which
+its floorplan script writes from the pin rules of its settings with
+``make pin_plan CONFIG=ppm_demapper_ns``. The floorplan places every signal
+pin at its place in the plan. ``check_pin_plan`` holds the abstract to the
+plan pin by pin and fails a moved pin or a pin on the wrong edge, and the
+floorplan check fails a pin on the wrong edge of the placed layout.
+
+14.6 Clocks, reset and scan
+---------------------------
+
+``core_clk`` enters on the west edge and ``fabric_clk`` on the east edge.
+Both trees are built by the rules of section 7.3, with the roots in a
+column beside a pin on a side edge where the east-west block has them in a
+row, and level 1 of the core tree is then balanced as in release 1.4. A
+west pin reaches its farthest sink in about 2,000 um, against 2,030 um from
+the east-west block's south pin. The insertion cap of 3.5 ns must be met
+with the balance's delay (release 1.4: 3.33 ns at the latest sink in shift
+at ss). On the flow's clock-tree power at 100 MHz the clock buffers draw
+7.55 mW, 0.40 mW of it in the level-1 delay cells and the split delay (release 1.4: 7.11 mW).
+
+The reset tree of section 13.4 is built from the west pin of
+``core_rst_n``, with its pin buffer just inside the core from the pin and
+its roots in a column beyond it. From the west pin the trunks run up to
+1,500 um, and with the levels of release 1.4 the inputs of the roots and
+of level-1 and level-2 buffers read up to 0.512 ns of slew at ss against
+0.5 ns. Level 1 therefore takes 10 sinks and level 2 six, which gives 538
+leaves, 64 level-1 and 11 level-2 buffers. The three pins that take the
+reset as data hang on a ``buf_8`` beside the pin buffer, with a repeater
+half way to them, so that their long wire stays off the net into the
+roots. Recovery and removal must be met at every corner.
+
+Band A is 100 um high and about 1,190 um wide, and a level-0 buffer there
+drove clock gates 250 um apart with 0.546 ns of slew at a gate's clock pin.
+Level 0 of the core tree therefore spans at most 200 um, and level 1 takes
+16 sinks. The routes of the cells that the routed balance changes move the
+level-1 outputs again, so the balance tunes and routes twice. Repair aims
+0.1 ns past zero setup slack, because the survivor read from the macros
+at the north edge into the traceback ended at +0.005 ns with repair aimed
+at zero.
+
+The test pins stand on the west edge, so the chains take horizontal strips
+across the core from south to north. Each chain runs east along one half
+of its strip and back west along the other, so that both of its ends lie
+near the test pins. The chains keep their clocks, 7 on ``core_clk`` and 1
+on ``fabric_clk``.
+
+14.7 Grid and IR
+----------------
+
+The grid keeps the met4 and met5 straps of release 1.4 with their pitch and
+widths. The met5 straps run east-west and now cross the 1,253.04 um width
+of the die, against 1,873.58 um in the east-west block. The IR feed points
+are written from the routed grid at both ends of every met5 supply pin into
+the derivative's list of sources (``signoff/power_sources_ns.toml``), which
+the sign-off compares with the list made from the layout.
+
+14.8 Configurations and build folders
+-------------------------------------
+
+The flow takes the configuration as the make variable ``CONFIG``. The
+east-west block keeps its floorplan script and settings as released,
+because the DEF lists pins, regions and blockages in the order in which
+they were made, and a shared rewrite of the script could change the
+east-west DEF with no change of settings. The east-west settings end with a
+hook that reads a configuration's own settings file, and the derivative's
+file sets again only what its geometry changes. The two configurations are
+given in the following table.
+
+=======================  ===============================  ===================================
+Item                     East-west block                  Derivative
+=======================  ===============================  ===================================
+``CONFIG``               ``ppm_demapper`` (default)       ``ppm_demapper_ns``
+Build folder             ``build/``                       ``build/ns/``
+Settings                 ``flow/settings.tcl``            ``flow/settings.tcl``, then
+                                                          ``flow/ns/settings.tcl``
+Floorplan script         ``flow/floorplan.tcl``           ``flow/ns/floorplan.tcl``
+Pin places               release 1.3's abstract           ``flow/ns/pin_plan.tsv``
+Abstract check           ``check_lef_release``            ``check_pin_plan``
+Views                    ``build/views``                  ``build/ns/views``
+Committed models         ``lib/``                         ``lib/ns/``
+Pin and spare tables     ``doc/pins.rst``,                ``doc/ns/pins.rst``,
+                         ``doc/spares.rst``               ``doc/ns/spares.rst``
+Sign-off configuration   ``signoff/ppm_demapper.toml``    ``signoff/ppm_demapper_ns.toml``
+Longest period, limits   12.5 ns                          10.0 ns
+=======================  ===============================  ===================================
+
+Both configurations take the synthesized netlist of ``build/synth``.
+``make signoff`` synthesizes once and then signs off each configuration in
+its own build folder, and fails if either does. ``make TARGET
+CONFIG=ppm_demapper_ns`` builds any target for the derivative. Every
+project check of release 1.4 runs on both layouts, except that
+``check_lef_release`` holds only the east-west abstract to release 1.3's
+and ``check_pin_plan`` holds only the derivative's abstract to its pin
+plan. The floorplan check holds the derivative to its own edges, aspect,
+macro orientations, fence limit and utilization. The derivative's limits
+hold the core clock at 10.0 ns as the longest period and its die area as a
+goal, and the power goal of 50.0 mW is the project's, as in release 1.4.
+
+The views of both keep the cell name ``ppm_demapper``, because the bench
+and the sign-off run the top by that name. A chip takes one of the two
+blocks, and the integration notes say so.
+
+The east-west block's routed DEF must be rebuilt from the release commit of
+1.5 byte for byte as it is from release 1.4's (``45d0d71``), and the shared
+netlist must equal 1.4's. ``make release`` therefore ends with
+``release_sums``, which unpacks ``45d0d71`` into ``build/release_sums``,
+builds it there with the same tools and thread count, and compares the
+SHA-256 sums of the synthesized netlist and of the east-west routed DEF.
+``release_sums_test``, which ``make signoff`` runs on the east-west block,
+must see a DEF with one cell moved by a database unit and a missing DEF
+refused.
+
+14.9 Figures
+------------
+
+The figures of the derivative in the ``trial-15`` run, on the layout of
+commit ``94c109e``, are given below beside those of release 1.4, with the
+limits of the sign-off and of the project's checks.
+
+=====================================  ==============  ======================  ===============
+Figure                                 Release 1.4     Derivative              Limit
+=====================================  ==============  ======================  ===============
+Core clock period, func                10.0 ns         10.0 ns                 10.0 ns
+Workload power, tt                     47.11 mW        48.12 mW                50.0 mW (goal)
+Setup, func, ss                        +0.233 ns       +0.143 ns               0 or more
+Recovery, func, ss                     +0.637 ns       +0.345 ns               0 or more
+Removal, func, ff                      +0.188 ns       +0.176 ns               0 or more
+Hold, func, ff                         +0.141 ns       +0.125 ns               0 or more
+Port-register spread, core, ss         0.232 ns        0.341 ns                0.5 ns
+Clock slew at the registers, tt        124 ps          129 ps                  150 ps
+Latest core sink, shift, ss            3.33 ns         3.31 ns (shift, ss)     3.5 ns
+Level-1 outputs apart, ss              93 ps           137 ps (open)           about 100 ps
+Binner and decoder groups apart, ss    55.7 ps         64.9 ps                 100 ps
+Static IR drop                         0.13%           0.07%                   3%
+Standard cells, synthesized            32,095          32,095                  within 10% of
+                                                                               30,506
+Die area                               2,349,319 um2   2,358,522 um2           within 1% of
+                                                                               2,349,319 um2
+Mutants caught, all and control        27/30, 17/20    27/30, 18/20            85% and 70%
+Scan chains                            6 x 776,        6 x 776,                --
+                                       1 x 777,        1 x 777,
+                                       1 x 135         1 x 135
+Spare cells                            558             567                     1% to 2%
+Decap                                  1,048 pF        1,048 pF                953 pF
+=====================================  ==============  ======================  ===============

@@ -12,31 +12,34 @@ Placement figures use placement parasitics and ideal clocks; routed figures
 are the sign-off's, with extracted parasitics and propagated clocks. Hold is
 the worst over the corners. Area is standard-cell area without fill.
 
-==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
-Run         Commit   Stage       core WNS ns  fabric ns  TNS ns  hold ns  Overflow  DRC   Area um2
-==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
-synth-4     d2efa0b  synthesis   (estimate)   --         --      --       --        --    26,410 cells
-synth-8     d2efa0b  synthesis   +0.02 est.   +7.53      --      --       --        --    30,506 cells
-place-8     d2efa0b  placement   +0.037       +6.823     0.000   +0.238   not run   --    443,381
-route-1     9794aab* routed      +0.168       (met)      0.000   +0.131   none      6     495,500
-route-4     b04eff1  routed      +0.312       (met)      0.000   +0.125   none      0     495,500
-place-5     b1e5710  placement   +0.015       +7.647     0.000   +0.238   not run   --    448,590
-route-5     b1e5710  routed      +0.145       (met)      0.000   +0.136   none      0     492,357
-synth-c     82b25cd  synthesis   +0.06 est.   --         --      --       --        --    30,528 cells
-closure     32f9299  routed      +0.195       (met)      0.000   +0.130   none      0     481,750
-release     a072994  routed      +0.195       (met)      0.000   +0.130   none      0     481,750
-signoff-11  b2df290  routed      +0.253       (met)      0.000   +0.130   none      0     490,890
-release-11  01fd00e  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
-signoff-12  3cde997  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
-base-12     9c0d2d3  routed      +0.253       (met)      0.000   +0.130   none      0     490,888
-release-12  8225153  ECO routed  +0.253       (met)      0.000   +0.130   none      0     490,888
-signoff-13  2eed807  routed      +0.116       (met)      0.000   +0.137   none      0     482,754
-release-13  08f172c  routed      +0.116       (met)      0.000   +0.137   none      0     482,754
-base-14     8216267  routed      -0.103       (met)      -0.518  +0.126   none      --    --
-trial-14    39f4123  routed      +0.106       (met)      0.000   +0.141   none      0     482,740
-signoff-14  7682cda  routed      +0.233       (met)      0.000   +0.141   none      0     488,097
-release-14  45d0d71  routed      +0.233       (met)      0.000   +0.141   none      0     488,097
-==========  ======== ==========  ===========  =========  ======  =======  ========  ====  ==============
+===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
+Run          Commit          Stage       core WNS ns   fabric ns       TNS ns       hold ns       Overflow          DRC          Area um2
+===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
+synth-4      d2efa0b         synthesis   (estimate)    --              --           --            --                --           26,410 cells
+synth-8      d2efa0b         synthesis   +0.02 est.    +7.53           --           --            --                --           30,506 cells
+place-8      d2efa0b         placement   +0.037        +6.823          0.000        +0.238        not run           --           443,381
+route-1      9794aab*        routed      +0.168        (met)           0.000        +0.131        none              6            495,500
+route-4      b04eff1         routed      +0.312        (met)           0.000        +0.125        none              0            495,500
+place-5      b1e5710         placement   +0.015        +7.647          0.000        +0.238        not run           --           448,590
+route-5      b1e5710         routed      +0.145        (met)           0.000        +0.136        none              0            492,357
+synth-c      82b25cd         synthesis   +0.06 est.    --              --           --            --                --           30,528 cells
+closure      32f9299         routed      +0.195        (met)           0.000        +0.130        none              0            481,750
+release      a072994         routed      +0.195        (met)           0.000        +0.130        none              0            481,750
+signoff-11   b2df290         routed      +0.253        (met)           0.000        +0.130        none              0            490,890
+release-11   01fd00e         routed      +0.253        (met)           0.000        +0.130        none              0            490,888
+signoff-12   3cde997         ECO routed  +0.253        (met)           0.000        +0.130        none              0            490,888
+base-12      9c0d2d3         routed      +0.253        (met)           0.000        +0.130        none              0            490,888
+release-12   8225153         ECO routed  +0.253        (met)           0.000        +0.130        none              0            490,888
+signoff-13   2eed807         routed      +0.116        (met)           0.000        +0.137        none              0            482,754
+release-13   08f172c         routed      +0.116        (met)           0.000        +0.137        none              0            482,754
+base-14      8216267         routed      -0.103        (met)           -0.518       +0.126        none              --           --
+trial-14     39f4123         routed      +0.106        (met)           0.000        +0.141        none              0            482,740
+signoff-14   7682cda         routed      +0.233        (met)           0.000        +0.141        none              0            488,097
+release-14   45d0d71         routed      +0.233        (met)           0.000        +0.141        none              0            488,097
+place-ns-kn  2ca25e7         placement   -0.115        not read        -13.7        not read      not run           --           457,890
+place-ns-ks  2ca25e7         placement   +0.094        not read        0.000        not read      not run           --           440,320
+trial-15     94c109e         routed      +0.143        (met)           0.000        +0.125        none              0            492,400
+===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
 its last two fixes (section 2 of ``first_signoff.rst``). ``signoff-12`` is
@@ -54,6 +57,21 @@ and ``signoff-14`` are ``make signoff`` of release 1.4 before and after
 the balance of the upper clock tree, each of which failed only
 ``record``; their core figures are setup at func ss with a 10.0 ns clock.
 ``release-14`` built the DEF of ``signoff-14``, byte for byte.
+``place-ns-kn`` and ``place-ns-ks`` are the north-south derivative through
+placement in its two macro arrangements, ``kernel_north`` and
+``kernel_south`` (block specification, section 14.4), on the working tree
+that became commit 2ca25e7. Their core figures after repair are the
+recovery of ``core_rst_n`` at a register's reset pin, and before repair
+their worst setup slack was -3.670 and -0.649 ns. ``trial-15`` is
+the derivative's layout of ``94c109e`` with the sign-off's parasitics,
+electrical, slack, clocks, power, IR, DRC, LVS, antenna, routing, grid,
+macro and placement groups (``signoff run --only``, folders ``el8`` and
+``pd8``) and the project checks ``clock_insertion``, ``decap``,
+``scan_shift``, ``count_spares``, ``utilization``, ``fill_cost`` and
+``tree_levels``. The bench, coverage, mutant, equivalence and gate-level
+groups and the other project checks ran in full on the derivative's step-3
+layout (``runs/derivative-1.5.rst``), and the release run repeats every
+one.
 
 2. Records
 ==========
@@ -101,3 +119,10 @@ the balance of the upper clock tree, each of which failed only
   the sign-off's, each step's figures and every attempt that failed.
 - ``layout.png``: the routed layout of ``signoff-14``, the layout of
   release 1.4, written by ``make final_image``.
+- ``derivative-1.5.rst``: the north-south derivative of release 1.5, the
+  comparison of its two macro arrangements at placement with their density
+  maps and worst slack by path class, and each step's figures.
+- ``release-1.5.rst``: the release run of release 1.5 from a clean
+  checkout beside the locked limits, with both configurations and the
+  comparison of the shared netlist and the east-west routed DEF with
+  release 1.4's.
