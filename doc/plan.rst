@@ -1546,7 +1546,8 @@ nearest row count that puts both edges in the window is 684 (1,860.48 um),
 with the edges 1.46 and 1.28 um above a grid line.
 
 At 684 rows the area needs 2,669 sites. The core is frozen at 2,680 sites
-(1,232.80 um), which holds 2,293,600 um2, 0.44% over the east-west core,
+(1,232.80 um), so that the die is 2:3 within 0.2% (1,882.24 by
+1,253.04 um). It holds 2,293,600 um2, 0.44% over the east-west core,
 and the netlist of release 1.4 (521,602 um2 of cells with the growth of
 section 9.1) plans at 45.4% in it. The outline is given in the following
 table beside the east-west block's.
@@ -1808,7 +1809,9 @@ refused.
 
 The figures of the derivative in the ``trial-15`` run, on the layout of
 commit ``94c109e``, are given below beside those of release 1.4, with the
-limits of the sign-off and of the project's checks.
+limits of the sign-off and of the project's checks. The mutant figures
+are those of the derivative's release run (``runs/release-1.5.rst``),
+whose routed DEF is that of ``trial-15`` byte for byte.
 
 =====================================  ==============  ======================  ===============
 Figure                                 Release 1.4     Derivative              Limit
@@ -1829,7 +1832,7 @@ Standard cells, synthesized            32,095          32,095                  w
                                                                                30,506
 Die area                               2,349,319 um2   2,358,522 um2           within 1% of
                                                                                2,349,319 um2
-Mutants caught, all and control        27/30, 17/20    27/30, 18/20            85% and 70%
+Mutants caught, all and control        27/30, 17/20    26/30, 17/20            85% and 70%
 Scan chains                            6 x 776,        6 x 776,                --
                                        1 x 777,        1 x 777,
                                        1 x 135         1 x 135

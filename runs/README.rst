@@ -39,6 +39,7 @@ release-14   45d0d71         routed      +0.233        (met)           0.000    
 place-ns-kn  2ca25e7         placement   -0.115        not read        -13.7        not read      not run           --           457,890
 place-ns-ks  2ca25e7         placement   +0.094        not read        0.000        not read      not run           --           440,320
 trial-15     94c109e         routed      +0.143        (met)           0.000        +0.125        none              0            492,400
+release-15   f00ce71         routed      +0.143        (met)           0.000        +0.125        none              0            492,400
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -71,7 +72,10 @@ macro and placement groups (``signoff run --only``, folders ``el8`` and
 ``tree_levels``. The bench, coverage, mutant, equivalence and gate-level
 groups and the other project checks ran in full on the derivative's step-3
 layout (``runs/derivative-1.5.rst``), and the release run repeats every
-one.
+one. ``release-15`` is ``make release`` of commit ``f00ce71``, which ran
+both configurations. Its row gives the derivative, whose routed DEF is
+that of ``trial-15`` byte for byte, and the east-west block's routed DEF
+is that of ``release-14`` byte for byte (``runs/release-1.5.rst``).
 
 2. Records
 ==========
@@ -126,3 +130,13 @@ one.
   checkout beside the locked limits, with both configurations and the
   comparison of the shared netlist and the east-west routed DEF with
   release 1.4's.
+- ``worst_paths-1.5.txt``: an excerpt of the reports of ``make worst_paths``
+  for the derivative in that run.
+- ``layout_ns.png``: the routed layout of the derivative in ``trial-15``,
+  which the release run built byte for byte, written by ``make final_image
+  CONFIG=ppm_demapper_ns``.
+- ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,
+  ``ns_kernel_north_congestion.png`` and ``ns_kernel_south_congestion.png``:
+  the density and the placer's routing estimate of the two macro
+  arrangements at placement, written by ``scripts/placement_maps.tcl``
+  and scaled down to 60 %.

@@ -29,3 +29,18 @@ ppm_demapper-eco,setup_slack_ns,0.253034
 ppm_demapper-eco,synth_cells,30521
 ppm_demapper-eco,timed_endpoints,29837
 ppm_demapper-eco,wire_length_um,2.27009e+06
+ppm_demapper_ns,bench_latency_cycles,323
+ppm_demapper_ns,bench_symbol_cycles,5
+ppm_demapper_ns,cell_area_um2,492400
+ppm_demapper_ns,core_area_um2,2.2936e+06
+ppm_demapper_ns,die_area_um2,2.35852e+06
+ppm_demapper_ns,excepted_endpoints,1404
+ppm_demapper_ns,exceptions,26
+ppm_demapper_ns,hold_slack_ns,0.125435
+ppm_demapper_ns,max_delays_ns,22.5
+ppm_demapper_ns,period_ns,10
+ppm_demapper_ns,power_mw,48.1226
+ppm_demapper_ns,setup_slack_ns,0.143325
+ppm_demapper_ns,synth_cells,32095
+ppm_demapper_ns,timed_endpoints,29645
+ppm_demapper_ns,wire_length_um,2.36255e+06
