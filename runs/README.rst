@@ -36,8 +36,8 @@ base-14      8216267         routed      -0.103        (met)           -0.518   
 trial-14     39f4123         routed      +0.106        (met)           0.000        +0.141        none              0            482,740
 signoff-14   7682cda         routed      +0.233        (met)           0.000        +0.141        none              0            488,097
 release-14   45d0d71         routed      +0.233        (met)           0.000        +0.141        none              0            488,097
-place-ns-kn  2ca25e7         placement   -0.115        not read        -13.7        not read      not run           --           457,890
-place-ns-ks  2ca25e7         placement   +0.094        not read        0.000        not read      not run           --           440,320
+place-ns-kn  2ca25e7*        placement   -0.115        not read        -13.7        not read      not run           --           457,890
+place-ns-ks  2ca25e7*        placement   +0.094        not read        0.000        not read      not run           --           440,320
 trial-15     94c109e         routed      +0.143        (met)           0.000        +0.125        none              0            492,400
 release-15   f00ce71         routed      +0.143        (met)           0.000        +0.125        none              0            492,400
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
@@ -61,7 +61,9 @@ the balance of the upper clock tree, each of which failed only
 ``place-ns-kn`` and ``place-ns-ks`` are the north-south derivative through
 placement in its two macro arrangements, ``kernel_north`` and
 ``kernel_south`` (block specification, section 14.4), on the working tree
-that became commit 2ca25e7. Their core figures after repair are the
+that became commit 2ca25e7, before its spare stage sampled the rows by
+height on a 150 um grid (it then sampled them as the east-west block does,
+on a 140 um grid). Their core figures after repair are the
 recovery of ``core_rst_n`` at a register's reset pin, and before repair
 their worst setup slack was -3.670 and -0.649 ns. ``trial-15`` is
 the derivative's layout of ``94c109e`` with the sign-off's parasitics,
