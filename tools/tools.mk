@@ -26,7 +26,10 @@ LAYOUT_TCL = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 # Design
 # -----------------------------------------------------------------------------
 
-design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+# A derivative may name a design file of its own (flow/config.mk).
+DESIGN_JSON ?= design.json
+
+design_key = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 DESIGN_TOP    := $(call design_key,d["top"])
 DESIGN_FILES  := $(call design_key," ".join(d["files"]))
@@ -77,14 +80,14 @@ $(MEMORY_LIST): $(MEMORY_DIR)/inputs.sha
 # Synthesis
 # -----------------------------------------------------------------------------
 
-SYNTH_DIR     := build/synth
+SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_STAGES  := $(SYNTH_DIR)/stages
-SYNTH_SDC     := constraints/func.sdc
+SYNTH_SDC     ?= constraints/func.sdc
 SYNTH_SCRIPT  := tools/synthesis.tcl
 SYNTH_LOG     := $(SYNTH_DIR)/synthesis.log
 SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(MEMORY_LIST) \
-                 design.json $(DESIGN_FILES) $(SLOW_LIB)
+                 $(DESIGN_JSON) $(DESIGN_FILES) $(SLOW_LIB)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -116,9 +119,9 @@ count: $(COUNT_NETLIST)
 
 # The architecture's estimate of 36,000 lies 15% over the synthesis.
 count_test: $(SYNTH_NETLIST)
-	@if $(MAKE) --no-print-directory count PLANNED_CELLS=36000 > build/count_test.log 2>&1; then \
+	@if $(MAKE) --no-print-directory count PLANNED_CELLS=36000 > $(SYNTH_DIR)/count_test.log 2>&1; then \
 	  echo "count passed a plan 15% off the netlist"; exit 1; fi
-	@grep 'count: FAIL' build/count_test.log
+	@grep 'count: FAIL' $(SYNTH_DIR)/count_test.log
 	@echo "count refused the plan of 36,000, as it must"
 
 # -----------------------------------------------------------------------------
