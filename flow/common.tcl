@@ -8,13 +8,13 @@ set_thread_count $thread_count
 
 proc read_libraries {} {
   read_liberty $::slow_lib
-  read_liberty $::sram_lib
+  foreach view $::sram_lib { read_liberty $view }
 }
 
 proc read_physical {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
-  read_lef $::sram_lef
+  foreach view $::sram_lef { read_lef $view }
 }
 
 proc load_stage {name} {

@@ -5,9 +5,11 @@
 # ppm_demapper is the east-west block of releases 1.0 to 1.4, in its 3:2
 # outline, built in build/. ppm_demapper_ns is the north-south derivative of
 # release 1.5, in a 2:3 outline, built in build/ns/ from the same synthesized
-# netlist. Each has its own layout, views, project checks and sign-off run
-# (block specification, section 14).
-CONFIGS := ppm_demapper ppm_demapper_ns
+# netlist. ppm_demapper_x8 is the derivative of release 1.6 with its kernel
+# table in four 1024x8 macros, from a design file and a netlist of its own,
+# built in build/x8/. Each has its own layout, views, project checks and
+# sign-off run (block specification, sections 14 and 15).
+CONFIGS := ppm_demapper ppm_demapper_ns ppm_demapper_x8
 CONFIG  ?= ppm_demapper
 
 ifeq ($(CONFIG),ppm_demapper)
@@ -24,6 +26,22 @@ FLOORPLAN_INPUTS     := flow/ns/settings.tcl flow/ns/pin_plan.tsv
 FLOW_CONFIG_SETTINGS := flow/ns/settings.tcl
 VIEW_MODELS          := lib/ns
 VIEW_DOCS            := doc/ns
+PIN_PLAN             := flow/ns/pin_plan.tsv
+else ifeq ($(CONFIG),ppm_demapper_x8)
+BUILD_DIR            := build/x8
+DESIGN_JSON          := design_x8.json
+SYNTH_DIR            := build/x8/synth
+SYNTH_SDC            := constraints/x8/func.sdc
+NETLIST              := build/x8/synth/ppm_demapper.v
+SDC                  := constraints/x8/func.sdc
+SHIFT_SDC            := constraints/x8/shift.sdc
+FLOORPLAN_SCRIPT     := x8/floorplan
+FLOORPLAN_INPUTS     := flow/x8/settings.tcl flow/x8/pin_plan.tsv
+FLOW_CONFIG_SETTINGS := flow/x8/settings.tcl
+VIEW_MODELS          := lib/x8
+VIEW_DOCS            := doc/x8
+PIN_PLAN             := flow/x8/pin_plan.tsv
+LANE_NAME            := sky130_sram_1kbyte_1rw1r_8x1024_8
 else
 $(error CONFIG is '$(CONFIG)', not one of $(CONFIGS))
 endif

@@ -8,7 +8,7 @@ proc read_corner_libraries {} {
   define_corners slow fast
   foreach corner {slow fast} library [list $::slow_lib $::fast_lib] {
     read_liberty -corner $corner $library
-    read_liberty -corner $corner $::sram_lib
+    foreach view $::sram_lib { read_liberty -corner $corner $view }
   }
 }
 
@@ -93,7 +93,7 @@ proc extract_corners {} {
   foreach corner {slow fast} {
     set script $::results_dir/extract_$corner.tcl
     set out [open $script w]
-    foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+    foreach lef [concat [list $::tech_lef $::cell_lef] $::sram_lef] {
       puts $out [list read_lef $lef]
     }
     puts $out [list read_def $def]

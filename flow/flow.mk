@@ -19,6 +19,10 @@ SHIFT_SDC    ?= constraints/shift.sdc
 SRAM_NAME    := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEW    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 
+# A configuration with kernel lanes of a second macro shape names it in
+# LANE_NAME (flow/config.mk).
+LANE_NAME    ?=
+
 OPENROAD     ?= openroad
 
 # The east-west block's floorplan script reads release 1.3's abstract; a
@@ -65,6 +69,25 @@ $(FLOW_RESULTS)/$(SRAM_NAME).lef: $(SRAM_LEF_KIT)
 	mkdir -p $(FLOW_RESULTS)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
+ifneq ($(LANE_NAME),)
+LANE_VIEW    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(LANE_NAME)_TT_1p8V_25C.lib
+LANE_LEF_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(LANE_NAME).lef
+
+$(FLOW_RESULTS)/$(LANE_NAME).lib: $(LANE_VIEW) scripts/sram_margin.py $(SDC) $(SHIFT_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	$(PYTHON) scripts/sram_margin.py --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib --sram $(LANE_VIEW) \
+	    --cell $(LANE_NAME) --sdc $(SDC) $(SHIFT_SDC) --report $(FLOW_RESULTS)/sram_margin_lanes.txt --view $@ \
+	    > $(FLOW_RESULTS)/sram_margin_lanes.log || { cat $(FLOW_RESULTS)/sram_margin_lanes.log; exit 1; }
+
+$(FLOW_RESULTS)/$(LANE_NAME).lef: $(LANE_LEF_KIT)
+	mkdir -p $(FLOW_RESULTS)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+endif
+
+# run-time views of every macro shape
+SRAM_VIEWS = $(FLOW_RESULTS)/$(SRAM_NAME).lib $(FLOW_RESULTS)/$(SRAM_NAME).lef \
+             $(if $(LANE_NAME),$(FLOW_RESULTS)/$(LANE_NAME).lib $(FLOW_RESULTS)/$(LANE_NAME).lef)
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -85,7 +108,7 @@ $(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(1).sha
 	$$(call run_stage,$(2),$(3))
 endef
 
-KIT_VIEWS = $(FLOW_RESULTS)/$(SRAM_NAME).lib $(FLOW_RESULTS)/$(SRAM_NAME).lef
+KIT_VIEWS = $(SRAM_VIEWS)
 
 $(eval $(call layout_stage,2_1_floorplan,$(FLOORPLAN_SCRIPT),2_1_floorplan,$(NETLIST) $(SDC) $(KIT_VIEWS) $(FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,2_2_scan_swap,scan_swap,2_2_scan_swap,$(FLOW_RESULTS)/2_1_floorplan.odb))
@@ -121,10 +144,10 @@ endif
 PIN_PLAN_DIR = $(FLOW_RESULTS)/pin_plan
 
 .PHONY: pin_plan
-pin_plan: $(NETLIST) $(SDC) $(KIT_VIEWS)
+pin_plan: $(NETLIST) $(SDC) $(SRAM_VIEWS)
 	@test -n "$(FLOW_CONFIG_SETTINGS)" || { echo "pin_plan: the east-west block places its pins from release 1.3's abstract"; exit 1; }
 	@mkdir -p $(PIN_PLAN_DIR)
-	cp $(KIT_VIEWS) $(PIN_PLAN_DIR)/
+	cp $(SRAM_VIEWS) $(PIN_PLAN_DIR)/
 	@$(FLOW_ENV) RESULTS_DIR=$(PIN_PLAN_DIR) PIN_PLAN_WRITE=1 $(PNR) flow/$(FLOORPLAN_SCRIPT).tcl \
 	    > $(PIN_PLAN_DIR)/pin_plan.log 2>&1 || { tail -20 $(PIN_PLAN_DIR)/pin_plan.log; exit 1; }
 	@grep -e '^pin plan written' -e '^bands' -e '^pins ' $(PIN_PLAN_DIR)/pin_plan.log
@@ -154,7 +177,8 @@ $(FLOW_RESULTS)/decap_cells.tsv: $(FLOW_RESULTS)/decap_cells.sha
 # ============================================================================
 
 GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
-             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds \
+             $(if $(LANE_NAME),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(LANE_NAME).gds)
 KLAYOUT   ?= klayout
 
 $(FLOW_RESULTS)/final_gds.sha: FORCE $(FLOW_RESULTS)/final.odb
@@ -169,7 +193,7 @@ $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final_gds.sha
 
 FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-            $(SRAM_LEF_KIT)
+            $(SRAM_LEF_KIT) $(LANE_LEF_KIT)
 
 # ============================================================================
 # Checks and pictures
@@ -182,9 +206,11 @@ PLACED_STAGE   = $(if $(LAYOUT_FIXED),,$(FLOW_RESULTS)/3_place.odb)
 check_floorplan: $(PLACED_STAGE)
 	$(FLOW_ENV) CHECK_DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
-# The derivative has bad inputs of its own.
+# Each derivative has bad inputs of its own.
 ifeq ($(CONFIG),ppm_demapper_ns)
 include flow/ns/floorplan_checks.mk
+else ifeq ($(CONFIG),ppm_demapper_x8)
+include flow/x8/floorplan_checks.mk
 else
 
 # A macro turned the wrong way must fail the check, and so must a west pin
@@ -275,7 +301,7 @@ clock_insertion: $(FLOW_RESULTS)/final.odb
 define clock_insertion_fault_tcl
 source flow/settings.tcl
 read_liberty $$slow_lib
-read_liberty $$sram_lib
+foreach view $$sram_lib { read_liberty $$view }
 read_db $(INSERTION_TREE_ODB)
 set clock_pins [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $$pin}]
 foreach pin [get_fanin -to [get_ports dec_valid] -startpoints_only -flat] {

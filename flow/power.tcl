@@ -28,7 +28,7 @@ file mkdir $power_dir
 # =============================================================================
 
 read_liberty $typical_lib
-read_liberty $sram_lib
+foreach view $sram_lib { read_liberty $view }
 read_db $stage_db
 
 set ::clock_tree_built 1

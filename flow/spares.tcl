@@ -250,10 +250,14 @@ foreach register $registers {
   dict incr filled $column,$line
 }
 
+# A node over only a few registers, at a gap mouth or beside a fence, may
+# be left to the cover below (spare_node_registers).
+set node_least [expr {[info exists spare_node_registers] ? $spare_node_registers : 1}]
+
 set targets {}
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
-    if {[dict exists $filled $column,$line]} {
+    if {[dict exists $filled $column,$line] && [dict get $filled $column,$line] >= $node_least} {
       lappend targets [list [expr {$grid_x0 + $column * $pitch}] [expr {$grid_y0 + $line * $pitch}] grid]
     }
   }

@@ -20,7 +20,7 @@ VIEW_FILES    = $(VIEW_BASE).gds $(VIEW_BASE).def $(VIEW_BASE).v $(VIEW_BASE).pg
                 $(VIEW_BASE).pins.rst $(VIEW_BASE).spares.rst $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
 VIEW_TECH_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-VIEW_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_KIT)
+VIEW_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_KIT) $(LANE_LEF_KIT)
 
 .PHONY: views copy_models check_lef check_lef_test check_lef_release check_lef_release_test \
         check_timing_model check_timing_model_test
@@ -43,7 +43,7 @@ endef
 # make layout gds comes first, as in the sign-off target. A content stamp
 # of the layout decides whether the views are written again.
 VIEW_LAYOUT = $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.gds \
-              $(FLOW_RESULTS)/$(SRAM_NAME).lib
+              $(FLOW_RESULTS)/$(SRAM_NAME).lib $(if $(LANE_NAME),$(FLOW_RESULTS)/$(LANE_NAME).lib)
 
 $(VIEW_WORK)/layout.sha: FORCE
 	@for file in $(VIEW_LAYOUT); do \
@@ -115,12 +115,12 @@ copy_models: $(VIEW_LIBS) $(VIEW_BASE).pins.rst $(VIEW_BASE).spares.rst
 # Checks
 # =============================================================================
 
-# The east-west block's abstract is held to release 1.3's, the derivative's
-# to its own committed pin plan.
-ifeq ($(CONFIG),ppm_demapper_ns)
-PROJECT_CHECKS += check_lef check_pin_plan check_timing_model
-else
+# The east-west block's abstract is held to release 1.3's, each
+# derivative's to its own committed pin plan.
+ifeq ($(CONFIG),ppm_demapper)
 PROJECT_CHECKS += check_lef check_lef_release check_timing_model
+else
+PROJECT_CHECKS += check_lef check_pin_plan check_timing_model
 endif
 VIEW_CHECKS     = $(CHECKS_DIR)/views
 VIEW_FAULTS     = $(FAULTS_DIR)/views
@@ -168,9 +168,9 @@ check_lef_test: $(VIEW_WORK)/$(VIEW_TOP).blocked.lef $(VIEW_BASE).lef $(VIEW_BAS
 # Abstract against the committed pin plan
 # -----------------------------------------------------------------------------
 
-# The derivative's signal pins must stand exactly where its committed pin
+# A derivative's signal pins must stand exactly where its committed pin
 # plan puts them, on the planned edges.
-PIN_PLAN           := flow/ns/pin_plan.tsv
+PIN_PLAN           ?= flow/ns/pin_plan.tsv
 CHECK_PIN_PLAN_LEF ?= $(VIEW_BASE).lef
 check_pin_plan_command = $(PYTHON) scripts/check_pin_plan.py --plan $(PIN_PLAN) --lef $(1)
 
@@ -179,12 +179,22 @@ check_pin_plan: $(CHECK_PIN_PLAN_LEF) $(PIN_PLAN) scripts/check_pin_plan.py scri
 	@$(call check_pin_plan_command,$(CHECK_PIN_PLAN_LEF)) > $(VIEW_CHECKS)/check_pin_plan.log 2>&1; status=$$?; \
 	  cat $(VIEW_CHECKS)/check_pin_plan.log; exit $$status
 
-# The abstract with slot_valid moved one met2 track east along the north
-# edge, and with dec_valid moved from the south edge to the west edge
+# The abstract with slot_valid moved one track along its edge (one met2
+# track east on the north edge of the north-south derivative, one met3
+# track north on the west edge of the x8 derivative), and with dec_valid
+# moved from its edge to the west edge
+ifeq ($(CONFIG),ppm_demapper_x8)
+PLAN_MOVE       := $$3 += 0.34; $$5 += 0.34
+PLAN_DEC_EDGE   := east
+else
+PLAN_MOVE       := $$2 += 0.46; $$4 += 0.46
+PLAN_DEC_EDGE   := south
+endif
+
 check_pin_plan_test: $(CHECK_PIN_PLAN_LEF) $(PIN_PLAN) scripts/check_pin_plan.py
 	@mkdir -p $(VIEW_FAULTS)
 	awk '/^  PIN slot_valid$$/ { pin = 1 } /^  END slot_valid$$/ { pin = 0 } \
-	     pin && $$1 == "RECT" { $$2 += 0.46; $$4 += 0.46; $$0 = "        RECT  " $$2 " " $$3 " " $$4 " " $$5 " ;" } 1' \
+	     pin && $$1 == "RECT" { $(PLAN_MOVE); $$0 = "        RECT  " $$2 " " $$3 " " $$4 " " $$5 " ;" } 1' \
 	  $(CHECK_PIN_PLAN_LEF) > $(VIEW_FAULTS)/plan_moved_pin.lef
 	@! cmp -s $(CHECK_PIN_PLAN_LEF) $(VIEW_FAULTS)/plan_moved_pin.lef || { echo "check_pin_plan_test: slot_valid was not moved"; exit 1; }
 	$(call view_refused,check_pin_plan,$(call check_pin_plan_command,$(VIEW_FAULTS)/plan_moved_pin.lef),\
@@ -195,7 +205,7 @@ check_pin_plan_test: $(CHECK_PIN_PLAN_LEF) $(PIN_PLAN) scripts/check_pin_plan.py
 	  $(CHECK_PIN_PLAN_LEF) > $(VIEW_FAULTS)/plan_wrong_edge.lef
 	@! cmp -s $(CHECK_PIN_PLAN_LEF) $(VIEW_FAULTS)/plan_wrong_edge.lef || { echo "check_pin_plan_test: dec_valid was not moved"; exit 1; }
 	$(call view_refused,check_pin_plan,$(call check_pin_plan_command,$(VIEW_FAULTS)/plan_wrong_edge.lef),\
-	  $(VIEW_FAULTS)/plan_wrong_edge.log,pin dec_valid lies on the west edge, planned south)
+	  $(VIEW_FAULTS)/plan_wrong_edge.log,pin dec_valid lies on the west edge, planned $(PLAN_DEC_EDGE))
 
 # -----------------------------------------------------------------------------
 # Abstract against release 1.3

@@ -42,7 +42,7 @@ if {$part eq "abstract"} {
 # =============================================================================
 
 read_liberty [dict get $libraries $corner]
-read_liberty $sram_lib
+foreach view $sram_lib { read_liberty $view }
 read_db $results_dir/final.odb
 
 if {$part eq "parasitics"} {

@@ -105,7 +105,7 @@ if {$design eq "model"} {
 } else {
   read_physical
   read_liberty [dict get $libraries $corner]
-  read_liberty $sram_lib
+  foreach view $sram_lib { read_liberty $view }
   read_verilog $netlist
   link_design $design_top
   read_spef $spef

@@ -24,7 +24,7 @@ set faults {}
 define_corners {*}$corner_names
 foreach corner $corner_names {
   read_liberty -corner $corner $corner_lib($corner)
-  read_liberty -corner $corner $sram_lib
+  foreach view $sram_lib { read_liberty -corner $corner $view }
 }
 read_db $layout_file
 

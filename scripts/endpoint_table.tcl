@@ -42,13 +42,13 @@ if {$clocks ni {ideal propagated}} {
 # A stage database keeps the routing layers, which the wire estimates of a
 # placement need and a DEF does not hold.
 read_liberty $slow_lib
-read_liberty $sram_lib
+foreach view $sram_lib { read_liberty $view }
 if {[file extension $def_file] eq ".odb"} {
   read_db $def_file
 } else {
   read_lef $tech_lef
   read_lef $cell_lef
-  read_lef $sram_lef
+  foreach view $sram_lef { read_lef $view }
   read_def $def_file
 }
 

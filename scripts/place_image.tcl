@@ -6,7 +6,7 @@ source flow/settings.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach view $sram_lef { read_lef $view }
 set stage [setting_from_env IMAGE_STAGE 3_place]
 read_def $results_dir/$stage.def
 

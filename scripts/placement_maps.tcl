@@ -54,7 +54,7 @@ if {$part eq "pictures"} {
   }
   read_lef $tech_lef
   read_lef $cell_lef
-  read_lef $sram_lef
+  foreach view $sram_lef { read_lef $view }
   read_def $stage_file
   set block [ord::get_db_block]
 
@@ -207,6 +207,15 @@ path_slack bank_multiplexer   -from $capture -to $row
 path_slack row_to_sums        -from $row -to $sums
 path_slack slot_to_correlator -from $slot_input -to $correlator
 path_slack slot_to_flux       -from $slot_input -to $flux
+
+# Word 1 of the kernel lanes goes straight to the row, half a cycle after
+# the falling edge.
+foreach lane {0 1 2 3} {
+  set lane_data [get_pins -quiet u_kernel_fetch.u_lane$lane.u_macro/dout0*]
+  if {[llength $lane_data] > 0} {
+    path_slack half_cycle_read_lane$lane -from $lane_data -to $row
+  }
+}
 
 # =============================================================================
 # Unit places

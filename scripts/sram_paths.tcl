@@ -20,7 +20,7 @@ if {![info exists corner_lib($corner)]} {
 # =============================================================================
 
 read_liberty $corner_lib($corner)
-read_liberty $sram_lib
+foreach view $sram_lib { read_liberty $view }
 read_db $layout_file
 
 set ::clock_tree_built 1

@@ -84,7 +84,7 @@ proc time_as_flow {} {
 # after the constraints as the sign-off does.
 proc time_as_signoff {} {
   read_liberty $::slow_lib
-  read_liberty $::sram_lib
+  foreach view $::sram_lib { read_liberty $view }
   read_db $::odb_file
   read_spef $::spef_file
   set ::clock_tree_built 1
@@ -111,7 +111,7 @@ if {$spef_file eq ""} {
   fail "TIMER_COMPARE_SPEF names no sign-off parasitics"
 }
 foreach {what file} [list database $odb_file parasitics $spef_file constraints $sdc_file \
-    "SRAM view" $sram_lib] {
+    "SRAM view" [lindex $sram_lib 0]] {
   if {![file isfile $file] || ![file readable $file]} {
     fail "$what file '$file' cannot be read"
   }

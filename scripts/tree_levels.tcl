@@ -23,9 +23,9 @@ foreach {what file} [list DEF $def_file parasitics $spef_file] {
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach view $sram_lef { read_lef $view }
 read_liberty $slow_lib
-read_liberty $sram_lib
+foreach view $sram_lib { read_liberty $view }
 read_def $def_file
 read_spef $spef_file
 set ::clock_tree_built 1

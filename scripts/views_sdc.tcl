@@ -65,7 +65,7 @@ foreach command $carried {
 # =============================================================================
 
 read_liberty [dict get $libraries $corner]
-read_liberty $sram_lib
+foreach view $sram_lib { read_liberty $view }
 read_db $results_dir/final.odb
 read_spef $views_dir/$design_top.$corner.spef
 set sdc_file $view_sdc

@@ -37,9 +37,9 @@ if {![file readable $spef_file]} {
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach view $sram_lef { read_lef $view }
 read_liberty $corner_lib($corner)
-read_liberty $sram_lib
+foreach view $sram_lib { read_liberty $view }
 read_def $def_file
 read_spef $spef_file
 

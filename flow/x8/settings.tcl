@@ -1,0 +1,113 @@
+# -----------------------------------------------------------------------------
+# x8/settings.tcl : settings of the x8 derivative
+# -----------------------------------------------------------------------------
+
+# Read after flow/settings.tcl when FLOW_CONFIG_SETTINGS names this file.
+# Only what the kernel lanes change is set again here; every other setting
+# of the east-west block holds (block specification, section 15).
+
+set config_name         ppm_demapper_x8
+set netlist_file        [setting_from_env NETLIST     build/x8/synth/ppm_demapper.v]
+set sdc_file            [setting_from_env SDC         constraints/x8/func.sdc]
+set shift_sdc_file      constraints/x8/shift.sdc
+set results_dir         [setting_from_env RESULTS_DIR build/x8/flow]
+set decap_cell_table    $results_dir/decap_cells.tsv
+
+# Two macro shapes: the 256x32 survivor macros and the 1024x8 kernel lanes.
+# Every script reads each view of these lists.
+set lane_master         sky130_sram_1kbyte_1rw1r_8x1024_8
+set survivor_master     sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_master         [list $survivor_master $lane_master]
+set sram_lef            [list $results_dir/$survivor_master.lef $results_dir/$lane_master.lef]
+set sram_lib            [list $results_dir/$survivor_master.lib $results_dir/$lane_master.lib]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# 3:2, long east-west, with the east-west block's 1,139,336 um2 for the
+# cells beside the macros, which now take 1,194,518 um2: core 4,073 sites by
+# 458 rows (1,873.58 x 1,245.76 um), die 1,893.82 x 1,267.52 um,
+# 2,400,455 um2. 458 rows put the north macro row's top edge on a good
+# track phase with the east-west block's margins. The floorplan check's
+# bad-input test overrides it from the environment.
+set frozen_core         [setting_from_env FROZEN_CORE {4073 458}]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# Two rows of three columns, as in the east-west block. The kernel lanes
+# stand in the west and middle columns (lanes 0 and 1 north, 2 and 3 south)
+# and the survivor macros in the east column beside the traceback. Bottom
+# faces look into the channel, and the control and lane clock pins face G1
+# and G2. A north macro's top edge is flush with the core edge; a south
+# macro stands on the lowest place above the core edge whose top edge keeps
+# the track rule, about 6 um up for a lane. Instance, column, row,
+# orientation.
+set macro_plan {
+  u_lane0       west   north MY
+  u_lane1       middle north R0
+  u_states_low  east   north R0
+  u_lane2       west   south R180
+  u_lane3       middle south MX
+  u_states_high east   south MX
+}
+
+# The survivor macros in the west column and the lanes in the middle and
+# east columns put the fetch beside the correlator and trellis, with the
+# traceback at the west end. It is kept for the comparison
+# (MACRO_ARRANGEMENT=survivors_west).
+set macro_arrangement   [setting_from_env MACRO_ARRANGEMENT lanes_west]
+if {$macro_arrangement eq "survivors_west"} {
+  set macro_plan {
+    u_states_low  west   north MY
+    u_lane0       middle north R0
+    u_lane1       east   north R0
+    u_states_high west   south R180
+    u_lane2       middle south MX
+    u_lane3       east   south MX
+  }
+} elseif {$macro_arrangement ne "lanes_west"} {
+  error "unknown macro arrangement '$macro_arrangement'"
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# The east-west block's edges and order. West and east pins run from south
+# to north, buses from bit 0, centred on the channel beside that edge's
+# macro column. North and south pins keep the order and spacing of the
+# east-west block, read from release 1.3's abstract, at the same distance
+# from the east column. The places are those of the committed pin plan,
+# which the floorplan writes from these rules with PIN_PLAN_WRITE set.
+set pin_plan_file       [setting_from_env PIN_PLAN_FILE flow/x8/pin_plan.tsv]
+
+# west edge of the east column and top of the die in the east-west block,
+# from which release 1.3's north and south pins are measured
+set pin_reference_east  1353.32
+set reference_die_y1    1253.92
+
+# Units fenced at the channel ends beside their pins, edge and least area in
+# um2 (the east-west block's fences hold 29,200 um2 each)
+set port_fences {
+  u_slot_input     west  29200.0
+  u_decision_link  east  29200.0
+}
+
+# =============================================================================
+# Spares
+# =============================================================================
+
+# The east-west block's grid of 140 um put 65 groups over this outline and
+# the cover pass 10 more, 2.21 % of the planned cells against the share of
+# 1 to 2 %. The wider gaps G1 and G2 and the fences in the lanes' channel
+# hold many grid nodes over a few stray registers, each of which takes a
+# group that the cover pass would place better. Nodes over fewer than 60
+# registers are left to the cover pass, and the grid is 160 um: 32 grid and
+# 34 cover groups, 1.95 %. Rows are sampled by height, as in the
+# north-south derivative.
+set spare_sample_by      height
+set spare_pitch          160.0
+set spare_node_registers 60
