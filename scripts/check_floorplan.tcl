@@ -100,14 +100,18 @@ if {[llength $frozen_core] == 2} {
 }
 
 # =============================================================================
-# North-south derivative
+# Derivatives
 # =============================================================================
 
-# The derivative's macros, keep-outs, port fences and pins follow rules of
+# A derivative's macros, keep-outs, port fences and pins follow rules of
 # their own, in place of the east-west sections below.
-set derivative [expr {[info exists config_name] && $config_name eq "ppm_demapper_ns"}]
+set derivative_checks {
+  ppm_demapper_ns  check_floorplan_ns.tcl
+  ppm_demapper_x8  check_floorplan_x8.tcl
+}
+set derivative [expr {[info exists config_name] && [dict exists $derivative_checks $config_name]}]
 if {$derivative} {
-  source [file join [file dirname [info script]] check_floorplan_ns.tcl]
+  source [file join [file dirname [info script]] [dict get $derivative_checks $config_name]]
 }
 
 # =============================================================================
