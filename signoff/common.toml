@@ -4,16 +4,8 @@
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
-# Timing modes
+# Ports
 # -----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # The chains idle in functional mode, but their ports stay timed there, with
 # the budget of the other core ports.

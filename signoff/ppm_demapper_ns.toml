@@ -6,6 +6,15 @@ synth = "build/synth/ppm_demapper.v"
 def = "build/ns/flow/final.def"
 gds = "build/ns/flow/final.gds"
 
+# The timing modes, with the constraints of the east-west block
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # run-time copy of the kit LEF with a gate area on every input pin, which the
