@@ -73,10 +73,12 @@ ifneq ($(LANE_NAME),)
 LANE_VIEW    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(LANE_NAME)_TT_1p8V_25C.lib
 LANE_LEF_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(LANE_NAME).lef
 
+LANE_MARGIN   = $(PYTHON) scripts/sram_margin.py --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
+                --sram $(LANE_VIEW) --cell $(LANE_NAME)
+
 $(FLOW_RESULTS)/$(LANE_NAME).lib: $(LANE_VIEW) scripts/sram_margin.py $(SDC) $(SHIFT_SDC)
 	mkdir -p $(FLOW_RESULTS)
-	$(PYTHON) scripts/sram_margin.py --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib --sram $(LANE_VIEW) \
-	    --cell $(LANE_NAME) --sdc $(SDC) $(SHIFT_SDC) --report $(FLOW_RESULTS)/sram_margin_lanes.txt --view $@ \
+	$(LANE_MARGIN) --sdc $(SDC) $(SHIFT_SDC) --report $(FLOW_RESULTS)/sram_margin_lanes.txt --view $@ \
 	    > $(FLOW_RESULTS)/sram_margin_lanes.log || { cat $(FLOW_RESULTS)/sram_margin_lanes.log; exit 1; }
 
 $(FLOW_RESULTS)/$(LANE_NAME).lef: $(LANE_LEF_KIT)

@@ -447,6 +447,31 @@ foreach {unit edge fence_area} $port_fences {
 }
 
 # =============================================================================
+# Unit guides
+# =============================================================================
+
+# A guided unit's cells are placed inside its box, which other cells may
+# share.
+foreach {unit x0 y0 x1 y1} $unit_guides {
+  set region [odb::dbRegion_create $block ${unit}_guide]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region ${unit}_guided]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$unit.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "guide of $unit holds no cells"
+  }
+  puts [format "guide           %-16s %4d cells, x %.1f to %.1f, y %.1f to %.1f um" $unit $members $x0 $x1 $y0 $y1]
+}
+
+# =============================================================================
 # Ties
 # =============================================================================
 

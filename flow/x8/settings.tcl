@@ -96,6 +96,17 @@ set port_fences {
   u_decision_link  east  29200.0
 }
 
+# Global placement put the flux estimator's registers over lane 1, between
+# G1 and G2, and legalization split them to both sides, up to 480 um apart
+# in the north gaps: setup from the slot input into the signal averages
+# missed by 0.24 ns at global route, and a reset leaf net there reached
+# 0.559 ns of slew at ss. The flux estimator is guided into the west end of
+# the channel, below the mouth of G1 and beside the fetch, where the
+# east-west block placed it. Unit, box in um.
+set unit_guides {
+  u_flux_estimator  330.0 690.0 630.0 800.0
+}
+
 # =============================================================================
 # Spares
 # =============================================================================
@@ -111,3 +122,20 @@ set port_fences {
 set spare_sample_by      height
 set spare_pitch          160.0
 set spare_node_registers 60
+
+# =============================================================================
+# Reset tree
+# =============================================================================
+
+# With the east-west block's levels the sign-off read up to 0.530 ns at the
+# inputs of level-1 buffers and 0.549 ns at the logic buffer at ss, against
+# 0.5 ns. Level 1 takes 10 sinks and level 2 six, and the logic buffer
+# stands at the pin with a stronger master and a repeater half way to its
+# loads, as in the north-south derivative.
+set reset_levels {
+  sky130_fd_sc_hd__buf_8     20    80.0
+  sky130_fd_sc_hd__buf_12    10   400.0
+  sky130_fd_sc_hd__buf_16     6  1200.0
+}
+set reset_logic_at_pin  1
+set reset_logic_buffer  sky130_fd_sc_hd__buf_8
