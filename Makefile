@@ -49,7 +49,7 @@ CHECKS_NETLIST  ?= $(FLOW_NETLIST)
 CHECKS_DEF      ?= $(PLACED_DEF)
 CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
-CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib
+CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib $(if $(LANE_NAME),$(FLOW_RESULTS)/$(LANE_NAME).lib)
 PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring \
                    compare_outputs first_credit trellis_compare flux_compare
 
@@ -183,7 +183,31 @@ stamp_ring_test: $(DESIGN_FILES) $(MEMORY_LIST)
 # design.json. Each run goes at every core period of COMPARE_PERIODS (the
 # bench's +period_ns), since the core period sets the phases at which the
 # fabric crossing sees the core.
+#
+# The x8 derivative is compared with release 1.4 instead. Its kernel fetch
+# holds the table port one core cycle longer than 1.4's, so a host table
+# access can end one fabric cycle late. Its fabric outputs are therefore
+# compared transfer by transfer, with the address phases taken from a trace
+# of the AHB inputs, and its core outputs cycle by cycle as before.
+#
+# A late table access also adds a fabric cycle to the run, and the bench
+# draws its random stream once a fabric cycle, so the stimulus of the two
+# runs differs from there on. A run with a late access is therefore judged
+# by a second pass, in which the reference runs again with the harness of
+# tests/transfer_hold.sv. The harness holds each table access by one wait
+# state where 1.4 ends it one cycle before the x8 run did, and no difference
+# is allowed there.
+ifeq ($(CONFIG),ppm_demapper_x8)
+OUTPUTS_REFERENCE ?= 45d0d71
+COMPARE_FLAGS     ?= --fabric-transfers --late-window 0x1000:0x1fff
+COMPARE_MONITORS  := tests/host_bus_monitor.sv
+COMPARE_HARNESS   := tests/transfer_hold.sv
+endif
 COMPARE_REFERENCE ?= 08f172c
+OUTPUTS_REFERENCE ?= $(COMPARE_REFERENCE)
+COMPARE_FLAGS     ?=
+COMPARE_MONITORS  ?=
+COMPARE_HARNESS   ?=
 COMPARE_RTL       ?= $(DESIGN_FILES)
 COMPARE_PERIODS   ?= 12.5 10.0
 COMPARE_JOBS      ?= 12
@@ -191,10 +215,11 @@ COMPARE_THREADS   ?= 2
 COMPARE_DIR        = $(CHECKS_DIR)/compare_outputs
 COMPARE_RUNS      := $(patsubst +test=%,%,$(RING_RUNS))
 COMPARE_CASES      = $(foreach period,$(COMPARE_PERIODS),$(addsuffix @$(period),$(COMPARE_RUNS)))
-COMPARE_BENCH     := $(BENCH_FILES) tests/output_monitor.sv
+COMPARE_BENCH     := $(BENCH_FILES) tests/output_monitor.sv $(COMPARE_MONITORS)
 COMPARE_TRACES     = $(foreach side,reference present,$(patsubst %,$(COMPARE_DIR)/$(side)/%.trace,$(COMPARE_CASES)))
 COMPARE_RELEASE    = $(COMPARE_DIR)/release
 COMPARE_RELEASE_RTL = $(call release_rtl,$(COMPARE_RELEASE))
+COMPARE_HELD       = $(COMPARE_DIR)/held
 
 # $(call release_rtl,FOLDER) lists the RTL of a release unpacked in FOLDER, in
 # the order of its design.json, when the rule runs.
@@ -207,27 +232,39 @@ release_rtl = $$($(PYTHON) -c 'import json, sys; \
 # The runs go side by side in a make of their own, in COMPARE_JOBS slots, or
 # in the calling make's slots when it was given -j, so that the check keeps
 # its pace when the calling make runs one job at a time.
-compare_outputs: $(COMPARE_RTL) $(COMPARE_BENCH) $(MEMORY_LIST)
+compare_outputs: $(COMPARE_RTL) $(COMPARE_BENCH) $(COMPARE_HARNESS) $(MEMORY_LIST)
 	@rm -rf $(COMPARE_DIR)
 	@mkdir -p $(COMPARE_RELEASE)
-	git archive -o $(COMPARE_DIR)/release.tar $(COMPARE_REFERENCE) design.json rtl
+	git archive -o $(COMPARE_DIR)/release.tar $(OUTPUTS_REFERENCE) design.json rtl
 	tar -x -f $(COMPARE_DIR)/release.tar -C $(COMPARE_RELEASE)
 	$(call sim_file_list,$(COMPARE_DIR)/reference.f,$(COMPARE_RELEASE_RTL) $(COMPARE_BENCH))
 	$(call sim_file_list,$(COMPARE_DIR)/present.f,$(COMPARE_RTL) $(COMPARE_BENCH))
 	@$(MAKE) --no-print-directory $(if $(filter -j%,$(MAKEFLAGS)),,-j $(COMPARE_JOBS)) compare_traces \
 	    THREADS=$(COMPARE_THREADS)
-	@$(PYTHON) scripts/compare_outputs.py --label "$(COMPARE_REFERENCE)" \
+ifneq ($(COMPARE_HARNESS),)
+	$(call sim_file_list,$(COMPARE_DIR)/held.f,$(COMPARE_RELEASE_RTL) $(COMPARE_BENCH) $(COMPARE_HARNESS))
+	@$(PYTHON) scripts/compare_outputs.py --label "$(OUTPUTS_REFERENCE)" $(COMPARE_FLAGS) \
+	    --held $(COMPARE_HELD) --plan --reference $(COMPARE_DIR)/reference --present $(COMPARE_DIR)/present \
+	    $(COMPARE_CASES)
+	@cases="$$(cd $(COMPARE_HELD) && ls | sed -n 's/\.list$$//p')"; \
+	  [ -z "$$cases" ] || $(MAKE) --no-print-directory $(if $(filter -j%,$(MAKEFLAGS)),,-j $(COMPARE_JOBS)) \
+	    THREADS=$(COMPARE_THREADS) $$(for case in $$cases; do echo $(COMPARE_HELD)/$$case.trace; done)
+endif
+	@$(PYTHON) scripts/compare_outputs.py --label "$(OUTPUTS_REFERENCE)" $(COMPARE_FLAGS) \
+	    $(if $(COMPARE_HARNESS),--held $(COMPARE_HELD)) \
 	    --reference $(COMPARE_DIR)/reference --present $(COMPARE_DIR)/present $(COMPARE_CASES)
 
 compare_traces: $(COMPARE_TRACES)
 
-# $(call compare_run,SIDE,CASE) leaves the trace, log and exit status of one
-# run at one period (CASE is RUN@PERIOD), and the comparison judges all three.
+# $(call compare_run,SIDE,CASE) leaves the traces, log and exit status of one
+# run at one period (CASE is RUN@PERIOD), and the comparison judges them all.
 define compare_run
 	@mkdir -p $(COMPARE_DIR)/$(1)
-	@rm -f $(COMPARE_DIR)/$(1)/$(2).trace $(COMPARE_DIR)/$(1)/$(2).log $(COMPARE_DIR)/$(1)/$(2).status
+	@rm -f $(addprefix $(COMPARE_DIR)/$(1)/$(2).,trace host log status)
 	@$(call simulate,$(COMPARE_DIR)/$(1).f,$(BENCH_TOP),+test=$(firstword $(subst @, ,$(2))) \
-	  +period_ns=$(lastword $(subst @, ,$(2))) +output_trace=$(COMPARE_DIR)/$(1)/$(2).trace) \
+	  +period_ns=$(lastword $(subst @, ,$(2))) +output_trace=$(COMPARE_DIR)/$(1)/$(2).trace \
+	  $(if $(COMPARE_MONITORS),+host_trace=$(COMPARE_DIR)/$(1)/$(2).host) \
+	  $(if $(filter held,$(1)),+held_transfers=$(COMPARE_HELD)/$(2).list)) \
 	  > $(COMPARE_DIR)/$(1)/$(2).log 2>&1; echo $$? > $(COMPARE_DIR)/$(1)/$(2).status
 endef
 
@@ -237,9 +274,17 @@ $(COMPARE_DIR)/reference/%.trace:
 $(COMPARE_DIR)/present/%.trace:
 	$(call compare_run,present,$*)
 
+$(COMPARE_HELD)/%.trace:
+	$(call compare_run,held,$*)
+
 # The margin output register loses its clock gate. The bench samples
 # dec_margin only with dec_valid and must still pass, so only the comparison
-# can refuse the fault.
+# can refuse the fault. On the x8 derivative the host table grant is also
+# held back by four core cycles, which the bench passes and the comparison
+# must refuse as a table access two fabric cycles late. Last, the margin
+# register loses its clock gate only from the first table access that a
+# fetch holds back, and the resets run at 12.5 ns, which has a late access,
+# must be refused by its second pass on a dec_margin difference.
 compare_outputs_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	rm -rf $(FAULTS_DIR)/ungated_margin
 	mkdir -p $(FAULTS_DIR)/ungated_margin
@@ -249,6 +294,28 @@ compare_outputs_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	  COMPARE_RTL="$(addprefix $(FAULTS_DIR)/ungated_margin/,$(DESIGN_FILES))",ns  dec_margin  *reference)
 	@! grep -m 1 -e 'exit [1-9]' -e 'did not end with BENCH PASS' $(FAULTS_DIR)/ungated_margin_run.log \
 	  || { echo "compare_outputs_test: the bench itself failed on the fault"; exit 1; }
+ifeq ($(CONFIG),ppm_demapper_x8)
+	rm -rf $(FAULTS_DIR)/late_table_grant
+	mkdir -p $(FAULTS_DIR)/late_table_grant
+	cp -r rtl $(FAULTS_DIR)/late_table_grant/
+	patch -s -p1 -d $(FAULTS_DIR)/late_table_grant < tests/faults/late_table_grant.patch
+	$(call must_fail,compare_outputs,late_table_grant_run,\
+	  COMPARE_RTL="$(addprefix $(FAULTS_DIR)/late_table_grant/,$(DESIGN_FILES))",\
+	  0x1[0-9a-f]* .reference .*ends [2-9] fabric cycles late)
+	@! grep -m 1 -e 'exit [1-9]' -e 'did not end with BENCH PASS' $(FAULTS_DIR)/late_table_grant_run.log \
+	  || { echo "compare_outputs_test: the bench itself failed on the fault"; exit 1; }
+	rm -rf $(FAULTS_DIR)/late_grant_margin
+	mkdir -p $(FAULTS_DIR)/late_grant_margin
+	cp -r rtl $(FAULTS_DIR)/late_grant_margin/
+	patch -s -p1 -d $(FAULTS_DIR)/late_grant_margin < tests/faults/late_grant_margin.patch
+	$(call must_fail,compare_outputs,late_grant_margin_run,\
+	  COMPARE_RTL="$(addprefix $(FAULTS_DIR)/late_grant_margin/,$(DESIGN_FILES))" \
+	  COMPARE_RUNS=resets COMPARE_PERIODS=12.5,resets@12.5: pass 2: [0-9]* core differences)
+	@grep -q -m 1 'ns  dec_margin  *reference' $(FAULTS_DIR)/late_grant_margin_run.log \
+	  || { echo "compare_outputs_test: pass 2 refused the fault without a dec_margin difference"; exit 1; }
+	@! grep -m 1 -e 'exit [1-9]' -e 'did not end with BENCH PASS' $(FAULTS_DIR)/late_grant_margin_run.log \
+	  || { echo "compare_outputs_test: the bench itself failed on the fault"; exit 1; }
+endif
 
 # -----------------------------------------------------------------------------
 # Trellis against release 1.3
@@ -340,6 +407,74 @@ flux_compare_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	  FLUX_COMPARE_RTL="$(addprefix $(FAULTS_DIR)/flux_upper_bit/,$(FLUX_COMPARE_RTL))",FAIL.* cycles differ)
 
 # -----------------------------------------------------------------------------
+# Kernel fetch against release 1.4
+# -----------------------------------------------------------------------------
+
+# tests/fetch_compare_tb.sv loads the same random table into the kernel fetch
+# of release 1.4 and that of the x8 derivative, then drives both with the same
+# random fetches, starts, host accesses and resets. Rows are compared in
+# every cycle and host reads at their table_done, which the derivative may
+# give one cycle after the release, never earlier. Every output of the
+# derivative's fetch must be known from the end of the first reset. The
+# release's fetch, macro wrapper and clock gate are renamed, so that both
+# versions load in one simulation.
+ifeq ($(CONFIG),ppm_demapper_x8)
+PROJECT_CHECKS          += fetch_compare
+FETCH_COMPARE_REFERENCE ?= 45d0d71
+FETCH_COMPARE_RTL       ?= $(filter %/clock_gate.sv %/sram_1024x8.sv %/kernel_fetch.sv,$(DESIGN_FILES))
+FETCH_COMPARE_SEED      ?= 1
+FETCH_COMPARE_DIR        = $(CHECKS_DIR)/fetch_compare
+FETCH_COMPARE_RELEASE    = $(FETCH_COMPARE_DIR)/release/rtl
+FETCH_COMPARE_BENCH     := tests/fetch_compare_tb.sv
+
+.PHONY: fetch_compare fetch_compare_test
+
+fetch_compare: $(FETCH_COMPARE_RTL) $(FETCH_COMPARE_BENCH) $(MEMORY_LIST)
+	@rm -rf $(FETCH_COMPARE_DIR)
+	@mkdir -p $(FETCH_COMPARE_DIR)/release
+	git archive -o $(FETCH_COMPARE_DIR)/release.tar $(FETCH_COMPARE_REFERENCE) \
+	  rtl/clock_gate.sv rtl/sram_256x32.sv rtl/kernel_fetch.sv
+	tar -x -f $(FETCH_COMPARE_DIR)/release.tar -C $(FETCH_COMPARE_DIR)/release
+	sed -e 's/^module kernel_fetch /module kernel_fetch_release /' \
+	  -e 's/^\( *\)sram_256x32 /\1sram_256x32_release /' -e 's/^\( *\)clock_gate /\1clock_gate_release /' \
+	  $(FETCH_COMPARE_RELEASE)/kernel_fetch.sv > $(FETCH_COMPARE_DIR)/kernel_fetch_release.sv
+	sed -e 's/^module sram_256x32 /module sram_256x32_release /' -e 's/^\( *\)clock_gate /\1clock_gate_release /' \
+	  $(FETCH_COMPARE_RELEASE)/sram_256x32.sv > $(FETCH_COMPARE_DIR)/sram_256x32_release.sv
+	sed -e 's/^module clock_gate /module clock_gate_release /' \
+	  $(FETCH_COMPARE_RELEASE)/clock_gate.sv > $(FETCH_COMPARE_DIR)/clock_gate_release.sv
+	@grep -q '^module kernel_fetch_release ' $(FETCH_COMPARE_DIR)/kernel_fetch_release.sv \
+	  && grep -q '^module sram_256x32_release ' $(FETCH_COMPARE_DIR)/sram_256x32_release.sv \
+	  && grep -q '^module clock_gate_release ' $(FETCH_COMPARE_DIR)/clock_gate_release.sv \
+	  && ! grep -q -e '^ *clock_gate ' -e '^ *sram_256x32 ' \
+	    $(FETCH_COMPARE_DIR)/kernel_fetch_release.sv $(FETCH_COMPARE_DIR)/sram_256x32_release.sv \
+	  || { echo "fetch_compare: the release modules could not be renamed"; exit 1; }
+	$(call sim_file_list,$(FETCH_COMPARE_DIR)/fetch_compare.f,\
+	  $(FETCH_COMPARE_DIR)/clock_gate_release.sv $(FETCH_COMPARE_DIR)/sram_256x32_release.sv \
+	  $(FETCH_COMPARE_DIR)/kernel_fetch_release.sv $(FETCH_COMPARE_RTL) $(FETCH_COMPARE_BENCH))
+	$(call bench_check,fetch_compare,$(FETCH_COMPARE_DIR)/fetch_compare.f,fetch_compare_tb,\
+	  +seed=$(FETCH_COMPARE_SEED),$(FETCH_COMPARE_DIR)/fetch_compare.log)
+
+# First, the lane 1 register that holds word 0 and the host read data is
+# never reset, which the sign-off's mutant run leaves alive because every
+# read reloads it first. Second, word 1 of a fetch is read from lane
+# address 2r, a copy of word 0.
+FETCH_FAULTS := unreset_held_word word_one_address
+
+fetch_compare_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(addprefix $(FAULTS_DIR)/,$(FETCH_FAULTS))
+	for fault in $(FETCH_FAULTS); do \
+	  mkdir -p $(FAULTS_DIR)/$$fault && cp -r rtl $(FAULTS_DIR)/$$fault/ \
+	    && patch -s -p1 -d $(FAULTS_DIR)/$$fault < tests/faults/$$fault.patch || exit 1; \
+	done
+	$(call must_fail,fetch_compare,unreset_held_word_run,\
+	  FETCH_COMPARE_RTL="$(addprefix $(FAULTS_DIR)/unreset_held_word/,$(FETCH_COMPARE_RTL))",\
+	  FAIL at cycle [0-9]* .*x8 table_read_data is unknown)
+	$(call must_fail,fetch_compare,word_one_address_run,\
+	  FETCH_COMPARE_RTL="$(addprefix $(FAULTS_DIR)/word_one_address/,$(FETCH_COMPARE_RTL))",\
+	  FAIL at cycle [0-9]* .*row differs)
+endif
+
+# -----------------------------------------------------------------------------
 # Credit in the first cycle after reset
 # -----------------------------------------------------------------------------
 
@@ -417,6 +552,11 @@ sram_margin: $(CHECKS_SDC)
 	@$(SRAM_MARGIN) --sdc $(CHECKS_SDC) --report $(CHECKS_DIR)/sram_margin.txt > $(CHECKS_DIR)/sram_margin.log 2>&1; \
 	  status=$$?; grep -E '^sram_margin: (FAIL|PASS|slow ratio|constraints)' $(CHECKS_DIR)/sram_margin.log \
 	  || tail -5 $(CHECKS_DIR)/sram_margin.log; exit $$status
+ifneq ($(LANE_NAME),)
+	@$(LANE_MARGIN) --sdc $(CHECKS_SDC) --report $(CHECKS_DIR)/sram_margin_lanes.txt > $(CHECKS_DIR)/sram_margin_lanes.log 2>&1; \
+	  status=$$?; grep -E '^sram_margin: (FAIL|PASS|slow ratio|constraints)' $(CHECKS_DIR)/sram_margin_lanes.log \
+	  | sed 's/^sram_margin: /sram_margin, $(LANE_NAME): /' || tail -5 $(CHECKS_DIR)/sram_margin_lanes.log; exit $$status
+endif
 
 # The functional constraints keep the old 10% SRAM derate.
 sram_margin_test: $(SDC)
@@ -425,6 +565,12 @@ sram_margin_test: $(SDC)
 	@grep -q -- '-late  1.10 -cell_delay \[get_lib_cells \*/sky130_sram' $(FAULTS_DIR)/typical_derate.sdc \
 	  || { echo "sram_margin_test: the derate to weaken is missing"; exit 1; }
 	$(call must_fail,sram_margin,typical_derate,CHECKS_SDC=$(FAULTS_DIR)/typical_derate.sdc,under the slow ratio)
+ifneq ($(LANE_NAME),)
+	sed -e '/$(LANE_NAME)/s/-late  *[0-9.]*/-late  1.10/' $(SDC) > $(FAULTS_DIR)/typical_lane_derate.sdc
+	@grep -q -- '-late  1.10 -cell_delay \[get_lib_cells \*/$(LANE_NAME)' $(FAULTS_DIR)/typical_lane_derate.sdc \
+	  || { echo "sram_margin_test: the lanes' derate to weaken is missing"; exit 1; }
+	$(call must_fail,sram_margin,typical_lane_derate,CHECKS_SDC=$(FAULTS_DIR)/typical_lane_derate.sdc,under the slow ratio)
+endif
 
 # Worst path of each SRAM class on the final layout, at the slow corner
 sram_paths: $(FLOW_RESULTS)/final.odb $(CHECKS_LIBRARY)
@@ -624,9 +770,9 @@ endif
 
 .PHONY: signoff signoff-config decap decap_test
 
-# Both configurations are signed off from the one synthesized netlist, each
-# in its own build folder, and the target fails if either does, once both
-# have run.
+# Every configuration is signed off in its own build folder, the released
+# blocks from their one synthesized netlist and the x8 derivative from its
+# own, and the target fails if any does, once all have run.
 signoff:
 	$(MAKE) --no-print-directory synth count count_test
 	@status=0; for config in $(CONFIGS); do \
@@ -654,9 +800,9 @@ signoff-config:
 # The release is built from a clean checkout into an empty build folder. The
 # sign-off records the figures of each configuration in one run, since a
 # release run may not, and the release run of each then compares with them
-# and must pass with nothing open. The shared netlist and the east-west
-# routed DEF are then compared with release 1.4's, built from its commit in
-# the same conditions.
+# and must pass with nothing open. The shared netlist and the east-west and
+# north-south routed DEFs are then compared with release 1.5's, built from
+# its commit in the same conditions.
 RELEASE_OUT := $(BUILD_DIR)/signoff/release
 
 .PHONY: release release-config
@@ -676,34 +822,43 @@ release-config:
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
 
 # -----------------------------------------------------------------------------
-# Netlist and east-west layout against release 1.4
+# Netlist and released layouts against release 1.5
 # -----------------------------------------------------------------------------
 
-# Synthesis reads no floorplan, and the east-west block keeps its floorplan
-# script and settings, so the synthesized netlist that both configurations
-# share and the east-west routed DEF must both be release 1.4's byte for
-# byte. The release's commit is unpacked into build/release_sums and built
-# there from its own files, with the same tools and thread count, and the
-# SHA-256 sums of both files must be equal.
-SUMS_REFERENCE ?= 45d0d71
+# Synthesis reads no floorplan, and the released blocks keep their sources,
+# floorplan scripts and settings, so the synthesized netlist that they share
+# and the east-west and north-south routed DEFs must all be release 1.5's
+# byte for byte. The release's commit is unpacked into build/release_sums
+# and built there from its own files, with the same tools and thread count,
+# both layouts side by side, and the SHA-256 sums of the three files must be
+# equal.
+SUMS_REFERENCE ?= f00ce71
 SUMS_DIR       := build/release_sums
 SUMS_TREE      := $(SUMS_DIR)/tree
+SUMS_FILES     := build/synth/ppm_demapper.v build/flow/final.def build/ns/flow/final.def
 
 .PHONY: release_sums release_sums_test
 
 release_sums:
-	@test -r build/flow/final.def || { echo "release_sums: build/flow/final.def is missing, make layout first"; exit 1; }
+	@for file in $(SUMS_FILES); do \
+	  [ -r $$file ] || { echo "release_sums: $$file is missing, make synth and both layouts first"; exit 1; }; \
+	done
 	@rm -rf $(SUMS_DIR)
 	@mkdir -p $(SUMS_TREE)
 	git archive -o $(SUMS_DIR)/release.tar $(SUMS_REFERENCE)
 	tar -x -f $(SUMS_DIR)/release.tar -C $(SUMS_TREE)
-	@echo "release_sums: building $(SUMS_REFERENCE) in $(SUMS_TREE), log in $(SUMS_DIR)/build.log"
-	@$(MAKE) --no-print-directory -C $(SUMS_TREE) synth layout > $(SUMS_DIR)/build.log 2>&1 \
-	  || { tail -20 $(SUMS_DIR)/build.log; exit 1; }
-	@$(PYTHON) scripts/compare_sums.py --label "$(SUMS_REFERENCE)" \
-	    --reference $(SUMS_TREE)/build/synth/ppm_demapper.v --present build/synth/ppm_demapper.v
-	@$(PYTHON) scripts/compare_sums.py --label "$(SUMS_REFERENCE)" \
-	    --reference $(SUMS_TREE)/build/flow/final.def --present build/flow/final.def
+	@echo "release_sums: building $(SUMS_REFERENCE) in $(SUMS_TREE), logs in $(SUMS_DIR)"
+	@$(MAKE) --no-print-directory -C $(SUMS_TREE) synth > $(SUMS_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SUMS_DIR)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory -C $(SUMS_TREE) layout > $(SUMS_DIR)/layout.log 2>&1 & east_west=$$!; \
+	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_ns > $(SUMS_DIR)/layout_ns.log 2>&1; \
+	  north_south=$$?; wait $$east_west; east_west=$$?; \
+	  [ $$east_west -eq 0 ] || { tail -20 $(SUMS_DIR)/layout.log; exit 1; }; \
+	  [ $$north_south -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_ns.log; exit 1; }
+	@for file in $(SUMS_FILES); do \
+	  $(PYTHON) scripts/compare_sums.py --label "$(SUMS_REFERENCE)" \
+	      --reference $(SUMS_TREE)/$$file --present $$file || exit 1; \
+	done
 
 # A copy of the routed DEF with one placement moved by a database unit, and
 # a DEF that is not there, must each fail the comparison.
@@ -716,11 +871,15 @@ release_sums_test:
 	@if $(PYTHON) scripts/compare_sums.py --label moved_cell --reference build/flow/final.def \
 	    --present $(FAULTS_DIR)/moved_cell.def > $(FAULTS_DIR)/moved_cell.log 2>&1; then \
 	  echo "release_sums_test: a moved cell passed"; exit 1; fi
-	grep 'compare_sums: FAIL' $(FAULTS_DIR)/moved_cell.log
+	@grep -q 'compare_sums: FAIL' $(FAULTS_DIR)/moved_cell.log \
+	  && sed -n 's/^compare_sums: FAIL/release_sums_test, bad input (moved cell), must fail: compare_sums: FAIL/p' \
+	    $(FAULTS_DIR)/moved_cell.log
 	@if $(PYTHON) scripts/compare_sums.py --label missing --reference $(FAULTS_DIR)/missing.def \
 	    --present build/flow/final.def > $(FAULTS_DIR)/missing_def.log 2>&1; then \
 	  echo "release_sums_test: a missing DEF passed"; exit 1; fi
-	grep 'compare_sums: FAIL' $(FAULTS_DIR)/missing_def.log
+	@grep -q 'compare_sums: FAIL' $(FAULTS_DIR)/missing_def.log \
+	  && sed -n 's/^compare_sums: FAIL/release_sums_test, bad input (missing DEF), must fail: compare_sums: FAIL/p' \
+	    $(FAULTS_DIR)/missing_def.log
 	@echo "release_sums_test: refused the moved cell and the missing DEF, as it must"
 
 include flow/views.mk

@@ -50,6 +50,13 @@ step place_ns       make place_checks CONFIG=ppm_demapper_ns
 step equivalence_ns make equivalence-flow CONFIG=ppm_demapper_ns
 step early_ns       signoff_step build/ci/early_ns make early CONFIG=ppm_demapper_ns
 
+# the x8 derivative, from its own RTL and netlist, through placement
+step bench_x8       signoff_step build/ci/bench_x8 make bench CONFIG=ppm_demapper_x8
+step synth_x8       make synth count CONFIG=ppm_demapper_x8
+step place_x8       make place_checks CONFIG=ppm_demapper_x8
+step equivalence_x8 make equivalence-flow CONFIG=ppm_demapper_x8
+step early_x8       signoff_step build/ci/early_x8 make early CONFIG=ppm_demapper_x8
+
 # project checks on the placed netlist
 step checks      make project-checks
 
