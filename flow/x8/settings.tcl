@@ -139,3 +139,22 @@ set reset_levels {
 }
 set reset_logic_at_pin  1
 set reset_logic_buffer  sky130_fd_sc_hd__buf_8
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Level-1 groups of 20 sinks joined level-0 buffers in the south end of G2
+# with others in the channel, up to 926 um apart: the sign-off read up to
+# 0.574 ns at clock gate pins at ss, against 0.5 ns. Level 0 spans at most
+# 200 um and level 1 takes 16 sinks, as in the north-south derivative.
+set clock_levels {
+  12   200.0
+  16  1200.0
+  6   1200.0
+}
+
+# The routes of the cells that the routed balance changed moved one level-1
+# output 54 ps past the others, 131 ps between level-1 outputs at ss
+# against 77 ps before, so the balance tunes and routes twice.
+set clock_balance_rounds 2
