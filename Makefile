@@ -775,9 +775,18 @@ endif
 # own, and the target fails if any does, once all have run.
 signoff:
 	$(MAKE) --no-print-directory synth count count_test
+	$(MAKE) --no-print-directory -j $(words $(CONFIGS)) $(addprefix layout-config-,$(CONFIGS))
 	@status=0; for config in $(CONFIGS); do \
 	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
 	done; exit $$status
+
+# The layouts of the configurations are built side by side, each on the
+# layout tool's pinned threads, with its output in a log of its own.
+layout-config-%:
+	@mkdir -p build/logs
+	@echo "signoff: layout of $*, log in build/logs/layout-$*.log"
+	@$(MAKE) --no-print-directory synth count count_test layout gds views CONFIG=$* \
+	    > build/logs/layout-$*.log 2>&1 || { tail -20 build/logs/layout-$*.log; exit 1; }
 
 # Every check of one configuration runs, and the target fails if any of
 # them or the verdict does. The worst paths and the power breakdown are

@@ -100,11 +100,14 @@ set port_fences {
 # G1 and G2, and legalization split them to both sides, up to 480 um apart
 # in the north gaps: setup from the slot input into the signal averages
 # missed by 0.24 ns at global route, and a reset leaf net there reached
-# 0.559 ns of slew at ss. The flux estimator is guided into the west end of
-# the channel, below the mouth of G1 and beside the fetch, where the
-# east-west block placed it. Unit, box in um.
+# 0.559 ns of slew at ss. The flux estimator is guided into the channel
+# below the mouth of G1, beside the fetch, where the east-west block placed
+# it. The placer keeps other cells out of the box as well, so the box is
+# sized to the unit: its registers take about a quarter of 150 by 90 um,
+# where a first box of 300 by 110 um stood mostly empty on the density map.
+# Unit, box in um.
 set unit_guides {
-  u_flux_estimator  330.0 690.0 630.0 800.0
+  u_flux_estimator  480.0 710.0 630.0 800.0
 }
 
 # =============================================================================
@@ -158,3 +161,12 @@ set clock_levels {
 # output 54 ps past the others, 131 ps between level-1 outputs at ss
 # against 77 ps before, so the balance tunes and routes twice.
 set clock_balance_rounds 2
+
+# =============================================================================
+# Clock tree repair
+# =============================================================================
+
+# With repair aimed at zero the sign-off read +0.064 ns at ss, on the
+# trellis's turn into its penalty beats. Repair aims 0.1 ns past zero, as
+# in the north-south derivative.
+set setup_margin        0.10
