@@ -280,12 +280,22 @@ proc place_near {x y} {
   return $found
 }
 
+# A packing that starts in an occupied span, such as a fence, steps over it,
+# so its first cell can stand well right of the first site. With
+# spare_box_from_cells the group's box starts at that cell.
+proc box_first {placed first} {
+  if {[info exists ::spare_box_from_cells] && $::spare_box_from_cells} {
+    return [lindex $placed 0]
+  }
+  return $first
+}
+
 proc claim {found origin} {
   lassign $found cost key placed first end
   lassign [dict get $::row_info $key] row x0 y0 sites y1
   add_span $key $first $end
   dict set ::occupied $key [lsort -integer -index 0 [dict get $::occupied $key]]
-  set left  [expr {$x0 + $first * $::site_width}]
+  set left  [expr {$x0 + [box_first $placed $first] * $::site_width}]
   set right [expr {$x0 + $end * $::site_width}]
   lappend ::groups [list [expr {($left + $right) / 2.0}] [expr {($y0 + $y1) / 2.0}] $key $placed $origin \
     $left $y0 $right $y1]
@@ -374,7 +384,8 @@ foreach key $row_list {
 proc box_of {found} {
   lassign $found cost key placed first end
   lassign [dict get $::row_info $key] row x0 y0 sites y1
-  return [list 0 0 0 0 0 [expr {$x0 + $first * $::site_width}] $y0 [expr {$x0 + $end * $::site_width}] $y1]
+  return [list 0 0 0 0 0 [expr {$x0 + [box_first $placed $first] * $::site_width}] $y0 \
+    [expr {$x0 + $end * $::site_width}] $y1]
 }
 
 set offsets {}

@@ -24,7 +24,7 @@ foreach view $sram_lib { read_liberty $view }
 read_db $layout_file
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $corner_rules($corner)
@@ -48,18 +48,37 @@ proc macro_pins {pattern direction} {
   return $pins
 }
 
-set kernel_outputs   [macro_pins u_kernel_fetch.u_bank*.u_macro output]
 set survivor_outputs [macro_pins u_survivor_memory.u_states_*.u_macro output]
-set macro_inputs     [concat [macro_pins u_kernel_fetch.u_bank*.u_macro input] \
-                             [macro_pins u_survivor_memory.u_states_*.u_macro input]]
 
-set classes [list \
-  "kernel read to bank multiplexer register" [list -from $kernel_outputs -to [get_cells u_kernel_fetch.g_read*]] \
-  "survivor read to traceback state"         [list -from $survivor_outputs -to [get_cells u_traceback.*]] \
-  "host test read"                           [list -from $survivor_outputs -to [get_cells u_survivor_memory.test_read_data*]] \
-  "SRAM input setup"                         [list -to $macro_inputs] \
-  "bank multiplexer register to row register" [list -from [get_cells u_kernel_fetch.g_read*] -to [get_cells u_kernel_fetch.row*]] \
-]
+# The x8 derivative's lanes give word 1 straight to the row register, half
+# a cycle after the falling edge, and word 0 to the held word.
+if {[llength [get_cells -quiet u_kernel_fetch.u_lane*.u_macro]] > 0} {
+  set macro_inputs [concat [macro_pins u_kernel_fetch.u_lane*.u_macro input] \
+                           [macro_pins u_survivor_memory.u_states_*.u_macro input]]
+  set classes {}
+  foreach lane {0 1 2 3} {
+    lappend classes "lane $lane read to row register" \
+      [list -from [macro_pins u_kernel_fetch.u_lane$lane.u_macro output] -to [get_cells u_kernel_fetch.row*]]
+  }
+  lappend classes \
+    "lane read to held word register"  [list -from [macro_pins u_kernel_fetch.u_lane*.u_macro output] \
+                                          -to [get_cells u_kernel_fetch.g_read*]] \
+    "survivor read to traceback state" [list -from $survivor_outputs -to [get_cells u_traceback.*]] \
+    "host test read"                   [list -from $survivor_outputs -to [get_cells u_survivor_memory.test_read_data*]] \
+    "SRAM input setup"                 [list -to $macro_inputs] \
+    "held word register to row register" [list -from [get_cells u_kernel_fetch.g_read*] -to [get_cells u_kernel_fetch.row*]]
+} else {
+  set kernel_outputs [macro_pins u_kernel_fetch.u_bank*.u_macro output]
+  set macro_inputs   [concat [macro_pins u_kernel_fetch.u_bank*.u_macro input] \
+                             [macro_pins u_survivor_memory.u_states_*.u_macro input]]
+  set classes [list \
+    "kernel read to bank multiplexer register" [list -from $kernel_outputs -to [get_cells u_kernel_fetch.g_read*]] \
+    "survivor read to traceback state"         [list -from $survivor_outputs -to [get_cells u_traceback.*]] \
+    "host test read"                           [list -from $survivor_outputs -to [get_cells u_survivor_memory.test_read_data*]] \
+    "SRAM input setup"                         [list -to $macro_inputs] \
+    "bank multiplexer register to row register" [list -from [get_cells u_kernel_fetch.g_read*] -to [get_cells u_kernel_fetch.row*]] \
+  ]
+}
 
 set out [open $report w]
 puts $out "Worst setup path of each SRAM class, func mode, corner $corner, [file tail $layout_file]"

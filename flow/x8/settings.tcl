@@ -119,12 +119,20 @@ set unit_guides {
 # 1 to 2 %. The wider gaps G1 and G2 and the fences in the lanes' channel
 # hold many grid nodes over a few stray registers, each of which takes a
 # group that the cover pass would place better. Nodes over fewer than 60
-# registers are left to the cover pass, and the grid is 160 um: 32 grid and
-# 34 cover groups, 1.95 %. Rows are sampled by height, as in the
-# north-south derivative.
+# registers are left to the cover pass, and the grid is 150 um: with the
+# group boxes below, 64 groups, 1.89 %. Rows are sampled by height, as in
+# the north-south derivative.
 set spare_sample_by      height
-set spare_pitch          160.0
+set spare_pitch          150.0
 set spare_node_registers 60
+
+# A group packed from a site inside the slot input's fence steps over the
+# fence, but its box for the reach kept the fence's sites, about 20 um of
+# them: a register at the fence's west edge then stood 102.2 um from the
+# nearest group on the placed layout, against the reach of 100 um. The box
+# starts at the group's first cell here; the released blocks keep the old
+# box, so that their layouts stay as released.
+set spare_box_from_cells 1
 
 # =============================================================================
 # Reset tree
