@@ -47,10 +47,12 @@ SLOW_LIB      := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # $(call content_stamp,STAMP,FILES,TEXT) renews STAMP only when the hashes of
 # FILES or TEXT change, so that a rule behind it runs on new content alone.
+# The new hashes go to a file of the shell's own, since makes of several
+# configurations can check a shared stamp at once.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new.$$$$ \
+	  && if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 .PHONY: FORCE
