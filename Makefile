@@ -775,17 +775,19 @@ endif
 # own, and the target fails if any does, once all have run.
 signoff:
 	$(MAKE) --no-print-directory synth count count_test
+	$(MAKE) --no-print-directory synth count count_test CONFIG=ppm_demapper_x8
 	$(MAKE) --no-print-directory -j $(words $(CONFIGS)) $(addprefix layout-config-,$(CONFIGS))
 	@status=0; for config in $(CONFIGS); do \
 	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
 	done; exit $$status
 
 # The layouts of the configurations are built side by side, each on the
-# layout tool's pinned threads, with its output in a log of its own.
+# layout tool's pinned threads, with its output in a log of its own. Both
+# netlists are synthesized first, so that no two makes build one file.
 layout-config-%:
 	@mkdir -p build/logs
 	@echo "signoff: layout of $*, log in build/logs/layout-$*.log"
-	@$(MAKE) --no-print-directory synth count count_test layout gds views CONFIG=$* \
+	@$(MAKE) --no-print-directory layout gds views CONFIG=$* \
 	    > build/logs/layout-$*.log 2>&1 || { tail -20 build/logs/layout-$*.log; exit 1; }
 
 # Every check of one configuration runs, and the target fails if any of
@@ -839,8 +841,10 @@ release-config:
 # and the east-west and north-south routed DEFs must all be release 1.5's
 # byte for byte. The release's commit is unpacked into build/release_sums
 # and built there from its own files, with the same tools and thread count,
-# both layouts side by side, and the SHA-256 sums of the three files must be
-# equal.
+# both layouts side by side once the netlist stands, and the SHA-256 sums of
+# the three files must be equal. The north-south layout takes the netlist
+# and the memory list as they stand, so that one make alone checks their
+# stamps there.
 SUMS_REFERENCE ?= f00ce71
 SUMS_DIR       := build/release_sums
 SUMS_TREE      := $(SUMS_DIR)/tree
@@ -860,7 +864,8 @@ release_sums:
 	@$(MAKE) --no-print-directory -C $(SUMS_TREE) synth > $(SUMS_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SUMS_DIR)/synth.log; exit 1; }
 	@$(MAKE) --no-print-directory -C $(SUMS_TREE) layout > $(SUMS_DIR)/layout.log 2>&1 & east_west=$$!; \
-	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_ns > $(SUMS_DIR)/layout_ns.log 2>&1; \
+	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_ns \
+	    -o build/synth/ppm_demapper.v -o build/memories/macros.list > $(SUMS_DIR)/layout_ns.log 2>&1; \
 	  north_south=$$?; wait $$east_west; east_west=$$?; \
 	  [ $$east_west -eq 0 ] || { tail -20 $(SUMS_DIR)/layout.log; exit 1; }; \
 	  [ $$north_south -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_ns.log; exit 1; }
