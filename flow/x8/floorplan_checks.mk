@@ -49,8 +49,9 @@ endef
 # a lane mirrored the wrong way and a survivor macro turned a quarter turn,
 # a south lane 3 um off the track rule, a fence cut below its area and
 # another moved off its end of the channel, the cells of both port units in
-# one fence, the spare group nearest the die centre moved into the
-# south-west corner, a frozen outline one site wider than the core, a die
+# one fence, the spare groups within 250 um of the die centre moved into
+# the south-west corner (one group alone left every register in reach of
+# another), a frozen outline one site wider than the core, a die
 # 20 um wider, the south mouth blockages moved into the channel and a lane
 # with a short halo must each fail, and so must a missing DEF.
 check_floorplan_test: $(PLACED_STAGE)
@@ -119,10 +120,11 @@ check_floorplan_test: $(PLACED_STAGE)
 	$(call floorplan_reports,density,FAIL u_slot_input fills .* of its fence$(comma) over the)
 
 	awk '/^DIEAREA / { cx = ($$3 + $$7) / 2; cy = ($$4 + $$8) / 2 } \
-	     NR == FNR && $$2 ~ /^spare_[0-9]+_flop$$/ && $$5 == "FIXED" { \
-	       d = ($$7 - cx) ^ 2 + ($$8 - cy) ^ 2; if (group == "" || d < best) { best = d; group = $$2; sub(/flop$$/, "", group) } } \
+	     NR == FNR && $$2 ~ /^spare_[0-9]+_flop$$/ && $$5 == "FIXED" && ($$7 - cx) ^ 2 + ($$8 - cy) ^ 2 < 250000 ^ 2 { \
+	       group = $$2; sub(/flop$$/, "", group); central[group] = 1 } \
 	     NR == FNR { next } \
-	     $$1 == "-" && $$5 == "FIXED" && index($$2, group) == 1 { $$7 = 20000; $$8 = 20000; moved++ } { print } \
+	     $$1 == "-" && $$5 == "FIXED" { name = $$2; sub(/[a-z]+[0-9]*$$/, "", name); \
+	       if (name in central) { $$7 = 20000; $$8 = 20000; moved++ } } { print } \
 	     END { if (moved == 0) exit 1 }' \
 	    $(FLOORPLAN_DEF) $(FLOORPLAN_DEF) > $(FLOW_RESULTS)/bad_spares.def \
 	  || { echo "check_floorplan_test: no spare group to move"; exit 1; }

@@ -170,6 +170,13 @@ set clock_levels {
 # against 77 ps before, so the balance tunes and routes twice.
 set clock_balance_rounds 2
 
+# The decoder group's two ungated registers (dec_valid and the credit
+# register) hang on leaf buffers of one register each, and stood 100.2 ps
+# ahead of the group's mean at ss, against the tolerance of 100 ps, where
+# the gated leaves of the decision link's fence run later. Their leaf
+# buffers are delay buffers, about 0.11 ns slower at ss.
+set clock_matched_leaf_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
+
 # =============================================================================
 # Clock tree repair
 # =============================================================================
