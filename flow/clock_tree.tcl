@@ -16,13 +16,6 @@ set db    [ord::get_db]
 set buffer_master       [$db findMaster $clock_buffer]
 set gate_master         [$db findMaster $clock_gate_master]
 set leaf_buffer_master  [$db findMaster $clock_leaf_buffer]
-
-# A matched group's ungated registers hang on leaf buffers of their own,
-# which may take another master (clock_matched_leaf_buffer).
-set matched_leaf_master $leaf_buffer_master
-if {[info exists clock_matched_leaf_buffer]} {
-  set matched_leaf_master [$db findMaster $clock_matched_leaf_buffer]
-}
 lassign $clock_local_group local_count local_span
 
 # =============================================================================
@@ -164,7 +157,7 @@ foreach {group patterns} $clock_matched_groups {
     set ungated_leaves [split_sinks $ungated $leaf_count $leaf_span]
   }
   foreach sinks $ungated_leaves {
-    set leaf [odb::dbInst_create $block $matched_leaf_master ${group}_leaf_buffer_$index]
+    set leaf [odb::dbInst_create $block $leaf_buffer_master ${group}_leaf_buffer_$index]
     set net  [clock_net ${group}_leaf_buffer_${index}_net]
     [$leaf findITerm X] connect $net
     move_sinks $sinks $net

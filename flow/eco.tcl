@@ -64,6 +64,24 @@ proc repair_round {round} {
   }
   repair_timing -hold -hold_margin $::hold_margin
 
+  # In the first round the cells that eco_masters names take their master.
+  if {$round == 1 && [info exists ::eco_masters]} {
+    foreach {pattern master_name} $::eco_masters {
+      set master [[ord::get_db] findMaster $master_name]
+      set swapped 0
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          $inst swapMaster $master
+          incr swapped
+        }
+      }
+      if {$swapped == 0} {
+        error "eco_masters: no cell matches $pattern"
+      }
+      puts "ECO round $round: $swapped cells matching $pattern take $master_name"
+    }
+  }
+
   # Only new and resized cells may move while they are legalized.
   set changed {}
   set locked  {}

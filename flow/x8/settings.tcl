@@ -170,12 +170,21 @@ set clock_levels {
 # against 77 ps before, so the balance tunes and routes twice.
 set clock_balance_rounds 2
 
+# =============================================================================
+# Routed repair
+# =============================================================================
+
 # The decoder group's two ungated registers (dec_valid and the credit
 # register) hang on leaf buffers of one register each, and stood 100.2 ps
 # ahead of the group's mean at ss, against the tolerance of 100 ps, where
-# the gated leaves of the decision link's fence run later. Their leaf
-# buffers are delay buffers, about 0.11 ns slower at ss.
-set clock_matched_leaf_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
+# the gated leaves of the decision link's fence run later. The routed
+# repair gives their leaf buffers a delay buffer's master, about 0.11 ns
+# slower at ss. Built into the tree instead, the slower leaves moved the
+# tree's mean and with it the routes, and the level-1 outputs then ended
+# 216 ps apart after the routed balance, against 105 ps.
+set eco_masters {
+  decoder_leaf_buffer_* sky130_fd_sc_hd__clkdlybuf4s15_1
+}
 
 # =============================================================================
 # Clock tree repair
