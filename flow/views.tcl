@@ -60,6 +60,7 @@ if {$part eq "parasitics"} {
 # takes the slow clock-to-output. The timer sees the extracted wires only
 # once the SPEF is read back.
 read_spef $spef
+set mode_source [expr {$mode eq "shift" ? $shift_sdc_file : $sdc_file}]
 set sdc_file $view_sdc
 read_constraints
 
@@ -77,7 +78,7 @@ set mark [join [list \
   "   [file tail $view_lib] : generated timing model, do not edit" \
   "   [string repeat - 74] */" \
   "/* Written by flow/views.tcl (make views) from the routed layout and" \
-  "   constraints/$mode.sdc at $corner. The delay arcs are nominal, so the" \
+  "   $mode_source at $corner. The delay arcs are nominal, so the" \
   "   chip derates them as its own cells, while the setup and hold arcs hold" \
   "   the block's derates. The timing groups with an sdf_cond hold the early" \
   "   times. */"] \n]
