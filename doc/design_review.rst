@@ -732,3 +732,92 @@ release run of release 1.5 (``runs/release-1.5.rst``).
        builds ``45d0d71`` in the same conditions and compares the SHA-256
        sums of the synthesized netlist and the east-west routed DEF, and
        ``release_sums_test``, which refuses a moved cell and a missing DEF
+
+10. Findings on the release 1.6 plan
+====================================
+
+The plan for release 1.6 (the kernel table in four 1024x8 byte lanes, as a
+third configuration beside the two released blocks) was read against the
+requirements, the locked limits, the kernel fetch, SRAM wrapper,
+correlator and host bridge of release 1.5, the block specification, the
+release records of 1.4 and 1.5, the east-west floorplan script and
+settings, the comparison script and the kit's LEF and typical views of
+both macro shapes. The reading confirmed that the lane address 2r + w is
+``haddr[11:2]``, that no host access can fall between the two reads of a
+fetch, that a start cannot fall inside a fetch, the outline arithmetic
+(2,400,455 um2 on a 458-row core), G1 and G2 of about 420 um together and
+about 1.0 mW more for the lanes' clock pulses. The findings below are fixed
+in the plan, and the test or run named last in each row covers the fix.
+``trial-16`` is the derivative's layout of commit 9f6e2a6 with the
+sign-off groups and project checks listed in ``runs/README.rst``, and
+``release-16`` the release run of release 1.6 (``runs/release-1.6.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The plan let the row load one cycle later if the half-cycle read
+       from the lanes to the row register could not close. The bench
+       checks each decision's cycle against the model, so every decision
+       would fail, and so would the comparison with release 1.4. The
+       estimate of +2.45 ns was for a register beside the macros, and the
+       row register stands beside the correlator, which leaves about
+       +1.0 ns at ss.
+     - serious
+     - No later row. Word 1 is loaded straight from the lanes at the edge
+       at which release 1.4 loads its row, and at least +1.0 ns on the
+       worst lane at placement is a pass criterion of the arrangements
+       (15.3, 15.6).
+     - the half-cycle read by lane at placement in
+       ``runs/derivative-1.6.rst`` (worst lane +2.440 ns on the kept
+       arrangement, +1.178 ns on the other) and on the routed layout of
+       ``trial-16`` (+2.435 ns at ss, ``make sram_paths``), the locked
+       bench on the derivative's RTL and netlists, ``compare_outputs`` and
+       ``fetch_compare``
+   * - Y2
+     - A host table access that reaches the fetch in its second cycle is
+       granted one core cycle later than in release 1.4, so its
+       acknowledge can miss a fabric edge and ``ahb_hreadyout`` and
+       ``ahb_hrdata`` move one fabric cycle. The comparison traced both at
+       every fabric edge with no allowance, and the resets run reads a
+       table word while symbols stream.
+     - serious
+     - The interface document states the two-cycle hold and its wait
+       state. The comparison takes core-domain outputs in every cycle and
+       fabric-domain outputs transfer by transfer, a table access allowed
+       to end at most one fabric cycle later, and reruns release 1.4 with
+       the same transfers held one cycle longer where a run has such a
+       transfer, since the bench's stimulus follows the fabric cycles
+       (15.4).
+     - ``compare_outputs`` on every bench run of the derivative at 12.5
+       and 10 ns, and its test, which must see a table access two fabric
+       cycles late refused
+   * - Y3
+     - The east-west block places a macro's top edge 0.8 to 1.5 um above a
+       multiple of 6.9 um. With the core margin of 10.88 um a lower lane
+       flush with the south edge has its top edge 1.94 um above a grid
+       line, which no row shift of the floorplan script brings into the
+       window.
+     - minor
+     - The lower lanes stand 6.11 um above the south core edge, with the
+       top edge 1.15 um above the line, which leaves a channel of
+       346.73 um (15.5).
+     - the floorplan check's macro rows and track rule, whose test refuses
+       a lower lane moved 3 um, and the density map at placement in
+       ``runs/derivative-1.6.rst``
+   * - Y4
+     - A fence 70 um deep in the lanes' channel holds 23,300 um2, and the
+       slot input would fill it to about 47% against the floorplan
+       check's 40%.
+     - minor
+     - The fences are sized by area, at least 29,200 um2: 90.0 by
+       326.7 um in the lanes' channel and 68.0 by 430.8 um in the
+       survivor column (15.5).
+     - the floorplan check's fence area and density limits, whose test
+       refuses a fence cut to 16,336 um2 and a fence filled to 74.9%

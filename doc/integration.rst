@@ -26,8 +26,10 @@ figures of release 1.4 were not yet recorded.
 
 Release 1.5 adds ``ppm_demapper_ns``, a north-south derivative of this
 block with the same netlist and cell name, whose notes are in section 12.
-Sections 1 to 11 describe the east-west block, which stays as released in
-1.4.
+Release 1.6 adds ``ppm_demapper_x8``, a derivative with its kernel table in
+four 1024x8 macros and the same cell name, whose notes are in section 13.
+A chip takes one of the three blocks. Sections 1 to 11 describe the
+east-west block, which stays as released in 1.4.
 
 =====================================  ==============================================
 View                                   File in ``build/views``
@@ -464,3 +466,131 @@ clocks and places are listed in its spare table, ``doc/ns/spares.rst``.
 
 What section 11 lists as not checked holds for the derivative as well. The
 views of the two blocks are not compared with each other.
+
+13. x8 derivative
+=================
+
+13.1 Block and views
+--------------------
+
+``ppm_demapper_x8`` is a flat hard block of 1,893.82 by 1,267.52 um, long
+east-west, with the function, ports, pin edges and order, timing and budgets
+of release 1.4 (block specification, section 15). Its kernel table is held
+in four ``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros used as byte lanes, and
+its survivor memory in two ``sky130_sram_1kbyte_1rw1r_32x256_8``, so it has
+six macros and six macro clock pins. Its RTL differs from release 1.4's in
+the kernel fetch alone, and its netlist, layout and views are its own. Its
+cell name is ``ppm_demapper``, as is that of the other two blocks, and a
+chip takes one of the three, with every view from that block's own folder.
+Figures in this section come from the ``trial-16`` run on the layout of
+commit ``9f6e2a6``, which the release run repeats.
+
+The derivative's views are built by ``make views CONFIG=ppm_demapper_x8``
+in ``build/x8/views``, with the file names of section 1. Its Liberty models
+are also kept in ``lib/x8/``, and its pin and spare tables in
+``doc/x8/pins.rst`` and ``doc/x8/spares.rst``, marked as generated, and the
+sign-off compares them with the rebuilt ones. ``check_lef`` holds its
+abstract to its DEF, ``check_pin_plan`` to its committed pin plan
+(``flow/x8/pin_plan.tsv``), and ``check_timing_model`` times every port on
+each model against the flat routed block.
+
+13.2 Pins
+---------
+
+The pins stand on the edges of the east-west block and in its order: the
+slot inputs on the west edge and the decision link on the east edge, on
+met3 at a pitch of 2.72 um, from south to north in bit order, centred on
+the channel of the macro column beside them; the AHB-Lite pins,
+``fabric_clk`` and ``fabric_rst_n`` on the north edge, and ``core_clk``,
+``core_rst_n`` and the test pins on the south edge, on met2 in the order
+and spacing of release 1.3's abstract, over the gap beside the survivor
+macros. The die is 20.24 um wider and 13.60 um taller than the east-west
+block's, so every place differs from it. The place of every pin is given
+in the derivative's pin table, ``doc/x8/pins.rst``, which is written from
+its routed DEF.
+
+13.3 Host port
+--------------
+
+The kernel table port is held for two core cycles by each fetch, so a host
+table access can take one wait state more than on the other blocks
+(interface document, section 5.3). Register and survivor accesses are not
+affected, and every response, every read datum and the order of the
+transfers are those of release 1.4.
+
+13.4 Clocks and resets
+----------------------
+
+Both trees are built inside the block, ``core_clk`` from the south pin and
+``fabric_clk`` from the north pin, and level 1 of the core tree is balanced
+as in release 1.4. The chip balances the binner and the decoder at one
+insertion figure, the mean over their port registers, as for the east-west
+block (section 3). The figures of the clock insertion check in functional
+mode are given below beside the east-west block's, with the latest sink of
+either mode and its margin to the cap of 3.5 ns.
+
+======  ======================  ==========================  ==============  ==================  ===========================
+Corner  Binner and decoder, ns  East-west block, ns         Groups apart,   ``fabric_clk``, ns  Latest core sink, ns
+                                                            ps                                  (margin to 3.5 ns)
+======  ======================  ==========================  ==============  ==================  ===========================
+ss      3.009                   3.003                       7.7             1.300               3.286, shift (0.214)
+tt      1.645                   1.642                       7.7             0.704               1.790, shift (1.710)
+ff      1.074                   1.082                       6.2             0.469               1.181, shift (2.319)
+======  ======================  ==========================  ==============  ==================  ===========================
+
+A chip that takes the derivative balances its binner and decoder to these
+figures, which the derivative's Liberty models carry in their port arcs.
+The resets behave as in section 4. Inside the block ``core_rst_n`` reaches
+its registers through a buffer tree built from the south pin, which the
+chip does not see.
+
+13.5 Scan
+---------
+
+The eight chains keep their clocks, seven on ``core_clk`` and one on
+``fabric_clk``, and their ports and order of section 5. Their lengths, as
+the ``scan_shift`` check measured them, are 5 x 762, 2 x 761, 1 x 135. Shift and capture
+are as in section 5.
+
+13.6 Power
+----------
+
+The derivative draws 49.24 mW on the sign-off's workload at tt and
+100 MHz, with 5 mW counted for each macro of either shape, against the goal
+of 50.0 mW. It takes its supplies on met5 only, as the east-west block's
+straps, which run the full 1,893.82 um width of the die. The chip must join
+every strap at both ends on met5 at the west and east die edges. The static
+IR-drop run feeds the grid at exactly these points, which are written from
+the routed layout into ``signoff/power_sources_x8.toml``, and the block uses
+0.14% of the 3% budget at the sign-off's workload. The free sites of the
+rows hold 1,048 pF of decap between the rails, against the target of
+953 pF.
+
+13.7 Density, fill and antennas
+-------------------------------
+
+The block contains no metal fill, and the chip adds it as for the east-west
+block (section 9). The kit's density rules pass on the derivative's GDS
+with the SRAM layouts and the decap cells. With the flow's density fill on
+a scratch copy of the routed derivative, setup at ss loses 0.005 ns with
+grounded fill (``fill_cost``). Antenna rules are repaired inside the block,
+and the derivative's abstract gives the gate and metal areas of every pin
+for its own layout, so the chip's antenna check must be run with the
+derivative's abstract.
+
+13.8 SRAM timing
+----------------
+
+The 1024x8 macro has a typical view only, as the 256x32 has. Its delays
+take the same derates of the kit's cell ratios (late 2.16, early 0.53), and
+its checks are scaled in the run-time view (block specification, section
+15.9). Every figure of a path through either macro is an estimate.
+
+13.9 Spare cells and not checked
+--------------------------------
+
+The spare groups follow the rules of section 10. The derivative holds
+64 groups with 576 cells, none in use, whose clocks and places are listed in
+its spare table, ``doc/x8/spares.rst``. What section 11 lists as not
+checked holds for the derivative as well. The views of the three blocks
+are not compared with each other.

@@ -195,6 +195,8 @@ Requests                                    Outcome
 ==========================================  ===================================================
 fetch and host table access, same cycle     the fetch takes the port; the host access waits
                                             for the next free cycle
+host table access in the cycle after a      x8 derivative only: the fetch keeps the port for
+fetch                                       word 1; the host access waits one core cycle
 fetch and host write to the same row        the fetch reads the old row
 survivor write, traceback read, memory      the write first, then the read; a memory test
 test                                        access happens only while flushed, when neither
@@ -209,7 +211,24 @@ same cycle                                  12, ``ERASURE_SENT`` included)
                                             blocks already committed are sent (section 6)
 ==========================================  ===================================================
 
-5.3 Resets during a bridge transfer
+5.3 Table port of the x8 derivative
+-----------------------------------
+
+In the x8 derivative (block specification, section 15) a fetch holds the
+kernel table port for two core cycles, the fetch cycle and the one after,
+to read word 0 and word 1 of the row from the byte lanes, where the other
+configurations hold it for one. A host table access that reaches the port
+in the second cycle is granted one core cycle later. Its acknowledge can
+then miss a fabric edge, so the transfer takes one fabric cycle more: one
+more wait state with ``ahb_hreadyout`` low before the same response and
+read data. Only table accesses (0x1000 to 0x1FFF) are affected, by at most
+one wait state each, and only while the demapper fetches, one fetch in
+every symbol of five core cycles. An access that meets the second cycle
+takes the extra wait state in about half of the phases of the two clocks
+at a 10 ns core period. Register and survivor accesses take the same waits
+as in the other configurations.
+
+5.4 Resets during a bridge transfer
 -----------------------------------
 
 A host access is carried by a four-phase request and acknowledge. The

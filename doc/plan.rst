@@ -1839,3 +1839,305 @@ Scan chains                            6 x 776,        6 x 776,                -
 Spare cells                            558             567                     1% to 2%
 Decap                                  1,048 pF        1,048 pF                953 pF
 =====================================  ==============  ======================  ===============
+
+15. Release 1.6: x8 kernel memories
+===================================
+
+15.1 Function
+-------------
+
+Release 1.6 adds ``ppm_demapper_x8``, a third configuration of the block
+whose kernel table is held in four ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+macros (1,024 words of 8 bits, 455.30 by 446.46 um) in place of the four
+256x32 macros of section 4, so that the block is not tied to one macro
+shape and the fetch has no bank multiplexer. The survivor memory keeps its
+two 256x32 macros, so the block still has six macros and six macro clock
+pins. Every target of release 1.4 holds, as listed in section 14.1, and the
+two released configurations stay as they are.
+
+The derivative's sources differ from release 1.4's only in the kernel fetch
+and its memory wrapper. Its design file (``design_x8.json``) takes
+``rtl/x8/kernel_fetch.sv`` and ``rtl/x8/sram_1024x8.sv`` in place of
+``rtl/kernel_fetch.sv``, and its constraints (``constraints/x8/``) derate
+the 1024x8 view as the 256x32 view (section 15.9). The derivative therefore
+has a synthesized netlist of its own (31,880 cells, 5,467 registers,
+against 32,095 and 5,568), which the project's equivalence proves equal to
+its RTL.
+
+15.2 Memory organization
+------------------------
+
+Macro k of the four (``u_kernel_fetch.u_lane0`` to ``u_lane3``) holds byte
+k (bits 8k+7 to 8k) of both words of every row, at address 2r + w for row
+r and word w. The lane address is therefore the host's row and word fields
+(``haddr[11:2]``), and no bank is selected. Only port 0 is used, and port 1
+is tied off as in the 256x32 wrapper. Every lane is selected in the same
+cycles, and its chip select is forced inactive in scan shift. The two
+organizations are given in the following table.
+
+=========================  ===================================  ===================================
+Item                       Releases 1.4 and 1.5                 Release 1.6, x8 derivative
+=========================  ===================================  ===================================
+Kernel macros              4 x 256x32 in two banks              4 x 1024x8 byte lanes
+Word w of row r            bank r[8], macro w, address r[7:0]   byte k in lane k, address 2r + w
+Accesses of one fetch      1 (two macros of one bank)           2 (all four lanes, words 0 and 1)
+Port cycles of one fetch   a + 6                                a + 6 and a + 7
+Read registers             128, before the bank multiplexer     32, word 0 and host reads
+Row register loads from    bank multiplexer                     word 1 from the lanes, word 0 from
+                                                                its register
+=========================  ===================================  ===================================
+
+A host word access is one access of all four lanes at its address: a write
+writes all four bytes and a read returns the word. The address map of
+section 4 holds unchanged.
+
+15.3 Schedule
+-------------
+
+For a symbol whose fifth beat is in cycle a, the regime is valid in a + 5.
+The fetch presents word 0's address in a + 6, the port cycle of release
+1.4, and word 1's in a + 7. Word 0 arrives after the falling edge in a + 7
+and is held in a register beside the lanes. Word 1 arrives after the
+falling edge in a + 8, and the row register loads it straight from the
+lanes, beside word 0 from its register, at the end of a + 8, the edge at
+which release 1.4 loads its row. The row is valid in a + 9 as in release
+1.4, so every decision is 1.4's in the same cycle. A row one cycle later
+would fail every decision of the bench, which checks each decision's cycle
+against the model.
+
+The read of word 1 is therefore a half-cycle path, from the lanes' read
+data after the falling edge to the row register beside the correlator. At
+ss with the SRAM derate it was estimated to keep about +1.0 ns, and at
+least +1.0 ns on the worst lane at placement is a pass criterion of the
+arrangements (section 15.6). The arrangement kept gives +2.440 ns on the
+worst lane at placement and +2.435 ns on the routed layout at ss
+(``make sram_paths``).
+
+15.4 Host port
+--------------
+
+The fetch holds the table port for two cycles, a + 6 and a + 7, where
+release 1.4 held it for one. A host table access is granted in a free
+cycle, so one that meets the second cycle is granted one core cycle later
+than in release 1.4. Its acknowledge can then miss a fabric edge, and
+``ahb_hreadyout`` and ``ahb_hrdata`` end that transfer one fabric cycle
+later. The interface document gives the AHB waits. No host access can fall
+between the two reads of a fetch, and a start cannot fall inside a fetch.
+
+Every output of the derivative is compared with release 1.4's by
+``compare_outputs`` on every bench run at 12.5 and 10 ns. Core-domain
+outputs must be equal in every cycle, and fabric-domain outputs transfer by
+transfer, with the same responses and data in the same order, where a
+table access may end at most one fabric cycle later and every other
+transfer takes exactly 1.4's cycles. The bench draws its stimulus from one
+random stream once in every fabric cycle, wait states included, so a
+transfer one cycle later changes every later symbol and transfer of that
+run. Where a run has such a transfer, the comparison runs release 1.4 a
+second time with the same transfers held one fabric cycle longer at the
+bus, so that both designs see the same stimulus, and judges that run with
+no allowance. ``fetch_compare`` drives the fetch of release 1.4 and the x8
+fetch with the same random fetches, starts, resets and host accesses, and
+compares every row in its cycle and every host read's data.
+
+15.5 Outline and floorplan
+--------------------------
+
+The cells keep the room of the east-west block beside the macros,
+1,139,336 um2 at 45% by the rule of section 9.1, and the macros take
+1,194,518 um2 against 1,144,275 um2. At 3:2 that is a core of about 1,871
+by 1,247 um. With the east-west block's margins the core is frozen at
+4,073 sites by 458 rows, whose top edge lies 0.84 um above a multiple of
+6.9 um, as given in the following table.
+
+=================  ==========================  ==========================
+Item               East-west block             x8 derivative
+=================  ==========================  ==========================
+Aspect             3:2                         3:2
+Core               1,853.34 x 1,232.16 um      1,873.58 x 1,245.76 um
+Sites and rows     4,029 x 453                 4,073 x 458
+Die                1,873.58 x 1,253.92 um      1,893.82 x 1,267.52 um
+Die area           2,349,319 um2               2,400,455 um2
+=================  ==========================  ==========================
+
+The locked limits hold the die area between 2,376,252 and 2,424,257 um2.
+The macros keep the rows and columns of the east-west block, as given in
+the following table. The lanes take the west and middle columns and the
+survivor macros the east column beside the traceback. Every bottom face
+looks into the channel, and the control pins and the lanes' met3 clock pin
+(on the west face, 41 um from the bottom) face G1 and G2.
+
+=======================  ======  =============  ===========  ==============
+Instance                 Column  Row, y um      Orientation  Top edge, um
+=======================  ======  =============  ===========  ==============
+``u_lane0``              west    north, 810.18  MY           1,256.64
+``u_lane1``              middle  north, 810.18  R0           1,256.64
+``u_states_low``         east    north, 859.14  R0           1,256.64
+``u_lane2``              west    south, 16.99   R180         463.45
+``u_lane3``              middle  south, 16.99   MX           463.45
+``u_states_high``        east    south, 10.88   MX           408.38
+=======================  ======  =============  ===========  ==============
+
+The north macros are flush with the core's top edge. A lane flush with the
+south edge would have its top edge 1.94 um above a grid line, outside the
+window of 0.8 to 1.5 um in which the router reaches the macro pins well,
+so the lower lanes stand 6.11 um higher, with their top edge 1.15 um above
+the line. The channel between the rows is then 346.73 um in the lanes'
+columns (326.73 um inside the halos) against 437.26 um in the east-west
+block, and 450.76 um in the survivor column. G1 is 140.76 um and G2
+281.72 um wide.
+
+Soft placement blockages cover G1 and G2 for 200 um from the bottom faces
+of the macros beside them. The slot input and the decision link are fenced
+at the ends of the channel beside their pins, sized by area, at least the
+29,200 um2 of the east-west fences: the slot input 90.0 by 326.7 um
+(29,406 um2) in the lanes' channel and the decision link 68.0 by 430.8 um
+(29,292 um2) in the survivor column. A fence 70 um deep in the lanes'
+channel would hold 23,300 um2, and the slot input would fill it to about
+47% against the limit of 40%.
+
+Global placement put the flux estimator's registers over lane 1, and
+legalization split them to G1 and G2, up to 480 um apart. The flux
+estimator is therefore guided into the channel below the mouth of G1,
+beside the fetch (x 480 to 630 um, y 710 to 800 um), where the east-west
+block placed it. The placer keeps other cells out of a guide's box as
+well, so the box is sized to the unit, whose registers take about a
+quarter of it.
+
+The spare groups follow section 7.4 with a grid of 150 um. A grid node over
+fewer than 60 registers, at a gap mouth or beside a fence, is left to the
+cover pass, which places a group better there, and a group's box for the
+reach starts at its first cell, since a packing that starts inside the
+slot input's fence steps over it. The released blocks keep the rules of
+section 7.4 as they are, so that their layouts stay as released.
+
+15.6 Arrangement
+----------------
+
+Two arrangements were laid out through placement from the same netlist.
+``lanes_west`` is the arrangement of section 15.5. ``survivors_west`` puts
+the survivor macros in the west column and the lanes in the middle and east
+columns, nearer the correlator and trellis. Their figures at placement on
+the flow's timer, with placement parasitics and ideal clocks, are given in
+the following table, the first two columns without the guide of the flux
+estimator.
+
+=======================================  ============  ==============  ============  =============
+Figure                                   lanes_west    survivors_west  lanes_west,   East-west 1.4
+                                                                       guided
+=======================================  ============  ==============  ============  =============
+Half-cycle read, worst lane              +2.324 ns     +1.178 ns       +2.440 ns     --
+Row into the correlator sums             -0.090 ns     -0.062 ns       +0.119 ns     +0.121 ns
+Trellis loop, worst                      -0.185 ns     -0.134 ns       -0.039 ns     -0.034 ns
+Reset recovery, worst                    -0.080 ns     +0.077 ns       +0.335 ns     +0.169 ns
+Slot input to flux estimator             -0.024 ns     -0.081 ns       +0.359 ns     +0.120 ns
+Wire estimate                            2.02 m        2.14 m          2.10 m        1.90 m
+Routing overflow estimate                1,565         2,953           3,264         595
+Tiles over 80% placed                    0.23%         1.07%           1.56%         0.86%
+=======================================  ============  ==============  ============  =============
+
+``survivors_west`` keeps only +1.178 ns on lane 3, close to the criterion
+of +1.0 ns, because its lanes stand in two columns on both sides of G2, and
+it doubles the routing overflow of ``lanes_west``. ``lanes_west`` is
+therefore taken. Its one fault at placement, the flux estimator split
+across lane 1, is mended with the guide. The floorplan keeps
+``survivors_west`` for the comparison (``MACRO_ARRANGEMENT=survivors_west``),
+and the maps and the worst slack by path class are in
+``runs/derivative-1.6.rst``.
+
+15.7 Pins
+---------
+
+The pins keep the edges and order of the east-west block, as given in the
+following table. West and east pins run from south to north, buses from
+bit 0, four met3 tracks apart, centred on the channel of the column beside
+them. North and south pins keep the order and spacing that release 1.3's
+abstract gives them, at the same distance from the east column.
+
+======  ============================================  ======  ==========================
+Edge    Ports                                         Layer   Span um
+======  ============================================  ======  ==========================
+West    ``slot_counts[31:0]``, ``slot_valid``,        met3    y 591.79 to 681.55
+        ``slot_first``
+East    decision link                                 met3    y 620.35 to 647.55
+North   AHB-Lite, ``fabric_clk``, ``fabric_rst_n``    met2    x 1,138.20 to 1,225.60
+South   ``core_clk``, ``core_rst_n``, test pins       met2    x 1,138.20 to 1,186.04
+======  ============================================  ======  ==========================
+
+The places are committed in the derivative's pin plan
+(``flow/x8/pin_plan.tsv``), which its floorplan script writes with ``make
+pin_plan CONFIG=ppm_demapper_x8``. ``check_pin_plan`` holds the abstract to
+the plan, and the floorplan check holds the placed layout to its edges.
+
+15.8 Clocks, reset and grid
+---------------------------
+
+``core_clk`` enters on the south edge as in the east-west block, and the
+tree and the level-1 balance are built by the rules of section 7.3. The
+six macro clock pins are sinks of the tree, measured with the registers.
+Level-1 groups of 20 sinks joined level-0 buffers at the south end of G2
+with others in the channel, up to 926 um apart, and read 0.574 ns of slew
+at clock gate pins at ss. Level 0 therefore spans at most 200 um and level
+1 takes 16 sinks, as in the north-south derivative, and the balance tunes
+and routes twice, since the routes of the cells that one round changes
+moved one level-1 output 54 ps past the others. The decoder group's two
+ungated registers stood 100.2 ps ahead of the group's mean at ss on their
+``clkbuf_4`` leaves, where the gated leaves in the decision link's fence
+run later, so the routed repair gives those two leaf buffers the master of
+a delay buffer (``clkdlybuf4s15_1``). Built into the tree, the slower leaves
+moved its mean and its routes, and the level-1 outputs ended 216 ps apart.
+On the flow's clock-tree power at the
+tree, on the workload at tt and 100 MHz, the clock buffers draw 7.68 mW,
+0.36 mW of it in the level-1 delay cells and the split delay (release 1.4:
+7.11 mW), which the power goal holds. The insertion cap of 3.5 ns is met
+with the balance's delay, 3.286 ns at the latest sink in shift at ss.
+
+The reset tree of section 13.4 is built from the south pin of
+``core_rst_n``. With the east-west block's levels the sign-off read up to
+0.530 ns at level-1 inputs and 0.549 ns at the logic buffer at ss, so level
+1 takes 10 sinks and level 2 six, and the logic buffer stands at the pin
+with a repeater half way to its loads, as in the north-south derivative.
+
+The grid keeps the met4 and met5 straps of release 1.4, and the IR feed
+points are written from the routed grid into
+``signoff/power_sources_x8.toml``, with 5 mW counted for each macro of
+either shape.
+
+15.9 SRAM timing
+----------------
+
+The 1024x8 macro has a typical view only, with the same index points as the
+256x32 view, so its delays take the same ratios of the kit's cells at its
+pins' slews and loads (section 9.2): slow 2.153 and fast 0.532. The
+derivative's constraints derate every arc of both macros late by 2.16 and
+early by 0.53, and the run-time view of each scales its checks by the slow
+ratio. ``sram_margin`` measures the ratios for both views and fails the
+constraints if a derate of either lies inside them. Every figure of a path
+through an SRAM is an estimate.
+
+15.10 Configurations and build folders
+--------------------------------------
+
+The three configurations are given in the following table.
+
+=======================  ==============================  ==============================  ==============================
+Item                     East-west block                 North-south derivative          x8 derivative
+=======================  ==============================  ==============================  ==============================
+``CONFIG``               ``ppm_demapper`` (default)      ``ppm_demapper_ns``             ``ppm_demapper_x8``
+Design file              ``design.json``                 ``design.json``                 ``design_x8.json``
+Synthesized netlist      ``build/synth``                 ``build/synth``                 ``build/x8/synth``
+Build folder             ``build/``                      ``build/ns/``                   ``build/x8/``
+Settings                 ``flow/settings.tcl``           and ``flow/ns/settings.tcl``    and ``flow/x8/settings.tcl``
+Floorplan script         ``flow/floorplan.tcl``          ``flow/ns/floorplan.tcl``       ``flow/x8/floorplan.tcl``
+Constraints              ``constraints/``                ``constraints/``                ``constraints/x8/``
+Abstract check           ``check_lef_release``           ``check_pin_plan``              ``check_pin_plan``
+Committed models         ``lib/``                        ``lib/ns/``                     ``lib/x8/``
+Pin and spare tables     ``doc/``                        ``doc/ns/``                     ``doc/x8/``
+Sign-off configuration   ``signoff/ppm_demapper.toml``   ``signoff/ppm_demapper_ns...``  ``signoff/ppm_demapper_x8...``
+=======================  ==============================  ==============================  ==============================
+
+``make signoff`` and ``make release`` run all three. Every project check of
+release 1.4 runs on the derivative, and ``fetch_compare`` on the derivative
+alone. The shared netlist and the east-west and north-south routed DEFs must
+equal release 1.5's byte for byte, which ``release_sums`` shows by building
+``f00ce71`` beside them in the same conditions. The views keep the cell
+name ``ppm_demapper``, and a chip takes one of the three blocks.

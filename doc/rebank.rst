@@ -81,3 +81,36 @@ listed macros, so an instance of the withdrawn shape is an unknown module and
 stops synthesis. The fault ``tests/faults/withdrawn_macro.patch`` puts the
 512x32 back into the SRAM wrapper, and the sign-off's fault check shows that
 synthesis then fails with "not in the memory list".
+
+5. Byte lanes of the x8 derivative
+==================================
+
+The x8 derivative (block specification, section 15) holds the same table in
+four 1024x8 macros (``sky130_sram_1kbyte_1rw1r_8x1024_8``), the kit's other
+current shape, which the memory list gives beside the 256x32. Each macro is
+a byte lane of both words of every row, as given in the following table
+beside the banked table.
+
+==============================  ==================================  ==================
+Instance                        Contents                            Address
+==============================  ==================================  ==================
+``u_kernel_fetch.u_lane0``      bits 7:0 of words 0 and 1, all      2r + w
+                                512 rows
+``u_kernel_fetch.u_lane1``      bits 15:8                           2r + w
+``u_kernel_fetch.u_lane2``      bits 23:16                          2r + w
+``u_kernel_fetch.u_lane3``      bits 31:24                          2r + w
+==============================  ==================================  ==================
+
+The lane address is the host's row and word fields (``haddr[11:2]``), so the
+host address map holds without a bank select, and a host word access is one
+access of all four lanes. A fetch reads all four lanes twice, word 0 and
+then word 1, and has no bank multiplexer. Word 0 is registered beside the
+lanes (``u_kernel_fetch.g_read[*].value``, 32 bits where the banked table
+has 128), and the row register loads word 1 straight from the lanes, so the
+row is valid in the same cycle as with the banked table. The read of word 1
+is a half-cycle path, and its slack on each lane is reported at placement
+and in the release record of 1.6.
+
+The memory-list script is unchanged. The derivative's synthesis reads both
+listed shapes, and the withdrawn 512x32 still fails its synthesis, since the
+survivor macros keep the 256x32 wrapper.

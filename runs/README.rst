@@ -40,6 +40,9 @@ place-ns-kn  2ca25e7*        placement   -0.115        not read        -13.7    
 place-ns-ks  2ca25e7*        placement   +0.094        not read        0.000        not read      not run           --           440,320
 trial-15     94c109e         routed      +0.143        (met)           0.000        +0.125        none              0            492,400
 release-15   f00ce71         routed      +0.143        (met)           0.000        +0.125        none              0            492,400
+place-x8-lw  d0d78ca*        placement   -0.244        not read        -28.9        not read      not run           --           not read
+place-x8-sw  d0d78ca*        placement   -0.245        not read        -33.9        not read      not run           --           not read
+trial-16     9f6e2a6         routed      +0.277        (met)           0.000        +0.139        none              0            495,231
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -78,6 +81,18 @@ one. ``release-15`` is ``make release`` of commit ``f00ce71``, which ran
 both configurations. Its row gives the derivative, whose routed DEF is
 that of ``trial-15`` byte for byte, and the east-west block's routed DEF
 is that of ``release-14`` byte for byte (``runs/release-1.5.rst``).
+``place-x8-lw`` and ``place-x8-sw`` are the x8 derivative through
+placement in its two macro arrangements, ``lanes_west`` and
+``survivors_west`` (block specification, section 15.6), on the working
+tree that became commit d0d78ca, before its spare settings and before the
+flux estimator's guide (the spare stage then ran as in the east-west
+block). Their core figures are after repair, and before repair their
+worst setup slack was -1.054 and -5.648 ns. ``trial-16`` is ``make
+signoff-config CONFIG=ppm_demapper_x8`` on the derivative's layout of
+``9f6e2a6``: every project check and the whole sign-off run, which failed
+only ``record`` (the derivative's figures were not yet recorded). The
+project checks that read the RTL alone ran on the same RTL at ``6fa30e5``
+and again with the others on ``9f6e2a6``.
 
 2. Records
 ==========
@@ -137,6 +152,17 @@ is that of ``release-14`` byte for byte (``runs/release-1.5.rst``).
 - ``layout_ns.png``: the routed layout of the derivative in ``trial-15``,
   which the release run built byte for byte, written by ``make final_image
   CONFIG=ppm_demapper_ns``.
+- ``derivative-1.6.rst``: the x8 derivative of release 1.6, the
+  comparison of its two macro arrangements at placement with their density
+  maps, the half-cycle read by lane and the worst slack by path class,
+  each step's figures and every attempt that failed.
+- ``layout_x8.png``: the routed layout of the x8 derivative in
+  ``trial-16``, written by ``make final_image CONFIG=ppm_demapper_x8``.
+- ``x8_lanes_west_density.png``, ``x8_survivors_west_density.png``,
+  ``x8_lanes_west_congestion.png`` and ``x8_survivors_west_congestion.png``:
+  the density and the placer's routing estimate of the x8 derivative's two
+  arrangements at placement without the guide, written by
+  ``scripts/placement_maps.tcl`` and scaled down to 60 %.
 - ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,
   ``ns_kernel_north_congestion.png`` and ``ns_kernel_south_congestion.png``:
   the density and the placer's routing estimate of the two macro
