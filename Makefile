@@ -783,11 +783,13 @@ signoff:
 
 # The layouts of the configurations are built side by side, each on the
 # layout tool's pinned threads, with its output in a log of its own. Both
-# netlists are synthesized first, so that no two makes build one file.
+# netlists are synthesized first, so that no two makes build one file, and
+# each layout takes its stages one at a time, since the views read the
+# finished layout.
 layout-config-%:
 	@mkdir -p build/logs
 	@echo "signoff: layout of $*, log in build/logs/layout-$*.log"
-	@$(MAKE) --no-print-directory layout gds views CONFIG=$* \
+	@$(MAKE) --no-print-directory -j 1 layout gds views CONFIG=$* \
 	    > build/logs/layout-$*.log 2>&1 || { tail -20 build/logs/layout-$*.log; exit 1; }
 
 # Every check of one configuration runs, and the target fails if any of
