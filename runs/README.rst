@@ -43,6 +43,7 @@ release-15   f00ce71         routed      +0.143        (met)           0.000    
 place-x8-lw  d0d78ca*        placement   -0.244        not read        -28.9        not read      not run           --           not read
 place-x8-sw  d0d78ca*        placement   -0.245        not read        -33.9        not read      not run           --           not read
 trial-16     9f6e2a6         routed      +0.277        (met)           0.000        +0.139        none              0            495,231
+release-16   e119c44         routed      +0.277        (met)           0.000        +0.139        none              0            495,231
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -92,7 +93,11 @@ signoff-config CONFIG=ppm_demapper_x8`` on the derivative's layout of
 ``9f6e2a6``: every project check and the whole sign-off run, which failed
 only ``record`` (the derivative's figures were not yet recorded). The
 project checks that read the RTL alone ran on the same RTL at ``6fa30e5``
-and again with the others on ``9f6e2a6``.
+and again with the others on ``9f6e2a6``. ``release-16`` is ``make
+release`` of commit ``e119c44``, which ran the three configurations. Its
+row gives the x8 derivative, whose routed DEF is that of ``trial-16`` byte
+for byte, and the east-west and north-south routed DEFs and the shared
+netlist are those of release 1.5 byte for byte (``runs/release-1.6.rst``).
 
 2. Records
 ==========
@@ -156,8 +161,15 @@ and again with the others on ``9f6e2a6``.
   comparison of its two macro arrangements at placement with their density
   maps, the half-cycle read by lane and the worst slack by path class,
   each step's figures and every attempt that failed.
+- ``release-1.6.rst``: the release run of release 1.6 from a clean
+  checkout beside the locked limits, with the three configurations and the
+  comparison of the shared netlist and both released routed DEFs with
+  release 1.5's.
+- ``worst_paths-1.6.txt``: an excerpt of the reports of ``make
+  worst_paths`` for the x8 derivative in that run.
 - ``layout_x8.png``: the routed layout of the x8 derivative in
-  ``trial-16``, written by ``make final_image CONFIG=ppm_demapper_x8``.
+  ``trial-16``, which the release run built byte for byte, written by
+  ``make final_image CONFIG=ppm_demapper_x8``.
 - ``x8_lanes_west_density.png``, ``x8_survivors_west_density.png``,
   ``x8_lanes_west_congestion.png`` and ``x8_survivors_west_congestion.png``:
   the density and the placer's routing estimate of the x8 derivative's two

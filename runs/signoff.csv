@@ -44,3 +44,18 @@ ppm_demapper_ns,setup_slack_ns,0.143325
 ppm_demapper_ns,synth_cells,32095
 ppm_demapper_ns,timed_endpoints,29645
 ppm_demapper_ns,wire_length_um,2.36255e+06
+ppm_demapper_x8,bench_latency_cycles,323
+ppm_demapper_x8,bench_symbol_cycles,5
+ppm_demapper_x8,cell_area_um2,495231
+ppm_demapper_x8,core_area_um2,2.33403e+06
+ppm_demapper_x8,die_area_um2,2.40045e+06
+ppm_demapper_x8,excepted_endpoints,1408
+ppm_demapper_x8,exceptions,26
+ppm_demapper_x8,hold_slack_ns,0.138758
+ppm_demapper_x8,max_delays_ns,22.5
+ppm_demapper_x8,period_ns,10
+ppm_demapper_x8,power_mw,49.2416
+ppm_demapper_x8,setup_slack_ns,0.276565
+ppm_demapper_x8,synth_cells,31880
+ppm_demapper_x8,timed_endpoints,29012
+ppm_demapper_x8,wire_length_um,2.38226e+06
