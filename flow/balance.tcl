@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 # The routes of the changed cells move the outputs again, by up to 70 ps
 # on the north-south derivative, so clock_balance_rounds may ask for more
 # than one round of tuning and routing.
+# A configuration without the balance keeps the routed tree as it stands.
 set rounds [expr {[info exists clock_balance_rounds] ? $clock_balance_rounds : 1}]
+if {!$clock_balance_enabled} {
+  set rounds 0
+}
 for {set round 1} {$round <= $rounds} {incr round} {
   # The placement estimate of the clock tree stage left the level-1 outputs
   # 0.2 ns apart once routed, so each pair of delay cell and master is chosen

@@ -14,6 +14,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 set buffer_master       [$db findMaster $clock_buffer]
+set trunk_master        [$db findMaster $clock_trunk_buffer]
+set trunk_inverts       [string match *inv* $clock_trunk_buffer]
 set gate_master         [$db findMaster $clock_gate_master]
 set leaf_buffer_master  [$db findMaster $clock_leaf_buffer]
 lassign $clock_local_group local_count local_span
@@ -40,7 +42,7 @@ proc drive_groups {groups master prefix {sizer ""}} {
     }
     set inst [odb::dbInst_create $::block $master ${prefix}_$index]
     set net  [clock_net ${prefix}_${index}_net]
-    [$inst findITerm X] connect $net
+    [clock_output $inst] connect $net
     move_sinks $group $net
     lassign [centre_of $group] x y
     $inst setLocation $x $y
@@ -198,9 +200,9 @@ foreach {group patterns} $clock_matched_groups {
   }
 
   # head buffer at the centre of the leaves, its input left for the branch
-  set head     [odb::dbInst_create $block $buffer_master ${group}_head]
+  set head     [odb::dbInst_create $block $trunk_master ${group}_head]
   set head_net [clock_net ${group}_head_net]
-  [$head findITerm X] connect $head_net
+  [clock_output $head] connect $head_net
   set leaf_pins {}
   foreach leaf $leaves {
     set clock_pin [$leaf findITerm [expr {[is_clock_gate $leaf] ? "CLK" : "A"}]]
@@ -350,7 +352,7 @@ foreach port $clock_ports {
     if {[llength $groups] == 1} {
       break
     }
-    set level [drive_groups $groups $buffer_master ${port}_level$depth]
+    set level [drive_groups $groups $trunk_master ${port}_level$depth]
     puts [format "%-10s  level %d: %4d buffers" $port $depth [llength $level]]
     incr depth
   }
@@ -358,10 +360,16 @@ foreach port $clock_ports {
   # One buffer at the pin drives the roots, so the port sees a single load.
   # The roots straight on the port net broke the 0.5 ns slew limit at the
   # slow corner under the heavier port load of shift mode.
-  set pin_buffer [odb::dbInst_create $block $buffer_master ${port}_pin_buffer]
+  set pin_buffer [odb::dbInst_create $block $trunk_master ${port}_pin_buffer]
   set pin_net    [clock_net ${port}_pin_net]
   [$pin_buffer findITerm A] connect $port_net
-  [$pin_buffer findITerm X] connect $pin_net
+  [clock_output $pin_buffer] connect $pin_net
+
+  # Inverting trunk cells keep the clock's sense only in even numbers: the
+  # pin buffer, the root and each level above level 0.
+  if {$trunk_inverts && ($depth + 1) % 2 != 0} {
+    error "$port: [expr {$depth + 1}] inverting stages from the pin to level 0, not an even number"
+  }
 
   # Each root drives its own trunk to a buffer of the top level, and the
   # split buffer of the matched branches counts as one of them.
@@ -371,9 +379,9 @@ foreach port $clock_ports {
   set count   [expr {[llength $groups] + ([llength $heads] > 0)}]
   set index   0
   foreach group $groups {
-    set root  [odb::dbInst_create $block $buffer_master ${port}_root_$index]
+    set root  [odb::dbInst_create $block $trunk_master ${port}_root_$index]
     set trunk [clock_net ${port}_trunk_$index]
-    [$root findITerm X] connect $trunk
+    [clock_output $root] connect $trunk
     move_sinks $group $trunk
     [$root findITerm A] connect $pin_net
     lassign [place_root $root $pin_box $index $count] root_x root_y
@@ -381,7 +389,7 @@ foreach port $clock_ports {
 
     foreach sink $group {
       set buffer [[lindex $sink 0] getInst]
-      if {[$buffer getMaster] ne $buffer_master} {
+      if {[$buffer getMaster] ne $trunk_master} {
         continue
       }
       lassign [$buffer getLocation] x y
@@ -409,9 +417,16 @@ foreach port $clock_ports {
     }
     set repeaters [expr {max(0, int(ceil($length / ($clock_branch_span * $dbu))) - 1)}]
 
-    set split     [odb::dbInst_create $block $buffer_master ${port}_split]
+    # With inverting cells the pin buffer, root, split and head make four, so
+    # inverting repeaters of a branch come in pairs.
+    set repeater_master [$db findMaster $clock_branch_repeater]
+    if {$trunk_inverts && [string match *inv* $clock_branch_repeater] && $repeaters % 2 != 0} {
+      incr repeaters
+    }
+
+    set split     [odb::dbInst_create $block $trunk_master ${port}_split]
     set split_net [clock_net ${port}_split_net]
-    [$split findITerm X] connect $split_net
+    [clock_output $split] connect $split_net
     place_at $split $split_x $split_y
     foreach head $heads {
       lassign [$head getLocation] head_x head_y
@@ -428,18 +443,18 @@ foreach port $clock_ports {
           set x $head_x
           set y [expr {$split_y + ($head_y > $split_y ? 1 : -1) * ($distance - $across)}]
         }
-        set repeater [odb::dbInst_create $block $buffer_master ${name}_branch_$step]
+        set repeater [odb::dbInst_create $block $repeater_master ${name}_branch_$step]
         [$repeater findITerm A] connect $net
         set net [clock_net ${name}_branch_${step}_net]
-        [$repeater findITerm X] connect $net
+        [clock_output $repeater] connect $net
         place_at $repeater $x $y
       }
       [$head findITerm A] connect $net
     }
 
-    set root  [odb::dbInst_create $block $buffer_master ${port}_root_$index]
+    set root  [odb::dbInst_create $block $trunk_master ${port}_root_$index]
     set trunk [clock_net ${port}_trunk_$index]
-    [$root findITerm X] connect $trunk
+    [clock_output $root] connect $trunk
     [$root findITerm A] connect $pin_net
     [$split findITerm A] connect $trunk
     lassign [place_root $root $pin_box $index $count] root_x root_y
@@ -489,59 +504,65 @@ proc insert_delay {inst cell} {
 }
 
 report_level1 "as built" [level1_arrivals $clock_balance_port]
-set delays 0
 
-# Every level-1 buffer takes a delay cell, to a base delay beyond the
-# latest output, since there is no cell below the smallest delay. The pair
-# of cell and master is timed in place, because nominal delays missed by up
-# to 0.1 ns once the cells drove their real loads.
-set members {}
-dict for {head group} [level1_arrivals $clock_balance_port] {
-  lappend members {*}$group
-}
-set outputs [lmap member $members {lindex $member 1}]
-set built   [mean $outputs]
-set target  [expr {[tcl::mathfunc::max {*}$outputs] + $clock_balance_base}]
-foreach member $members {
-  insert_delay [lindex $member 0] [lindex $clock_balance_cells 0]
-  incr delays
-}
-estimate_parasitics -placement
+# A grade that leaves the balance out keeps the level-1 buffers as built.
+if {$clock_balance_enabled} {
+  set delays 0
 
-tune_level1 $members $target
-
-# The matched branches of the binner and the decoder move with the tree's
-# mean, so that their registers keep their place among the port registers.
-set outputs {}
-dict for {head group} [level1_arrivals $clock_balance_port] {
-  lappend outputs {*}[lmap member $group {lindex $member 1}]
-}
-set shift [expr {[mean $outputs] - $built}]
-set split [$block findInst ${clock_balance_port}_split]
-set head  [$block findInst binner_head]
-if {$split ne "NULL" && $head ne "NULL"} {
-  set before [output_arrival $head]
-  insert_delay $split [lindex $clock_balance_cells 0]
+  # Every level-1 buffer takes a delay cell, to a base delay beyond the
+  # latest output, since there is no cell below the smallest delay. The pair
+  # of cell and master is timed in place, because nominal delays missed by up
+  # to 0.1 ns once the cells drove their real loads.
+  set members {}
+  dict for {head group} [level1_arrivals $clock_balance_port] {
+    lappend members {*}$group
+  }
+  set outputs [lmap member $members {lindex $member 1}]
+  set built   [mean $outputs]
+  set target  [expr {[tcl::mathfunc::max {*}$outputs] + $clock_balance_base}]
+  foreach member $members {
+    insert_delay [lindex $member 0] [lindex $clock_balance_cells 0]
+    incr delays
+  }
   estimate_parasitics -placement
-  set split_delay [$block findInst [$split getName]_delay]
-  set best ""
-  foreach pair [balance_pairs] {
-    lassign $pair cell master
+
+  tune_level1 $members $target
+
+  # The matched branches of the binner and the decoder move with the tree's
+  # mean, so that their registers keep their place among the port registers.
+  set outputs {}
+  dict for {head group} [level1_arrivals $clock_balance_port] {
+    lappend outputs {*}[lmap member $group {lindex $member 1}]
+  }
+  set shift [expr {[mean $outputs] - $built}]
+  set split [$block findInst ${clock_balance_port}_split]
+  set head  [$block findInst binner_head]
+  if {$split ne "NULL" && $head ne "NULL"} {
+    set before [output_arrival $head]
+    insert_delay $split [lindex $clock_balance_cells 0]
+    estimate_parasitics -placement
+    set split_delay [$block findInst [$split getName]_delay]
+    set best ""
+    foreach pair [balance_pairs] {
+      lassign $pair cell master
+      $split_delay swapMaster [$db findMaster $cell]
+      $split swapMaster [$db findMaster $master]
+      set miss [expr {abs([output_arrival $head] - $before - $shift)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $cell $master]
+      }
+    }
+    lassign $best miss cell master
     $split_delay swapMaster [$db findMaster $cell]
     $split swapMaster [$db findMaster $master]
-    set miss [expr {abs([output_arrival $head] - $before - $shift)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $cell $master]
-    }
+    incr delays
+    puts [format "clock balance: tree mean moved %.3f ns, matched split takes %s and %s" $shift $cell $master]
   }
-  lassign $best miss cell master
-  $split_delay swapMaster [$db findMaster $cell]
-  $split swapMaster [$db findMaster $master]
-  incr delays
-  puts [format "clock balance: tree mean moved %.3f ns, matched split takes %s and %s" $shift $cell $master]
+  report_level1 "balanced" [level1_arrivals $clock_balance_port]
+  puts "clock balance: $delays delay cells"
+} else {
+  puts "clock balance: left out, level-1 buffers as built"
 }
-report_level1 "balanced" [level1_arrivals $clock_balance_port]
-puts "clock balance: $delays delay cells"
 
 # The delay cells and resized buffers are legalized in turn, and the
 # routed layout is tuned again in the balance stage.

@@ -119,6 +119,15 @@ proc repeater_output {inst} {
 # Sink groups of buffer trees
 # =============================================================================
 
+# output of a clock buffer or inverter
+proc clock_output {inst} {
+  set iterm [$inst findITerm X]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm Y]
+  }
+  return $iterm
+}
+
 # A sink is {iterm x y} in database units.
 proc sink_of {iterm} {
   lassign [$iterm getAvgXY] found x y

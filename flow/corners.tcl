@@ -1,12 +1,17 @@
 # -----------------------------------------------------------------------------
-# corners.tcl : slow and fast corners for timing repair
+# corners.tcl : corners for timing repair
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 
+# corners of the repair, in the order of the settings
+proc repair_corner_names {} {
+  return [dict keys $::repair_corners]
+}
+
 proc read_corner_libraries {} {
-  define_corners slow fast
-  foreach corner {slow fast} library [list $::slow_lib $::fast_lib] {
+  define_corners {*}[repair_corner_names]
+  dict for {corner library} $::repair_corners {
     read_liberty -corner $corner $library
     foreach view $::sram_lib { read_liberty -corner $corner $view }
   }
@@ -89,8 +94,20 @@ proc extract_corners {} {
   set def $::results_dir/extract.def
   write_def $def
 
+  # Corners that share extraction rules share one extraction, named by the
+  # first of them.
+  set extracted {}
+  set spefs {}
+  foreach corner [repair_corner_names] {
+    set rules $::rc_rules($corner)
+    if {![dict exists $extracted $rules]} {
+      dict set extracted $rules $corner
+    }
+    dict set spefs $corner $::results_dir/[dict get $extracted $rules].spef
+  }
+
   set runs {}
-  foreach corner {slow fast} {
+  foreach corner [dict values $extracted] {
     set script $::results_dir/extract_$corner.tcl
     set out [open $script w]
     foreach lef [concat [list $::tech_lef $::cell_lef] $::sram_lef] {
@@ -111,8 +128,8 @@ proc extract_corners {} {
       error "extraction of the $corner corner failed, log in $::results_dir/extract_$corner.log"
     }
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::results_dir/$corner.spef
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
   }
 
   # The port budgets count from the register nearest the mean clock arrival,
@@ -120,8 +137,8 @@ proc extract_corners {} {
   # The parasitics follow them once more, because a load set after them is
   # timed wrongly until they are read again.
   read_tree_constraints
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::results_dir/$corner.spef
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
   }
 }
 
@@ -131,6 +148,16 @@ proc report_corners {title} {
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -min -digits 3
+  # With more than one corner on a side, each corner's worst slack too
+  if {[llength [repair_corner_names]] > 2} {
+    foreach corner [repair_corner_names] {
+      puts "corner $corner, setup and hold"
+      report_checks -path_delay max -scene $corner -format slack_only -digits 3
+      report_checks -path_delay min -scene $corner -format slack_only -digits 3
+      report_clock_latency -scenes $corner -digits 3
+      report_check_types -max_slew -scenes $corner -max_count 3 -digits 3
+    }
+  }
 }
 
 # =============================================================================
@@ -148,9 +175,10 @@ proc net_driver {net} {
 
 # late rising arrival at the output of a buffer, at ss
 proc output_arrival {inst} {
-  tee -quiet -variable text [list report_arrival -scene slow -digits 4 [get_pins [$inst getName]/X]]
+  set pin [$inst getName]/[[[clock_output $inst] getMTerm] getName]
+  tee -quiet -variable text [list report_arrival -scene $::balance_corner -digits 4 [get_pins $pin]]
   if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no clock arrival at [$inst getName]/X"
+    error "no clock arrival at $pin"
   }
   return $late
 }

@@ -56,8 +56,10 @@ SRAM_LEF_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME)
 
 # The SRAM view loses its 0.04 ns pin slew limit, and its check arcs take
 # the slow ratio of the kit's cells (block specification, section 9.2).
+# A configuration signed off over more corners names them in SRAM_CORNERS.
+SRAM_CORNERS ?=
 SRAM_MARGIN = $(PYTHON) scripts/sram_margin.py --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
-              --sram $(SRAM_VIEW)
+              --sram $(SRAM_VIEW)$(if $(SRAM_CORNERS), $(SRAM_CORNERS))
 
 $(FLOW_RESULTS)/$(SRAM_NAME).lib: $(SRAM_VIEW) scripts/sram_margin.py $(SDC) $(SHIFT_SDC)
 	mkdir -p $(FLOW_RESULTS)

@@ -219,6 +219,22 @@ set rc_rules(slow)    $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set rc_rules(fast)    $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 set rc_rules(typical) $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
 
+# Corners that timing repair works on, each a library with the extraction
+# rules of the same name. The east-west block and its derivatives repair at
+# one slow and one fast corner; a configuration signed off over a wider
+# range names more. The level-1 balance reads its arrivals at the corner
+# named here.
+set repair_corners  [list slow $slow_lib fast $fast_lib]
+set balance_corner  slow
+
+# Corners of the project's own timing checks and hand-off views by the kit's
+# name: library and extraction rules, slow corners first, then typical, then
+# fast.
+set check_corners [list \
+  ss_100C_1v60 [list $slow_lib    $rc_rules(slow)] \
+  tt_025C_1v80 [list $typical_lib $rc_rules(typical)] \
+  ff_n40C_1v95 [list $fast_lib    $rc_rules(fast)]]
+
 # Via resistance in ohms by cut layer, the kit's values, which the sign-off
 # extracts with. The platform's RC script sets via3 and via4 nine and sixty
 # times lower.
@@ -262,6 +278,8 @@ set reset_top_pull      0.35
 
 set clock_ports         {core_clk fabric_clk}
 set clock_buffer        sky130_fd_sc_hd__clkbuf_16
+# pin buffer, roots, levels above level 0 and matched branches
+set clock_trunk_buffer  $clock_buffer
 set clock_gate_master   sky130_fd_sc_hd__sdlclkp_4
 
 # Every local group of registers, gated or free, takes a clkbuf_4 leaf.
@@ -327,6 +345,7 @@ set clock_matched_groups {
 # registers and span in um of each leaf gate, and longest branch segment
 set clock_matched_leaf  {4 40.0}
 set clock_branch_span   600.0
+set clock_branch_repeater $clock_trunk_buffer
 
 # Level-1 outputs of core_clk fired from 1.58 to 2.05 ns at ss in release
 # 1.3, and the worst path lost about 0.2 ns to that skew, mostly from the
@@ -354,6 +373,9 @@ set clock_balance_masters {
   sky130_fd_sc_hd__clkbuf_16
 }
 set clock_balance_base   0.22
+
+# Level-1 balance, left out by a configuration that sets 0
+set clock_balance_enabled 1
 
 # Greatest difference between the two group means, and of any register from
 # its group mean, in ns by corner

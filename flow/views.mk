@@ -4,10 +4,12 @@
 
 VIEWS_DIR    ?= build/views
 VIEW_WORK     = $(VIEWS_DIR)/work
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func shift
 VIEW_TOP     := ppm_demapper
 VIEW_MODELS  ?= lib
+# folder of the constraints that the views are timed under
+VIEW_SDC_DIR ?= constraints
 VIEW_DOCS    ?= doc
 VIEW_ENV      = RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR)$(if $(FLOW_CONFIG_SETTINGS), FLOW_CONFIG_SETTINGS=$(FLOW_CONFIG_SETTINGS))
 
@@ -82,7 +84,7 @@ $(VIEW_BASE).%.spef: $(VIEW_WORK)/layout.sha
 
 # The views are timed on the built tree and read no driving cell, which the
 # model would count into every arc.
-$(VIEW_WORK)/%.sdc: constraints/%.sdc
+$(VIEW_WORK)/%.sdc: $(VIEW_SDC_DIR)/%.sdc
 	@mkdir -p $(VIEW_WORK)
 	@echo "views: $(notdir $@) from $<"
 	@{ echo 'set ::clock_tree_built 1'; \
@@ -97,7 +99,7 @@ $(VIEW_BASE).$(1).$(2).lib: $(VIEW_BASE).$(2).spef $(VIEW_WORK)/$(1).sdc
 	$$(call view_session,flow/views.tcl,$(VIEW_WORK)/model.$(1).$(2).log,VIEW_PART=model VIEW_MODE=$(1) VIEW_CORNER=$(2))
 
 $(VIEW_BASE).$(1).$(2).sdc: $(VIEW_BASE).$(2).spef $(VIEW_WORK)/$(1).sdc scripts/views_sdc.tcl
-	$$(call view_session,scripts/views_sdc.tcl,$(VIEW_WORK)/sdc.$(1).$(2).log,VIEW_MODE=$(1) VIEW_CORNER=$(2))
+	$$(call view_session,scripts/views_sdc.tcl,$(VIEW_WORK)/sdc.$(1).$(2).log,VIEW_MODE=$(1) VIEW_CORNER=$(2) SOURCE_SDC=$(VIEW_SDC_DIR)/$(1).sdc)
 endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
@@ -115,9 +117,9 @@ copy_models: $(VIEW_LIBS) $(VIEW_BASE).pins.rst $(VIEW_BASE).spares.rst
 # Checks
 # =============================================================================
 
-# The east-west block's abstract is held to release 1.3's, each
-# derivative's to its own committed pin plan.
-ifeq ($(CONFIG),ppm_demapper)
+# The east-west block's abstract and the extended-temperature grade's are
+# held to release 1.3's, each derivative's to its own committed pin plan.
+ifneq ($(filter $(CONFIG),ppm_demapper ppm_demapper_xt),)
 PROJECT_CHECKS += check_lef check_lef_release check_timing_model
 else
 PROJECT_CHECKS += check_lef check_pin_plan check_timing_model

@@ -11,8 +11,8 @@ set views_dir [setting_from_env VIEWS_DIR   build/views]
 set view_sdc  [setting_from_env VIEW_SDC    $views_dir/work/$mode.sdc]
 set view_lib  [setting_from_env VIEW_LIB    $views_dir/$design_top.$mode.$corner.lib]
 
-set libraries [dict create ss_100C_1v60 $slow_lib tt_025C_1v80 $typical_lib ff_n40C_1v95 $fast_lib]
-set rules     [dict create ss_100C_1v60 $rc_rules(slow) tt_025C_1v80 $rc_rules(typical) ff_n40C_1v95 $rc_rules(fast)]
+set libraries [dict map {name views} $check_corners {lindex $views 0}]
+set rules     [dict map {name views} $check_corners {lindex $views 1}]
 set spef      $views_dir/$design_top.$corner.spef
 if {![dict exists $libraries $corner] || $part ni {abstract parasitics model}} {
   puts "views: FAIL no view $part at $corner"

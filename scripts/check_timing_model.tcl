@@ -15,7 +15,7 @@ set block_sdc [setting_from_env CHECK_BLOCK_SDC $views_dir/work/$mode.sdc]
 set netlist   $views_dir/$design_top.v
 set spef      $views_dir/$design_top.$corner.spef
 set abstract  $views_dir/$design_top.lef
-set libraries [dict create ss_100C_1v60 $slow_lib tt_025C_1v80 $typical_lib ff_n40C_1v95 $fast_lib]
+set libraries [dict map {name views} $check_corners {lindex $views 0}]
 set run       $mode.$corner
 file mkdir $check_dir
 

@@ -9,11 +9,26 @@ set mode        [setting_from_env INSERTION_MODE  func]
 set limit       [setting_from_env INSERTION_LIMIT 3.5]
 set report      [setting_from_env INSERTION_REPORT $results_dir/clock_insertion_$mode.txt]
 set tolerance   [setting_from_env INSERTION_TOLERANCE ""]
-set sdc_file    constraints/$mode.sdc
+set sdc_file    [expr {$mode eq "shift" ? $shift_sdc_file : $sdc_file}]
 
-set corner_names {ss tt ff}
-array set corner_lib   [list ss $slow_lib tt $typical_lib ff $fast_lib]
-array set corner_rules [list ss $rc_rules(slow) tt $rc_rules(typical) ff $rc_rules(fast)]
+# The corners of the project's checks, by the kit's names
+set corner_names [dict keys $check_corners]
+foreach corner $corner_names {
+  lassign [dict get $check_corners $corner] corner_lib($corner) corner_rules($corner)
+}
+
+# A corner's group tolerance stands in the settings under its own name or
+# the first two letters of it (ss, tt, ff). A tolerance of "scaled" is the
+# slow corners' tolerance scaled by this corner's mean insertion against the
+# largest of theirs, and never above it.
+proc match_tolerance {corner} {
+  foreach key [list $corner [string range $corner 0 1]] {
+    if {[dict exists $::clock_match_tolerance $key]} {
+      return [dict get $::clock_match_tolerance $key]
+    }
+  }
+  return ""
+}
 
 set faults {}
 
@@ -55,11 +70,16 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Corners with the same extraction rules share one extraction.
+  set extracted {}
   foreach corner $corner_names {
-    extract_parasitics -ext_model_file $corner_rules($corner)
-    set spef [file rootname $report]_$corner.spef
-    write_spef $spef
-    read_spef -corner $corner $spef
+    if {![dict exists $extracted $corner_rules($corner)]} {
+      extract_parasitics -ext_model_file $corner_rules($corner)
+      set spef [file rootname $report]_$corner.spef
+      write_spef $spef
+      dict set extracted $corner_rules($corner) $spef
+    }
+    read_spef -corner $corner [dict get $extracted $corner_rules($corner)]
   }
   set parasitics "extracted"
 } else {
@@ -142,7 +162,7 @@ foreach corner $corner_names {
     }
   }
   foreach clock [lsort [array names latest]] {
-    lappend rows [format "%-6s %-4s %-11s %6d %6d %9.3f %9.3f %9.3f  %s" $mode $corner $clock $count $tied \
+    lappend rows [format "%-6s %-12s %-11s %6d %6d %9.3f %9.3f %9.3f  %s" $mode $corner $clock $count $tied \
       $earliest($clock) [expr {$late_sum($clock) / $late_count($clock)}] $latest($clock) $worst_pin($clock)]
   }
   if {[array size latest] == 0} {
@@ -228,15 +248,12 @@ if {$mode eq "func"} {
     }
   }
 
+  # mean insertion of the groups' clock at every corner, and the slow
+  # corners' reference for scaled tolerances
+  array set tree_means {}
+  set reference_mean 0.0
+  set reference_tolerance ""
   foreach corner $corner_names {
-    if {$tolerance ne ""} {
-      set allowed $tolerance
-    } elseif {[dict exists $clock_match_tolerance $corner]} {
-      set allowed [dict get $clock_match_tolerance $corner]
-    } else {
-      lappend faults "$mode $corner: no matched group tolerance for this corner"
-      continue
-    }
     set tree_values {}
     foreach pin $tree_pins {
       if {[info exists arrival($corner,$pin)]} {
@@ -244,10 +261,33 @@ if {$mode eq "func"} {
       }
     }
     if {[llength $tree_values] == 0} {
+      continue
+    }
+    set tree_means($corner) [mean_of $tree_values]
+    set given [match_tolerance $corner]
+    if {[string is double -strict $given] && $tree_means($corner) > $reference_mean} {
+      set reference_mean $tree_means($corner)
+      set reference_tolerance $given
+    }
+  }
+
+  foreach corner $corner_names {
+    set given [match_tolerance $corner]
+    if {$tolerance ne ""} {
+      set allowed $tolerance
+    } elseif {[string is double -strict $given]} {
+      set allowed $given
+    } elseif {$given eq "scaled" && $reference_tolerance ne "" && [info exists tree_means($corner)]} {
+      set allowed [expr {min($reference_tolerance, $reference_tolerance * $tree_means($corner) / $reference_mean)}]
+    } else {
+      lappend faults "$mode $corner: no matched group tolerance for this corner"
+      continue
+    }
+    if {![info exists tree_means($corner)]} {
       lappend faults "$mode $corner: no register of the matched groups' clock has an arrival"
       continue
     }
-    set tree_mean [mean_of $tree_values]
+    set tree_mean $tree_means($corner)
 
     set means {}
     set port_values {}
@@ -272,7 +312,7 @@ if {$mode eq "func"} {
         }
         set offset [expr {$arrival($corner,$pin) - $mean}]
         set spread [expr {max($spread, abs($offset))}]
-        lappend member_rows [format "%-6s %-4s %-8s %9.3f %+8.1f  %s" $mode $corner $group \
+        lappend member_rows [format "%-6s %-12s %-8s %9.3f %+8.1f  %s" $mode $corner $group \
           $arrival($corner,$pin) [expr {1000 * $offset}] $pin]
         if {abs($offset) > $allowed} {
           lappend register_faults [format "%s %s: %s register %s lies %.1f ps from its group mean, over the %.1f ps tolerance" \
@@ -280,7 +320,7 @@ if {$mode eq "func"} {
         }
       }
       lappend port_values {*}$values
-      lappend group_rows [format "%-6s %-4s %-8s %5d %9.3f %9.3f %9.3f %9.1f %+10.1f" $mode $corner $group \
+      lappend group_rows [format "%-6s %-12s %-8s %5d %9.3f %9.3f %9.3f %9.1f %+10.1f" $mode $corner $group \
         [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [expr {1000 * $spread}] [expr {1000 * ($mean - $tree_mean)}]]
     }
@@ -288,7 +328,7 @@ if {$mode eq "func"} {
     if {[llength $means] == 2} {
       set difference [expr {[lindex $means 0] - [lindex $means 1]}]
       set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
-      lappend match_rows [format "%-6s %-4s %+10.1f %10.1f %9.3f %9.3f" $mode $corner \
+      lappend match_rows [format "%-6s %-12s %+10.1f %10.1f %9.3f %9.3f" $mode $corner \
         [expr {1000 * $difference}] [expr {1000 * $allowed}] $port_mean $tree_mean]
       if {abs($difference) > $allowed} {
         lappend faults [format "%s %s: matched group means differ by %.1f ps (%s %.3f ns, %s %.3f ns), over the %.1f ps tolerance" \
@@ -307,14 +347,14 @@ set faults [concat $faults $register_faults]
 
 set handle [open $report w]
 puts $handle "clock insertion, mode $mode, $parasitics, limit $limit ns, [llength $sinks] sinks"
-puts $handle [format "%-6s %-4s %-11s %6s %6s %9s %9s %9s  %s" mode corner clock timed tied "early ns" "mean ns" "late ns" "latest sink"]
+puts $handle [format "%-6s %-12s %-11s %6s %6s %9s %9s %9s  %s" mode corner clock timed tied "early ns" "mean ns" "late ns" "latest sink"]
 puts $handle [join $rows \n]
 if {[llength $group_rows] > 0} {
   puts $handle "\nmatched port groups, late arrival"
-  puts $handle [format "%-6s %-4s %-8s %5s %9s %9s %9s %9s %10s" mode corner group regs "mean ns" "min ns" "max ns" \
+  puts $handle [format "%-6s %-12s %-8s %5s %9s %9s %9s %9s %10s" mode corner group regs "mean ns" "min ns" "max ns" \
     "spread ps" "tree ps"]
   puts $handle [join $group_rows \n]
-  puts $handle [format "%-6s %-4s %10s %10s %9s %9s" mode corner "diff ps" "limit ps" "ports ns" "tree ns"]
+  puts $handle [format "%-6s %-12s %10s %10s %9s %9s" mode corner "diff ps" "limit ps" "ports ns" "tree ns"]
   puts $handle [join $match_rows \n]
 }
 if {[llength $faults] > 0} {
@@ -325,7 +365,7 @@ close $handle
 if {[llength $member_rows] > 0} {
   set handle [open [file rootname $report]_registers.txt w]
   puts $handle "matched port registers, mode $mode, $parasitics"
-  puts $handle [format "%-6s %-4s %-8s %9s %8s  %s" mode corner group "late ns" "mean ps" "clock pin"]
+  puts $handle [format "%-6s %-12s %-8s %9s %8s  %s" mode corner group "late ns" "mean ps" "clock pin"]
   puts $handle [join $member_rows \n]
   close $handle
 }

@@ -50,7 +50,7 @@ set die [$block getDieArea]
 # Extraction and timing
 # =============================================================================
 
-array set corner_name {slow ss fast ff}
+array set corner_name {slow ss fast ff cold_slow "ss cold" hot_fast "ff hot"}
 
 proc spef_capacitance {file} {
   set total 0.0
@@ -91,7 +91,7 @@ proc group_slacks {state corner side} {
 }
 
 proc measure {state} {
-  foreach corner {slow fast} {
+  foreach corner [repair_corner_names] {
     set spef $::work_dir/$corner.spef
     if {[catch {
       extract_parasitics -ext_model_file $::rc_rules($corner)
@@ -102,7 +102,7 @@ proc measure {state} {
     }
     set ::capacitance($state,$corner) [spef_capacitance $spef]
   }
-  foreach corner {slow fast} {
+  foreach corner [repair_corner_names] {
     foreach side {max min} {
       group_slacks $state $corner $side
     }
@@ -162,7 +162,7 @@ foreach fill $fills {
 measure grounded
 
 foreach state {fill grounded} {
-  foreach corner {slow fast} {
+  foreach corner [repair_corner_names] {
     if {$capacitance($state,$corner) <= $capacitance(none,$corner)} {
       fail "extraction at $corner finds no capacitance from the fill ($state)"
     }
@@ -188,16 +188,16 @@ dict for {layer figures} $fill_layers {
 }
 puts $out ""
 puts $out "Wire capacitance, pF"
-puts $out [format "  %-6s %10s %10s %10s" corner none fill grounded]
-foreach corner {slow fast} {
-  puts $out [format "  %-6s %10.2f %10.2f %10.2f" $corner_name($corner) \
+puts $out [format "  %-7s %10s %10s %10s" corner none fill grounded]
+foreach corner [repair_corner_names] {
+  puts $out [format "  %-7s %10.2f %10.2f %10.2f" $corner_name($corner) \
     $capacitance(none,$corner) $capacitance(fill,$corner) $capacitance(grounded,$corner)]
 }
 puts $out ""
 puts $out "Worst slack by path group and total negative slack, ns"
-puts $out [format "  %-6s %-5s %-13s %9s %9s %9s %9s %9s" \
+puts $out [format "  %-7s %-5s %-13s %9s %9s %9s %9s %9s" \
   corner check group none fill grounded "d fill" "d ground"]
-foreach corner {slow fast} {
+foreach corner [repair_corner_names] {
   foreach side {max min} check {setup hold} {
     foreach group [concat [dict keys $groups] total] {
       if {![info exists slack(none,$corner,$side,$group)]} {
@@ -211,7 +211,7 @@ foreach corner {slow fast} {
         lappend row $slack($state,$corner,$side,$group)
       }
       lassign $row none filled grounded
-      puts $out [format "  %-6s %-5s %-13s %9.4f %9.4f %9.4f %+9.4f %+9.4f" \
+      puts $out [format "  %-7s %-5s %-13s %9.4f %9.4f %9.4f %+9.4f %+9.4f" \
         $corner_name($corner) $check [expr {$group eq "total" ? "TNS" : $group}] \
         $none $filled $grounded [expr {$filled - $none}] [expr {$grounded - $none}]]
     }
@@ -220,7 +220,9 @@ foreach corner {slow fast} {
 
 # worst paths with grounded fill
 puts $out ""
-foreach corner {slow fast} side {max min} check {setup hold} {
+foreach corner [repair_corner_names] {
+  set side  [expr {[string match *fast $corner] ? "min" : "max"}]
+  set check [expr {$side eq "min" ? "hold" : "setup"}]
   set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
   if {$path eq ""} {
     fail "no $check path at $corner"

@@ -15,7 +15,12 @@ REFERENCE_CELLS = [
     "sky130_fd_sc_hd__dfxtp_1", "sky130_fd_sc_hd__dfrtp_1", "sky130_fd_sc_hd__sdfrtp_1",
 ]
 
-CORNERS = {"slow": "ss_100C_1v60", "typical": "tt_025C_1v80", "fast": "ff_n40C_1v95"}
+# Library corners of each side. The derates cover every slow corner by the
+# largest ratio and every fast corner by the smallest; a configuration signed
+# off over a wider range names its corners with --slow and --fast.
+TYPICAL = "tt_025C_1v80"
+SLOW_CORNERS = ["ss_100C_1v60"]
+FAST_CORNERS = ["ff_n40C_1v95"]
 
 SRAM_CELL = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -111,44 +116,70 @@ def sram_ranges(view):
     return sorted(set(transitions)), sorted(set(loads))
 
 
-def measure(cells_dir, view, report):
+def measure(cells_dir, view, report, slow_corners, fast_corners):
     transitions, loads = sram_ranges(view)
     slews = sorted({min(transitions), (min(transitions) + max(transitions)) / 2, max(transitions)})
     capacitances = sorted({min(loads), (min(loads) + max(loads)) / 2, max(loads)})
+    corners = [("typical", TYPICAL)] + [("slow", name) for name in slow_corners] + [("fast", name) for name in fast_corners]
     texts = {}
-    for corner, name in CORNERS.items():
+    for _, name in corners:
         path = "%s/sky130_fd_sc_hd__%s.lib" % (cells_dir, name)
         try:
             with open(path) as handle:
-                texts[corner] = handle.read()
+                texts[name] = handle.read()
         except OSError as error:
             raise MarginError("cannot read %s: %s" % (path, error))
 
     report.append("Input transitions (ns): " + ", ".join("%.5f" % value for value in slews))
     report.append("Output loads (pF):      " + ", ".join("%.5f" % value for value in capacitances))
     report.append("")
-    report.append("%-28s %8s %8s %8s %8s" % ("cell", "slow min", "slow max", "fast min", "fast max"))
+    several = len(slow_corners) > 1 or len(fast_corners) > 1
+    if several:
+        report.append("Ratio to %s by corner, least and greatest" % TYPICAL)
+        report.append("")
+        report.append("%-28s " % "cell" + " ".join("%17s" % name for _, name in corners[1:]))
+    else:
+        report.append("%-28s %8s %8s %8s %8s" % ("cell", "slow min", "slow max", "fast min", "fast max"))
     slow_ratio, fast_ratio = 0.0, 10.0
-    for name in REFERENCE_CELLS:
-        tables = {corner: delay_tables(cell_group(texts[corner], name, corner), "%s %s" % (name, corner))
-                  for corner in CORNERS}
+    worst = {}
+    for cell in REFERENCE_CELLS:
+        tables = {name: delay_tables(cell_group(texts[name], cell, name), "%s %s" % (cell, name))
+                  for _, name in corners}
         if len({len(found) for found in tables.values()}) != 1:
-            raise MarginError("%s has different arcs at the three corners" % name)
-        slow, fast = [], []
-        for position, typical in enumerate(tables["typical"]):
-            for corner in ("slow", "fast"):
-                if tables[corner][position][:3] != typical[:3]:
-                    raise MarginError("%s: arc %d differs between corners" % (name, position))
+            raise MarginError("%s has different arcs at the %d corners" % (cell, len(corners)))
+        ratios = {name: [] for _, name in corners[1:]}
+        for position, typical in enumerate(tables[TYPICAL]):
+            for _, name in corners[1:]:
+                if tables[name][position][:3] != typical[:3]:
+                    raise MarginError("%s: arc %d differs between corners" % (cell, position))
             for slew in slews:
                 for load in capacitances:
                     base = lookup(typical, slew, load)
                     if base <= 0:
-                        raise MarginError("%s: typical delay %.4f ns is not positive" % (name, base))
-                    slow.append(lookup(tables["slow"][position], slew, load) / base)
-                    fast.append(lookup(tables["fast"][position], slew, load) / base)
-        report.append("%-28s %8.3f %8.3f %8.3f %8.3f" % (name, min(slow), max(slow), min(fast), max(fast)))
+                        raise MarginError("%s: typical delay %.4f ns is not positive" % (cell, base))
+                    for _, name in corners[1:]:
+                        ratios[name].append(lookup(tables[name][position], slew, load) / base)
+        slow = [value for _, name in corners[1:] if name in slow_corners for value in ratios[name]]
+        fast = [value for _, name in corners[1:] if name in fast_corners for value in ratios[name]]
+        if several:
+            report.append("%-28s " % cell + " ".join("%8.3f %8.3f" % (min(ratios[name]), max(ratios[name]))
+                                                   for _, name in corners[1:]))
+        else:
+            report.append("%-28s %8.3f %8.3f %8.3f %8.3f" % (cell, min(slow), max(slow), min(fast), max(fast)))
+        for name in slow_corners:
+            worst.setdefault(name, [0.0, 10.0])
+            worst[name][0] = max(worst[name][0], max(ratios[name]))
+        for name in fast_corners:
+            worst.setdefault(name, [0.0, 10.0])
+            worst[name][1] = min(worst[name][1], min(ratios[name]))
         slow_ratio = max(slow_ratio, max(slow))
         fast_ratio = min(fast_ratio, min(fast))
+    if several:
+        report.append("")
+        for name in slow_corners:
+            report.append("%-28s largest ratio %.3f" % (name, worst[name][0]))
+        for name in fast_corners:
+            report.append("%-28s smallest ratio %.3f" % (name, worst[name][1]))
     return slow_ratio, fast_ratio
 
 
@@ -219,6 +250,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--view", help="run-time SRAM Liberty to write")
     parser.add_argument("--cell", help="SRAM cell of the view, the 256x32 macro unless given")
+    parser.add_argument("--slow", nargs="+", default=SLOW_CORNERS, help="slow library corners, ss_100C_1v60 unless given")
+    parser.add_argument("--fast", nargs="+", default=FAST_CORNERS, help="fast library corners, ff_n40C_1v95 unless given")
     arguments = parser.parse_args()
 
     if arguments.cell:
@@ -234,8 +267,10 @@ def main():
         return 1
 
     try:
-        slow_ratio, fast_ratio = measure(arguments.cells, view, report)
-        report += ["", "slow ratio %.3f (largest), fast ratio %.3f (smallest)" % (slow_ratio, fast_ratio), ""]
+        slow_ratio, fast_ratio = measure(arguments.cells, view, report, arguments.slow, arguments.fast)
+        report += ["", "slow ratio %.3f (largest), fast ratio %.3f (smallest)" % (slow_ratio, fast_ratio)
+                   + ("" if arguments.slow == SLOW_CORNERS and arguments.fast == FAST_CORNERS
+                      else " over %s" % ", ".join(arguments.slow + arguments.fast)), ""]
         failures = []
         for path in arguments.sdc:
             derates = constraint_derates(path)

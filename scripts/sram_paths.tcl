@@ -8,8 +8,14 @@ set layout_file [setting_from_env SRAM_PATHS_ODB    $results_dir/final.odb]
 set corner      [setting_from_env SRAM_PATHS_CORNER ss]
 set report      [setting_from_env SRAM_PATHS_REPORT $results_dir/sram_paths_$corner.txt]
 
-array set corner_lib   [list ss $slow_lib tt $typical_lib ff $fast_lib]
-array set corner_rules [list ss $rc_rules(slow) tt $rc_rules(typical) ff $rc_rules(fast)]
+# A corner by the kit's name, or ss, tt or ff for the first of that kind
+foreach {name views} $check_corners {
+  lassign $views corner_lib($name) corner_rules($name)
+  set kind [string range $name 0 1]
+  if {![info exists corner_lib($kind)]} {
+    lassign $views corner_lib($kind) corner_rules($kind)
+  }
+}
 if {![info exists corner_lib($corner)]} {
   puts "sram_paths: FAIL, unknown corner $corner"
   exit 1
@@ -74,6 +80,7 @@ if {[llength [get_cells -quiet u_kernel_fetch.u_lane*.u_macro]] > 0} {
   set classes [list \
     "kernel read to bank multiplexer register" [list -from $kernel_outputs -to [get_cells u_kernel_fetch.g_read*]] \
     "survivor read to traceback state"         [list -from $survivor_outputs -to [get_cells u_traceback.*]] \
+    "survivor read to decision FIFO"           [list -from $survivor_outputs -to [get_cells u_decision_link.*]] \
     "host test read"                           [list -from $survivor_outputs -to [get_cells u_survivor_memory.test_read_data*]] \
     "SRAM input setup"                         [list -to $macro_inputs] \
     "bank multiplexer register to row register" [list -from [get_cells u_kernel_fetch.g_read*] -to [get_cells u_kernel_fetch.row*]] \

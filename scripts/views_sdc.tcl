@@ -10,7 +10,7 @@ set views_dir   [setting_from_env VIEWS_DIR   build/views]
 set view_sdc    [setting_from_env VIEW_SDC    $views_dir/work/$mode.sdc]
 set source_sdc  [setting_from_env SOURCE_SDC  constraints/$mode.sdc]
 set output      [setting_from_env VIEW_OUTPUT $views_dir/$design_top.$mode.$corner.sdc]
-set libraries   [dict create ss_100C_1v60 $slow_lib tt_025C_1v80 $typical_lib ff_n40C_1v95 $fast_lib]
+set libraries   [dict map {name views} $check_corners {lindex $views 0}]
 
 proc fail {text} {
   puts "views_sdc: FAIL $text"

@@ -9,16 +9,23 @@ set spef_dir  [setting_from_env WORST_PATHS_SPEF   ""]
 set corner    [setting_from_env WORST_PATHS_CORNER ss_100C_1v60]
 set report    [setting_from_env WORST_PATHS_REPORT $results_dir/worst_paths_$corner.txt]
 
-# corner name of the sign-off parasitics, and the library for it
-array set corner_lib  [list ss_100C_1v60 $slow_lib ff_n40C_1v95 $fast_lib]
+# corner names of the sign-off parasitics, and the library for each
 array set corner_sdc  [list func $sdc_file shift $shift_sdc_file]
+foreach {name views} $check_corners {
+  set corner_lib($name) [lindex $views 0]
+}
 
-# setup-side checks at the slow corner, hold-side at the fast one
-set runs {
-  ss_100C_1v60 func  max
-  ss_100C_1v60 shift max
-  ff_n40C_1v95 func  min
-  ff_n40C_1v95 shift min
+# setup-side checks at the slow corners, hold-side at the fast ones, both at
+# the typical corner
+set runs {}
+foreach name [array names corner_lib] {
+  foreach mode {func shift} {
+    switch -glob $name {
+      ss_* { lappend runs $name $mode max }
+      ff_* { lappend runs $name $mode min }
+      default { lappend runs $name $mode max $name $mode min }
+    }
+  }
 }
 
 if {![info exists corner_lib($corner)]} {
