@@ -7,9 +7,12 @@
 # release 1.5, in a 2:3 outline, built in build/ns/ from the same synthesized
 # netlist. ppm_demapper_x8 is the derivative of release 1.6 with its kernel
 # table in four 1024x8 macros, from a design file and a netlist of its own,
-# built in build/x8/. Each has its own layout, views, project checks and
-# sign-off run (block specification, sections 14 and 15).
-CONFIGS := ppm_demapper ppm_demapper_ns ppm_demapper_x8
+# built in build/x8/. ppm_demapper_xt is the extended-temperature grade of
+# release 1.7, the east-west block's netlist and floorplan laid out again at
+# 80 MHz for -40 to 100 C, with constraints and settings of its own, built in
+# build/xt/. Each has its own layout, views, project checks and sign-off run
+# (block specification, sections 14 to 16).
+CONFIGS := ppm_demapper ppm_demapper_ns ppm_demapper_x8 ppm_demapper_xt
 CONFIG  ?= ppm_demapper
 
 ifeq ($(CONFIG),ppm_demapper)
@@ -42,6 +45,19 @@ VIEW_MODELS          := lib/x8
 VIEW_DOCS            := doc/x8
 PIN_PLAN             := flow/x8/pin_plan.tsv
 LANE_NAME            := sky130_sram_1kbyte_1rw1r_8x1024_8
+else ifeq ($(CONFIG),ppm_demapper_xt)
+BUILD_DIR            := build/xt
+SDC                  := constraints/xt/func.sdc
+SHIFT_SDC            := constraints/xt/shift.sdc
+FLOORPLAN_SCRIPT     := floorplan
+FLOORPLAN_INPUTS     := lib/release-1.3/ppm_demapper.lef
+FLOW_CONFIG_SETTINGS := flow/xt/settings.tcl
+VIEW_MODELS          := lib/xt
+VIEW_DOCS            := doc/xt
+VIEW_SDC_DIR         := constraints/xt
+VIEW_CORNERS         := ss_100C_1v60 ss_n40C_1v60 tt_025C_1v80 ff_n40C_1v95 ff_100C_1v95
+SRAM_CORNERS         := --slow ss_100C_1v60 ss_n40C_1v60 --fast ff_n40C_1v95 ff_100C_1v95
+WORST_PATHS_CORNERS  := $(VIEW_CORNERS)
 else
 $(error CONFIG is '$(CONFIG)', not one of $(CONFIGS))
 endif
