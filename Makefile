@@ -558,13 +558,18 @@ ifneq ($(LANE_NAME),)
 	  | sed 's/^sram_margin: /sram_margin, $(LANE_NAME): /' || tail -5 $(CHECKS_DIR)/sram_margin_lanes.log; exit $$status
 endif
 
-# The functional constraints keep the old 10% SRAM derate.
+# The functional constraints keep the old 10% SRAM derate. Over more
+# corners, the east-west block's constraints, derated for its two, must
+# fail as well.
 sram_margin_test: $(SDC)
 	@mkdir -p $(FAULTS_DIR)
 	sed -e '/sky130_sram/s/-late  *[0-9.]*/-late  1.10/' $(SDC) > $(FAULTS_DIR)/typical_derate.sdc
 	@grep -q -- '-late  1.10 -cell_delay \[get_lib_cells \*/sky130_sram' $(FAULTS_DIR)/typical_derate.sdc \
 	  || { echo "sram_margin_test: the derate to weaken is missing"; exit 1; }
 	$(call must_fail,sram_margin,typical_derate,CHECKS_SDC=$(FAULTS_DIR)/typical_derate.sdc,under the slow ratio)
+ifneq ($(SRAM_CORNERS),)
+	$(call must_fail,sram_margin,two_corner_derate,CHECKS_SDC=constraints/func.sdc,late derate 2.16 is under the slow ratio)
+endif
 ifneq ($(LANE_NAME),)
 	sed -e '/$(LANE_NAME)/s/-late  *[0-9.]*/-late  1.10/' $(SDC) > $(FAULTS_DIR)/typical_lane_derate.sdc
 	@grep -q -- '-late  1.10 -cell_delay \[get_lib_cells \*/$(LANE_NAME)' $(FAULTS_DIR)/typical_lane_derate.sdc \
@@ -578,15 +583,74 @@ sram_paths: $(FLOW_RESULTS)/final.odb $(CHECKS_LIBRARY)
 
 # Worst path of each clock and check in both modes, setup side at ss and hold
 # side at ff, on the sign-off's own parasitics of the final layout
-WORST_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics
+WORST_PATHS_SPEF    ?= $(SIGNOFF_OUT)/parasitics
+WORST_PATHS_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 
 .PHONY: worst_paths
 
 worst_paths: $(FLOW_RESULTS)/final.odb $(CHECKS_LIBRARY)
-	$(call layout_check,worst_paths,$(FLOW_RESULTS)/worst_paths_ss.log,\
-	  WORST_PATHS_SPEF=$(WORST_PATHS_SPEF) WORST_PATHS_CORNER=ss_100C_1v60)
-	$(call layout_check,worst_paths,$(FLOW_RESULTS)/worst_paths_ff.log,\
-	  WORST_PATHS_SPEF=$(WORST_PATHS_SPEF) WORST_PATHS_CORNER=ff_n40C_1v95)
+	@for corner in $(WORST_PATHS_CORNERS); do \
+	  $(FLOW_ENV) WORST_PATHS_SPEF=$(WORST_PATHS_SPEF) WORST_PATHS_CORNER=$$corner $(PNR) scripts/worst_paths.tcl \
+	    > $(FLOW_RESULTS)/worst_paths_$$corner.log 2>&1; status=$$?; \
+	  grep '^worst_paths: ' $(FLOW_RESULTS)/worst_paths_$$corner.log || tail -5 $(FLOW_RESULTS)/worst_paths_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Release 1.4 at the grade's corners
+# -----------------------------------------------------------------------------
+
+# The east-west block's routed layout, timed by the sign-off at the five
+# corners of the extended-temperature grade at both core periods, with the
+# clock insertion check at those corners, the tree levels, the late
+# endpoints by class, the survivor reads and the level-1 slews, gathered
+# into one table (block specification, section 16). The sign-off verdicts
+# are expected to fail here; each run must still give its figures.
+MEASURE_DIR     := build/measure
+MEASURE_PERIODS := 10.0 12.5
+MEASURE_CORNERS := ss_100C_1v60 ss_n40C_1v60 tt_025C_1v80 ff_n40C_1v95 ff_100C_1v95
+MEASURE_ENV      = NETLIST=$(NETLIST) SDC=constraints/func.sdc RESULTS_DIR=build/flow
+
+.PHONY: measure_corners
+
+measure_corners: build/flow/final.odb
+	@test "$(CONFIG)" = ppm_demapper || { echo "measure_corners: the east-west block's layout only"; exit 1; }
+	@mkdir -p $(MEASURE_DIR)
+	@for period in $(MEASURE_PERIODS); do \
+	  $(SIGNOFF) run signoff/measure/release14_corners.toml --only corners,parasitics,slack,clocks,electrical \
+	      -D period=$$period -j 4 -v --out $(MEASURE_DIR)/p$$period > $(MEASURE_DIR)/p$$period.log 2>&1 & \
+	done; wait; \
+	for period in $(MEASURE_PERIODS); do \
+	  grep -q '^figures: ' $(MEASURE_DIR)/p$$period.log || { tail -5 $(MEASURE_DIR)/p$$period.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  $(MEASURE_ENV) FLOW_CONFIG_SETTINGS=flow/xt/settings.tcl INSERTION_ODB=build/flow/final.odb INSERTION_MODE=$$mode \
+	    INSERTION_REPORT=$(MEASURE_DIR)/insertion_$$mode.txt $(PNR) scripts/clock_insertion.tcl \
+	    > $(MEASURE_DIR)/insertion_$$mode.log 2>&1; \
+	  [ -s $(MEASURE_DIR)/insertion_$$mode.txt ] || { tail -5 $(MEASURE_DIR)/insertion_$$mode.log; exit 1; }; \
+	done
+	$(MEASURE_ENV) FLOW_CONFIG_SETTINGS=flow/measure/release14_cold.tcl TREE_DEF=build/flow/final.def \
+	  TREE_SPEF=$(MEASURE_DIR)/p12.5/parasitics/ss_n40C_1v60.spef TREE_REPORT=$(MEASURE_DIR)/tree_levels_cold.txt \
+	  $(PNR) scripts/tree_levels.tcl > $(MEASURE_DIR)/tree_levels_cold.log 2>&1
+	$(MEASURE_ENV) TREE_DEF=build/flow/final.def \
+	  TREE_SPEF=$(MEASURE_DIR)/p12.5/parasitics/ss_100C_1v60.spef TREE_REPORT=$(MEASURE_DIR)/tree_levels_hot.txt \
+	  $(PNR) scripts/tree_levels.tcl > $(MEASURE_DIR)/tree_levels_hot.log 2>&1
+	@for period in $(MEASURE_PERIODS); do \
+	  for corner in ss_n40C_1v60 ss_100C_1v60; do \
+	    settings=$$( [ $$corner = ss_n40C_1v60 ] && echo flow/measure/release14_cold.tcl ); \
+	    $(MEASURE_ENV) FLOW_CONFIG_SETTINGS=$$settings CORE_PERIOD_NS=$$period ENDPOINT_DEF=build/flow/final.def \
+	      ENDPOINT_SPEF=$(MEASURE_DIR)/p10.0/parasitics/$$corner.spef ENDPOINT_SLACK=0.5 \
+	      ENDPOINT_REPORT=$(MEASURE_DIR)/endpoints_$${corner}_p$$period.txt $(PNR) scripts/endpoint_table.tcl \
+	      > $(MEASURE_DIR)/endpoints_$${corner}_p$$period.log 2>&1 || { tail -5 $(MEASURE_DIR)/endpoints_$${corner}_p$$period.log; exit 1; }; \
+	    done; \
+	  for corner in $(MEASURE_CORNERS); do \
+	    $(MEASURE_ENV) FLOW_CONFIG_SETTINGS=flow/xt/settings.tcl CORE_PERIOD_NS=$$period READS_CORNER=$$corner \
+	      READS_SPEF=$(MEASURE_DIR)/p$$period/parasitics/$$corner.spef \
+	      READS_REPORT=$(MEASURE_DIR)/survivor_reads_$${corner}_p$$period.txt $(PNR) scripts/survivor_reads.tcl \
+	      > $(MEASURE_DIR)/survivor_reads_$${corner}_p$$period.log 2>&1 || { tail -5 $(MEASURE_DIR)/survivor_reads_$${corner}_p$$period.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/corner_table.py --runs $(MEASURE_DIR) --output $(MEASURE_DIR)/corner_table.rst
 
 # -----------------------------------------------------------------------------
 # Metal fill cost
@@ -770,16 +834,38 @@ endif
 
 .PHONY: signoff signoff-config decap decap_test
 
-# Every configuration is signed off in its own build folder, the released
-# blocks from their one synthesized netlist and the x8 derivative from its
-# own, and the target fails if any does, once all have run.
+# Every configuration is signed off in its own build folder, the east-west
+# block, the north-south derivative and the extended-temperature grade from
+# their one synthesized netlist and the x8 derivative from its own, and the
+# target fails if any does, once all have run. The sign-offs run in two
+# lanes side by side, each lane one configuration after another.
+SIDE_CONFIGS := ppm_demapper_xt ppm_demapper_ns
+MAIN_CONFIGS := $(filter-out $(SIDE_CONFIGS),$(CONFIGS))
+
 signoff:
 	$(MAKE) --no-print-directory synth count count_test
 	$(MAKE) --no-print-directory synth count count_test CONFIG=ppm_demapper_x8
 	$(MAKE) --no-print-directory -j $(words $(CONFIGS)) $(addprefix layout-config-,$(CONFIGS))
-	@status=0; for config in $(CONFIGS); do \
-	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
-	done; exit $$status
+	$(call in_two_lanes,signoff-config SIGNOFF_PREPARE="layout gds views",signoff)
+
+# $(call in_two_lanes,TARGET,LOG) makes TARGET for the side configurations
+# one after another in the background, each with its output in
+# build/logs/LOG-CONFIG.log, and for the others in the foreground, then
+# shows the side logs and fails if any configuration failed.
+define in_two_lanes
+	@mkdir -p build/logs
+	@status=0; \
+	( side=0; for config in $(SIDE_CONFIGS); do \
+	    echo "$(2): $$config in the side lane, log in build/logs/$(2)-$$config.log"; \
+	    $(MAKE) --no-print-directory $(1) CONFIG=$$config > build/logs/$(2)-$$config.log 2>&1 || side=1; \
+	  done; exit $$side ) & lane=$$!; \
+	for config in $(MAIN_CONFIGS); do \
+	  $(MAKE) --no-print-directory $(1) CONFIG=$$config || status=1; \
+	done; \
+	wait $$lane || status=1; \
+	for config in $(SIDE_CONFIGS); do cat build/logs/$(2)-$$config.log; done; \
+	exit $$status
+endef
 
 # The layouts of the configurations are built side by side, each on the
 # layout tool's pinned threads, with its output in a log of its own. Both
@@ -795,8 +881,10 @@ layout-config-%:
 # Every check of one configuration runs, and the target fails if any of
 # them or the verdict does. The worst paths and the power breakdown are
 # reported last, from the sign-off's parasitics and power.
+SIGNOFF_PREPARE ?= synth count count_test layout gds views
+
 signoff-config:
-	$(MAKE) --no-print-directory synth count count_test layout gds views
+	$(MAKE) --no-print-directory $(SIGNOFF_PREPARE)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) \
 	    CHECKS_NETLIST=$(FINAL_NETLIST) CHECKS_DEF=$(FINAL_DEF); checks=$$?; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
@@ -813,9 +901,9 @@ signoff-config:
 # The release is built from a clean checkout into an empty build folder. The
 # sign-off records the figures of each configuration in one run, since a
 # release run may not, and the release run of each then compares with them
-# and must pass with nothing open. The shared netlist and the east-west and
-# north-south routed DEFs are then compared with release 1.5's, built from
-# its commit in the same conditions.
+# and must pass with nothing open. Both netlists and the three released
+# routed DEFs are then compared with release 1.6's, built from its commit in
+# the same conditions.
 RELEASE_OUT := $(BUILD_DIR)/signoff/release
 
 .PHONY: release release-config
@@ -824,9 +912,7 @@ release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has local changes"; exit 1; }
 	@test -z "$$(ls -A build/ 2>/dev/null)" || { echo "release: build/ is not empty"; exit 1; }
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=record
-	@status=0; for config in $(CONFIGS); do \
-	  $(MAKE) --no-print-directory release-config CONFIG=$$config || status=1; \
-	done; exit $$status
+	$(call in_two_lanes,release-config,release)
 	$(MAKE) --no-print-directory release_sums
 
 release-config:
@@ -835,28 +921,29 @@ release-config:
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
 
 # -----------------------------------------------------------------------------
-# Netlist and released layouts against release 1.5
+# Netlists and released layouts against release 1.6
 # -----------------------------------------------------------------------------
 
 # Synthesis reads no floorplan, and the released blocks keep their sources,
-# floorplan scripts and settings, so the synthesized netlist that they share
-# and the east-west and north-south routed DEFs must all be release 1.5's
-# byte for byte. The release's commit is unpacked into build/release_sums
-# and built there from its own files, with the same tools and thread count,
-# both layouts side by side once the netlist stands, and the SHA-256 sums of
-# the three files must be equal. The north-south layout takes the netlist
-# and the memory list as they stand, so that one make alone checks their
-# stamps there.
-SUMS_REFERENCE ?= f00ce71
+# floorplan scripts and settings, so both synthesized netlists and the
+# east-west, north-south and x8 routed DEFs must all be release 1.6's byte
+# for byte. The release's commit is unpacked into build/release_sums and
+# built there from its own files, with the same tools and thread count, the
+# three layouts side by side once both netlists stand, and the SHA-256 sums
+# of the five files must be equal. The derivatives' layouts take the
+# netlists and the memory list as they stand, so that one make alone checks
+# their stamps there.
+SUMS_REFERENCE ?= e119c44
 SUMS_DIR       := build/release_sums
 SUMS_TREE      := $(SUMS_DIR)/tree
-SUMS_FILES     := build/synth/ppm_demapper.v build/flow/final.def build/ns/flow/final.def
+SUMS_FILES     := build/synth/ppm_demapper.v build/x8/synth/ppm_demapper.v \
+                  build/flow/final.def build/ns/flow/final.def build/x8/flow/final.def
 
 .PHONY: release_sums release_sums_test
 
 release_sums:
 	@for file in $(SUMS_FILES); do \
-	  [ -r $$file ] || { echo "release_sums: $$file is missing, make synth and both layouts first"; exit 1; }; \
+	  [ -r $$file ] || { echo "release_sums: $$file is missing, make synth and the three layouts first"; exit 1; }; \
 	done
 	@rm -rf $(SUMS_DIR)
 	@mkdir -p $(SUMS_TREE)
@@ -865,12 +952,17 @@ release_sums:
 	@echo "release_sums: building $(SUMS_REFERENCE) in $(SUMS_TREE), logs in $(SUMS_DIR)"
 	@$(MAKE) --no-print-directory -C $(SUMS_TREE) synth > $(SUMS_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SUMS_DIR)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory -C $(SUMS_TREE) synth CONFIG=ppm_demapper_x8 > $(SUMS_DIR)/synth_x8.log 2>&1 \
+	  || { tail -20 $(SUMS_DIR)/synth_x8.log; exit 1; }
 	@$(MAKE) --no-print-directory -C $(SUMS_TREE) layout > $(SUMS_DIR)/layout.log 2>&1 & east_west=$$!; \
 	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_ns \
-	    -o build/synth/ppm_demapper.v -o build/memories/macros.list > $(SUMS_DIR)/layout_ns.log 2>&1; \
-	  north_south=$$?; wait $$east_west; east_west=$$?; \
+	    -o build/synth/ppm_demapper.v -o build/memories/macros.list > $(SUMS_DIR)/layout_ns.log 2>&1 & north_south=$$!; \
+	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_x8 \
+	    -o build/x8/synth/ppm_demapper.v -o build/memories/macros.list > $(SUMS_DIR)/layout_x8.log 2>&1; \
+	  x8=$$?; wait $$east_west; east_west=$$?; wait $$north_south; north_south=$$?; \
 	  [ $$east_west -eq 0 ] || { tail -20 $(SUMS_DIR)/layout.log; exit 1; }; \
-	  [ $$north_south -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_ns.log; exit 1; }
+	  [ $$north_south -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_ns.log; exit 1; }; \
+	  [ $$x8 -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_x8.log; exit 1; }
 	@for file in $(SUMS_FILES); do \
 	  $(PYTHON) scripts/compare_sums.py --label "$(SUMS_REFERENCE)" \
 	      --reference $(SUMS_TREE)/$$file --present $$file || exit 1; \

@@ -57,6 +57,13 @@ step place_x8       make place_checks CONFIG=ppm_demapper_x8
 step equivalence_x8 make equivalence-flow CONFIG=ppm_demapper_x8
 step early_x8       signoff_step build/ci/early_x8 make early CONFIG=ppm_demapper_x8
 
+# the extended-temperature grade, from the same netlist, through placement
+step design_xt      signoff_step build/ci/design_xt signoff run signoff/ppm_demapper_xt.toml --only lock,design --out build/xt/signoff/design
+step place_xt       make place_checks CONFIG=ppm_demapper_xt
+step equivalence_xt make equivalence-flow CONFIG=ppm_demapper_xt
+step early_xt       signoff_step build/ci/early_xt make early CONFIG=ppm_demapper_xt
+step margin_xt      make sram_margin sram_margin_test CONFIG=ppm_demapper_xt
+
 # project checks on the placed netlist
 step checks      make project-checks
 
