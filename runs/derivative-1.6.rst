@@ -108,6 +108,12 @@ to the unit (150 by 90 um). The router's overflow estimate at placement
 rose with the guide, but every routed layout of section 3 routed with no
 overflow and no DRC fault.
 
+``survivors_west`` was not tried again with a guide. Its faults are not one
+unit spread across a channel, which the guide mends, but the placement of
+its lanes on both sides of G2, which leaves its worst half-cycle read at
++1.178 ns on lane 3, and that read is set by the distance from a lane to
+the row register, which a guide on the flux estimator does not move.
+
 The pictures below are the density (0 to 100 %) and the placer's routing
 estimate (0 to 150 %) of both arrangements without the guide, on one
 scale, with the standard cells hidden.
