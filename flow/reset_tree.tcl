@@ -157,6 +157,31 @@ if {[llength $logic] > 0} {
 }
 puts "reset tree: $count roots beside the pin, [llength $logic] logic pins on their own buffer"
 
+# Nets above level 0 run up to 1,100 um. With reset_upper_nets set to clock
+# they take the clock layers, and with wide a rule of twice the width and
+# spacing, either to cut their resistance.
+if {[info exists reset_upper_nets] && $reset_upper_nets ne ""} {
+  if {$reset_upper_nets eq "wide"} {
+    create_ndr -name reset_wide -width *2 -spacing *2
+  }
+  set upper 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match ${reset_tree_port}_* $name] || [string match ${reset_tree_port}_level0_* $name]} {
+      continue
+    }
+    if {$reset_upper_nets eq "clock"} {
+      $net setSigType CLOCK
+    } elseif {$reset_upper_nets eq "wide"} {
+      assign_ndr -ndr reset_wide -net $name
+    } else {
+      error "reset_upper_nets is '$reset_upper_nets', not clock or wide"
+    }
+    incr upper
+  }
+  puts "reset tree: $upper nets above level 0 taken as $reset_upper_nets"
+}
+
 foreach object $reset_objects {
   $object setDoNotTouch 1
 }

@@ -71,13 +71,19 @@ set clock_match_tolerance {
 # Reset tree
 # =============================================================================
 
-# The top level of eight sinks over 1,200 um left 0.65 ns of slew at the
-# level-1 inputs cold, so it takes five over 800 um.
+# With release 1.4's levels the level-1 inputs read 0.64 ns of slew cold on
+# the global routes. Routed as signals, mostly on met1 and met2, the trunks
+# and level-2 nets still read 0.54 to 0.56 ns cold at the sign-off with five
+# sinks a level-2 buffer and 0.53 ns with four, and twice the width and
+# spacing on them read 0.70 ns. On the clock layers, met3 and met4, the nets
+# above level 0 read under 0.5 ns at every corner, with four sinks over
+# 600 um at level 2 and the top level pulled a third of the way to the pin.
 set reset_levels {
   sky130_fd_sc_hd__buf_8     20    80.0
   sky130_fd_sc_hd__buf_12    12   400.0
-  sky130_fd_sc_hd__buf_16     5   800.0
+  sky130_fd_sc_hd__buf_16     4   600.0
 }
+set reset_upper_nets    clock
 
 # The logic buffer at the centre of its loads put a long wire on the pin
 # buffer's net, and the roots' inputs saw 0.63 ns of slew cold. It stands
