@@ -98,3 +98,16 @@ set reset_logic_buffer  sky130_fd_sc_hd__buf_8
 # Setup is repaired 0.2 ns past zero at every corner, a margin for the
 # detailed routes at ss -40 C, where the grade's slack is smallest.
 set setup_margin        0.2
+
+# =============================================================================
+# Routed repair
+# =============================================================================
+
+# The decoder group's two ungated registers stood 100.2 ps ahead of the
+# group's mean at ss 100 C on their clkbuf_4 leaves, as in the x8
+# derivative, so the routed repair gives those two leaf buffers the master
+# of a delay buffer. The groups then stand 27.0 ps apart at ss 100 C and
+# 29.3 ps at ss -40 C, and no register lies over 66 ps from its group mean.
+set eco_masters {
+  decoder_leaf_buffer_* sky130_fd_sc_hd__clkdlybuf4s15_1
+}
