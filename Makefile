@@ -650,7 +650,8 @@ measure_corners: build/flow/final.odb
 	      > $(MEASURE_DIR)/survivor_reads_$${corner}_p$$period.log 2>&1 || { tail -5 $(MEASURE_DIR)/survivor_reads_$${corner}_p$$period.log; exit 1; }; \
 	  done; \
 	done
-	$(PYTHON) scripts/corner_table.py --runs $(MEASURE_DIR) --output $(MEASURE_DIR)/corner_table.rst
+	$(PYTHON) scripts/corner_table.py --runs $(MEASURE_DIR) --output $(MEASURE_DIR)/corner_table.rst \
+	  --title "Release 1.4 at the five corners of the extended-temperature grade"
 
 # -----------------------------------------------------------------------------
 # Metal fill cost

@@ -551,9 +551,13 @@ def main():
     parser = argparse.ArgumentParser(description="measured timing of a layout at five corners, as RST")
     parser.add_argument("--runs", default="build/measure", help="folder of the sign-off runs and measurements")
     parser.add_argument("--output", default="build/measure/corner_table.rst")
+    parser.add_argument("--title", help="document title above the tables")
     args = parser.parse_args()
     try:
         lines = build(args.runs.rstrip("/"))
+        if args.title:
+            rule = "=" * len(args.title)
+            lines = [rule, args.title, rule, ""] + lines
     except Failure as failure:
         print(f"corner_table: FAIL {failure}")
         return 1
