@@ -821,3 +821,91 @@ sign-off groups and project checks listed in ``runs/README.rst``, and
        survivor column (15.5).
      - the floorplan check's fence area and density limits, whose test
        refuses a fence cut to 16,336 um2 and a fence filled to 74.9%
+
+11. Findings on the release 1.7 plan
+====================================
+
+The plan for release 1.7 first made an extended-temperature grade at
+100 MHz by a timing ECO on release 1.4's routed database, with its clock
+trees kept. It was read against the requirements, the sign-off's notes on
+timing, frozen layouts and ECOs, the block specification's section 9, the
+release record and worst paths of release 1.4, its constraints and
+settings, and the kit's Liberty tables at the loads and slews of 1.4's
+reports. The figures of the failing cases are estimates from those tables,
+made before any run. The findings below are fixed in the plan, which moved
+the grade to 80 MHz with a layout of its own, and the test or run named
+last in each row covers the fix. ``release14-corners-10.0`` and ``-12.5``
+are the runs of ``make measure_corners`` (``runs/corners-1.4.rst``),
+``trial-17`` is the grade's layout of commit 696034a with every
+group of the sign-off and every project check (``runs/grade-1.7.rst``),
+and ``release-17`` the release run (``runs/release-1.7.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Release 1.4's worst path (+0.233 ns at ss 100 °C) grows by about
+       1.1 to 1.5 ns at ss -40 °C, where full-adder arcs are 15 to 24% and
+       inverting rises 33 to 47% slower and the falling-data setup of
+       ``sdfrtp_1`` grows from 0.68 to 1.01 ns. Sizing recovers 0.2 to
+       0.3 ns a path, so no ECO closes 100 MHz cold.
+     - serious
+     - The grade runs at the specification's 12.5 ns on a layout of its
+       own (16.1).
+     - the measured table at 10.0 and 12.5 ns (-1.315 ns and +1.185 ns
+       at ss -40 °C), and the grade's setup at ss -40 °C in ``trial-17``
+       and ``release-17``
+   * - Q2
+     - The kept trees break the cap and the slew limit cold: the seven
+       clock cells of 1.4's launch path put its latest sink at about 3.8
+       to 3.9 ns against 3.5 ns, its first level's slew reaches about
+       0.62 ns against 0.5 ns, and the reset tree's extra 0.6 ns leaves
+       recovery at about zero.
+     - serious
+     - Both trees are planned for the cold corner and built anew:
+       inverting trunk cells, no level-1 balance, the reset tree's upper
+       nets on the clock layers, insertion read at both slow corners on
+       the estimate at global routing (16.4, 16.5).
+     - the measured table (3.878 and 3.952 ns, 0.634 ns, -0.051 ns at
+       10.0 ns), the tree variants of ``runs/grade-1.7.rst``, and the
+       grade's insertion, slews and recovery at both slow corners in
+       ``trial-17`` and ``release-17``
+   * - Q3
+     - A derate for each corner gives the SRAM late 0.86 and early 0.60 at
+       ff 100 °C and 1.00 at tt, below the sign-off's 10% on a
+       typical-only view, while the macro's own corner is unknown. The
+       envelope itself grows from 2.16 to about 2.4 at ss -40 °C, and the
+       survivor reads into the traceback and decision FIFO were estimated
+       to fall to about -0.77 ns at 100 MHz.
+     - serious
+     - One envelope over the five corners at every corner, late 2.40 and
+       early 0.53, with the survivor reads as named classes (16.6).
+     - ``sram_margin`` on the grade's constraints (slow ratio 2.399 at
+       ss -40 °C) and its test, which refuses release 1.4's 2.16, and the
+       survivor-read rows of the measured table and of
+       ``runs/release-1.7.rst``
+   * - Q4
+     - With the five corners named only in the project's configuration,
+       deleting ``ss_n40C_1v60`` there would still pass the lock check,
+       and the grade would sign off without its cold corner.
+     - serious
+     - The five corners, with their roles and extraction rules, are in the
+       grade's locked limits.
+     - the lock comparison of every sign-off run of the grade (``lock``
+       in ``trial-17`` and ``release-17``)
+   * - Q5
+     - The plan held the binner and decoder groups to 100 ps at every
+       corner, where release 1.4 holds 100, 60 and 40 ps at ss, tt and ff.
+     - minor
+     - 100 ps at both ss corners, and at tt and both ff corners 100 ps
+       scaled by the corner's mean insertion against the larger ss mean,
+       never above 100 ps (16.1).
+     - ``clock_insertion`` at the five corners in ``trial-17``, and its
+       test, which refuses a tolerance of 1 ps and a delayed decoder
+       register

@@ -28,8 +28,38 @@ Release 1.5 adds ``ppm_demapper_ns``, a north-south derivative of this
 block with the same netlist and cell name, whose notes are in section 12.
 Release 1.6 adds ``ppm_demapper_x8``, a derivative with its kernel table in
 four 1024x8 macros and the same cell name, whose notes are in section 13.
-A chip takes one of the three blocks. Sections 1 to 11 describe the
-east-west block, which stays as released in 1.4.
+Release 1.7 adds ``ppm_demapper_xt``, the east-west block at 80 MHz signed
+off from -40 to 100 °C, whose notes are in section 14. A chip takes one of
+the four blocks. Sections 1 to 11 describe the east-west block, which stays
+as released in 1.4.
+
+The range over which each block is signed off is given in the following
+table.
+
+=====================  ===========  =============================================
+Block                  Core clock   Corners of the sign-off
+=====================  ===========  =============================================
+``ppm_demapper``       10.0 ns      setup at ss_100C_1v60, hold at ss_100C_1v60
+                                    and ff_n40C_1v95, typical tt_025C_1v80
+``ppm_demapper_ns``    10.0 ns      as ``ppm_demapper``
+``ppm_demapper_x8``    10.0 ns      as ``ppm_demapper``
+``ppm_demapper_xt``    12.5 ns      ss_100C_1v60, ss_n40C_1v60, tt_025C_1v80,
+                                    ff_n40C_1v95 and ff_100C_1v95, every check
+                                    at every corner
+=====================  ===========  =============================================
+
+The three released blocks are not signed off below 100 °C at 1.60 V nor
+above -40 °C at 1.95 V. Release 1.4's routed layout was timed at the
+grade's corners (``runs/corners-1.4.rst``, run ``release14-corners-10.0``
+and ``-12.5``). At ss_n40C_1v60 and 10.0 ns it misses setup by 1.315 ns at
+999 endpoints and core reset recovery by 0.051 ns, its latest core sink is
+3.878 ns (3.952 ns in shift mode) against the cap of 3.5 ns, and 587 pins
+of its core tree's level-1 nets exceed the 0.5 ns slew limit (0.634 ns at
+worst). At ff_100C_1v95 it meets every check: setup +2.541 ns, hold
++0.159 ns, recovery +2.369 ns, latest core sink 1.198 ns. The north-south
+and x8 derivatives were not measured at these corners; they carry release
+1.4's tree and constraints, and a chip that needs the wider range takes
+the grade.
 
 =====================================  ==============================================
 View                                   File in ``build/views``
@@ -594,3 +624,90 @@ The spare groups follow the rules of section 10. The derivative holds
 its spare table, ``doc/x8/spares.rst``. What section 11 lists as not
 checked holds for the derivative as well. The views of the three blocks
 are not compared with each other.
+
+14. Extended-temperature grade
+==============================
+
+14.1 Block and views
+--------------------
+
+``ppm_demapper_xt`` is the east-west block at 80 MHz, signed off from -40
+to 100 °C at 1.60 to 1.95 V (block specification, section 16). It has
+release 1.4's netlist, outline (1,873.58 by 1,253.92 um), pins and pin
+order, macros and their places, grid and layers, so its pin table
+(``doc/xt/pins.rst``) equals the east-west block's, and its layout, clock
+and reset trees and views are its own. Its cell name is ``ppm_demapper``.
+Figures in this section come from the ``trial-17`` run on the layout of
+commit ``696034a``, which the release run repeats.
+
+The grade's views are built by ``make views CONFIG=ppm_demapper_xt`` in
+``build/xt/views``, with the file names of section 1, for the modes
+``func`` and ``shift`` at the five corners ss_100C_1v60, ss_n40C_1v60,
+tt_025C_1v80, ff_n40C_1v95 and ff_100C_1v95. Its Liberty models are also
+kept in ``lib/xt/``, and its pin and spare tables in ``doc/xt/``, marked as
+generated, and the sign-off compares them with the rebuilt ones. Each
+model and chip constraint file was written in a session of its own, one
+corner at a time. ``check_lef`` holds the abstract to the DEF,
+``check_lef_release`` holds its outline, pins, layers and obstructions to
+release 1.3's abstract, and ``check_timing_model`` times every port on
+each of the ten models against the flat routed block.
+
+14.2 Clocks and resets
+----------------------
+
+The core clock is 12.5 ns in functional mode, and ``fabric_clk`` stays at
+20.0 ns. Both trees are built inside the block from the pins of the
+east-west block. The core tree's pin buffer, roots and upper levels are
+``clkinv_16`` inverters, four from the pin to level 0, and its level 1 is
+not balanced. The chip balances the binner and the decoder at one
+insertion figure, the mean over their port registers, as for the
+east-west block (section 3). The figures of the clock insertion check in
+functional mode are given below, with the latest core sink of either mode
+and its margin to the cap of 3.5 ns.
+
+============  ======================  ==============  ==================  ===========================
+Corner        Binner and decoder, ns  Groups apart,   ``fabric_clk``, ns  Latest core sink, ns
+                                      ps (limit)                          (margin to 3.5 ns)
+============  ======================  ==============  ==================  ===========================
+ss_100C_1v60  2.293                   27.0 (100.0)    1.295               2.684, shift (0.816)
+ss_n40C_1v60  2.444                   29.3 (100.0)    1.406               2.918, shift (0.582)
+tt_025C_1v80  1.281                   15.1 (52.5)     0.713               1.495, shift (2.005)
+ff_n40C_1v95  0.866                   10.6 (35.6)     0.481               1.013, shift (2.487)
+ff_100C_1v95  0.898                   11.1 (37.0)     0.495               1.042, shift (2.458)
+============  ======================  ==============  ==================  ===========================
+
+A chip that takes the grade balances its binner and decoder to these
+figures, which the grade's Liberty models carry in their port arcs at each
+corner. The resets behave as in section 4. Inside the block ``core_rst_n``
+reaches its registers through a buffer tree built from the south pin,
+whose nets above the first level are routed on met3 and met4 and carry
+``USE CLOCK`` in the DEF for that reason; they are reset nets, and no clock
+is defined on them.
+
+14.3 Timing
+-----------
+
+Every check of the sign-off holds at the five corners in both modes. The
+SRAM's typical view is derated late by 2.40 and early by 0.53 at every
+corner, the envelope of the kit's cell ratios over the five corners (block
+specification, section 16.6), so every figure of a path through a macro is
+an estimate. The port budgets, uncertainties and crossing bounds are those
+of section 6, with the core clock at 12.5 ns.
+
+14.4 Scan, power, fill and spares
+---------------------------------
+
+The eight chains keep their clocks, ports and order of section 5, with
+lengths of 6 x 776, 1 x 777 and 1 x 135. The grade draws 44.04 mW on the
+sign-off's workload at tt and 80 MHz, with 5 mW counted for each macro,
+against the goal of 48.0 mW. It takes its supplies as the east-west block
+does, and its IR feed points (``signoff/power_sources_xt.toml``) are those
+of the east-west block; the block uses 0.13% of the 3% budget. The free
+sites of the rows hold 1,048 pF of decap, against the target of 953 pF.
+The kit's density rules pass on its GDS, and with the flow's density fill
+on a scratch copy, the core clock's setup at ss -40 °C moves by +0.018 ns
+with grounded fill and the bounded crossings lose up to 0.100 ns of their
++1.153 ns (``fill_cost``, on the flow's extraction). The chip's antenna check must use the
+grade's abstract. The grade holds 62 spare groups with 558 cells, listed in
+``doc/xt/spares.rst``. What section 11 lists as not checked holds for the
+grade, whose SRAM paths at ss -40 °C rest on the one envelope.

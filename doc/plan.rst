@@ -2141,3 +2141,197 @@ alone. The shared netlist and the east-west and north-south routed DEFs must
 equal release 1.5's byte for byte, which ``release_sums`` shows by building
 ``f00ce71`` beside them in the same conditions. The views keep the cell
 name ``ppm_demapper``, and a chip takes one of the three blocks.
+
+16. Release 1.7: extended-temperature grade
+===========================================
+
+16.1 Function and range
+-----------------------
+
+Release 1.7 adds ``ppm_demapper_xt``, the east-west block at the
+specification's 80 MHz signed off from -40 to 100 °C at 1.60 to 1.95 V. It
+is release 1.4's netlist on release 1.4's floorplan, with the same outline,
+pins and pin order, macros and their places, grid and floorplan script,
+laid out again with every corner in its repair and with clock and reset
+trees built for the cold slow corner. The three released configurations
+stay as they are, signed off at the corners of section 9 (setup at ss,
+1.60 V, 100 °C, hold at ss and at ff, 1.95 V, -40 °C).
+
+The grade is timed at the five corners of the following table, which its
+locked limits hold with their roles and extraction rules. Setup, hold,
+recovery, removal, insertion, port-register spread and slew limits are
+checked at all five in both modes.
+
+==============  ========  ==============  ===================================
+Corner          Role      Extraction      Use
+==============  ========  ==============  ===================================
+ss_100C_1v60    slow      maximum RC      setup, the released blocks' corner
+ss_n40C_1v60    slow      maximum RC      setup, the grade's worst
+tt_025C_1v80    typical   nominal RC      clock slew of 150 ps, power
+ff_n40C_1v95    fast      minimum RC      hold, the released blocks' corner
+ff_100C_1v95    fast      minimum RC      hold
+==============  ========  ==============  ===================================
+
+Every target of release 1.4 holds at 12.5 ns at every corner: the
+uncertainties, 5% on-chip variation, port budgets and crossing bounds,
+insertion at most 3.5 ns at the latest sink, the binner and decoder groups
+within 100 ps at both ss corners (at the other corners, 100 ps scaled by
+the corner's mean insertion against the larger of the two ss means), the
+port registers within 0.5 ns, IR within 3%, signals on met1 to met4, eight
+chains, spares, at least 953 pF of decap, the kit's density rules, and at
+most 48.0 mW on the workload at tt, release 1.3's goal at 80 MHz.
+
+16.2 Temperature inversion
+--------------------------
+
+At 1.60 V sky130's cells are slower cold than hot. On the kit's tables the
+rise of an inverting gate is 21 to 47% longer at ss -40 °C than at ss
+100 °C and its fall 8 to 30% shorter, full adders, multiplexers, xor2 and
+a22o are 13 to 24% slower on one edge, the falling-data setup of
+``sdfrtp_1`` grows from about 0.68 to 1.01 ns, and large clock buffers fall
+about 18% slower. A ``clkbuf_16`` stage takes at least 0.44 ns at ss -40 °C
+however light its load, so a tree's insertion grows with its number of
+buffer stages. At 1.95 V the fast corner is fastest cold for most arcs but
+not all, so hold is checked at both fast corners.
+
+16.3 Release 1.4 at the five corners
+------------------------------------
+
+Before the grade's layout, the sign-off timed release 1.4's routed layout,
+rebuilt byte for byte (``10ea7b9f6a5e``), at the five corners in both modes
+at 10.0 and 12.5 ns (``make measure_corners``). The full table is
+``runs/corners-1.4.rst``, and its main figures are given in the following
+table beside the estimates of the plan.
+
+=====================================  =============  =============  =================
+Figure at ss -40 °C                    10.0 ns        12.5 ns        Estimate
+=====================================  =============  =============  =================
+Worst setup slack, func                -1.315 ns      +1.185 ns      -1.1 to -1.5 ns
+Failing setup endpoints                999            0
+Core reset recovery                    -0.051 ns      +2.449 ns      about 0
+Survivor read into the traceback       +0.328 ns      +1.578 ns      -0.57 to -0.77 ns
+Survivor read into the decision FIFO   +0.242 ns      +1.492 ns      -0.74 to -0.94 ns
+Latest core sink, func                 3.878 ns       3.878 ns       3.8 to 3.9 ns
+Latest core sink, shift                3.952 ns       3.952 ns
+Level-1 slew, worst pin                0.634 ns       0.634 ns       about 0.62 ns
+Pins over 0.5 ns of slew               587            587
+=====================================  =============  =============  =================
+
+At 10.0 ns the cold misses lie in the flux estimator (slot input into its
+sums, -1.317 ns), the correlator (-1.303 ns) and the trellis loop and feed
+(-1.114 and -1.068 ns), the classes that section 13.3 re-timed for
+100 MHz at 100 °C, and the worst path holds four full adders. At 12.5 ns
+every data path passes at every corner, and release 1.4 fails only the
+slew limit at ss -40 °C on the level-1 nets of its core tree and the
+insertion cap, which are tree faults. The survivor
+reads lose 0.43 and 0.32 ns cold, less than estimated, because the SRAM's
+typical view with its one derate does not move with temperature and only
+the cells around it do. Section 16.6 widens that derate.
+
+16.4 Core clock tree
+--------------------
+
+Release 1.4's launch path to its latest sink holds seven clock cells (pin
+buffer, root, level 2, level-1 delay cell, level 1, clock gate and leaf
+buffer), which take 3.88 ns at ss -40 °C. The grade's tree was planned on
+the tree's estimate at global routing, and the variants are compared in
+``runs/grade-1.7.rst``. Four results set the plan.
+
+- The level-1 balance cost 0.38 ns of insertion cold (4.003 ns against
+  3.624 ns at the latest sink, func) for a skew that 80 MHz does not need,
+  so it is left out.
+- Fewer or smaller level-1 groups moved the latest sink by at most 47 ps,
+  and a tree without level 2 put 53 roots on the pin buffer and read
+  4.47 ns. Buffer stages, not loads, set the insertion.
+- The pin buffer, roots, level-2 and level-1 cells and the matched
+  branches' split and heads are therefore ``clkinv_16``, one stage each.
+  The four from the pin to level 0 keep the clock's sense, and the tree
+  builder refuses an odd number. Each 911 um branch takes one
+  ``clkbuf_16`` repeater, which keeps the head's slew under 0.5 ns cold
+  without a second inversion.
+- Level 1 takes 20 sinks and level 2 six, as in release 1.4, since twelve
+  level-1 sinks gave a later latest sink (3.093 against 2.965 ns cold).
+
+16.5 Reset tree
+---------------
+
+The reset tree of section 13.4 is kept, from the south pin, dont_touch and
+without a register stage. At the grade's corners its upper nets set the
+slew, so level 2 takes four sinks over 600 um, the logic buffer stands at
+the pin with a repeater half way to its loads, and every net above level 0
+(pin net, trunks, level-1 and level-2 nets) is routed on the clock layers,
+met3 and met4. These nets carry ``USE CLOCK`` in the grade's DEF for that
+reason alone.
+
+16.6 SRAM timing
+----------------
+
+The SRAM's typical view is derated by the method of section 9.2 as one
+envelope over the five corners, since the macro's own corner is unknown.
+The largest slow ratio of the twelve reference cells is 2.399 (``nor2_2``
+at ss -40 °C, against 2.153 at ss 100 °C) and the smallest fast ratio is
+0.532 (``inv_4`` at ff -40 °C, against 0.605 at ff 100 °C). The grade's
+constraints (``constraints/xt/``) derate every SRAM arc late by 2.40 and
+early by 0.53 at every corner, its run-time view scales the check arcs by
+2.399, and ``sram_margin`` measures the ratios over the five corners and
+fails constraints whose derate lies inside them, release 1.4's among them.
+The survivor reads into the traceback and into the decision FIFO are named
+classes of ``sram_paths`` and of the grade's tables.
+
+16.7 Results
+------------
+
+The grade's layout of commit ``696034a`` was signed off in the run
+``trial-17`` with every group passing but ``record`` and every project
+check passing. Its figures at the five corners are given in the following
+table, setup as the worst register setup and hold as the worst register
+hold in functional mode.
+
+============  ========  ========  ============  ===================  ============
+Corner        Setup,    Hold,     Recovery,     Latest core sink,    Groups
+              ns        ns        core, ns      func / shift, ns     apart, ps
+============  ========  ========  ============  ===================  ============
+ss_100C_1v60  +1.499    +0.515    +3.363        2.631 / 2.684        27.0
+ss_n40C_1v60  +0.342    +0.508    +2.723        2.842 / 2.918        29.3
+tt_025C_1v80  +2.767    +0.265    +4.444        1.464 / 1.495        15.1
+ff_n40C_1v95  +2.995    +0.140    --            0.992 / 1.013        10.6
+ff_100C_1v95  +2.981    +0.159    --            1.024 / 1.042        11.1
+============  ========  ========  ============  ===================  ============
+
+Removal keeps +0.285 ns at ff_100C_1v95 and +0.295 ns at ff_n40C_1v95, the
+port registers stand within 0.414 ns of their mean at every corner, the
+clock-pin slew is 126 ps at tt, and no pin exceeds 0.5 ns of slew at any
+corner. On the workload at tt and 80 MHz the grade draws 44.04 mW, 7.41 mW
+of it in the clock network and 31.21 mW in the macros, against the goal of
+48.0 mW. The decoder group's two ungated registers take a delay buffer's
+master on their leaves in the routed repair, as in the x8 derivative,
+without which they stood 100.2 ps ahead of their group's mean at
+ss 100 °C.
+
+16.8 Configurations and build folders
+-------------------------------------
+
+The grade's files beside the east-west block's are given in the following
+table.
+
+=======================  ================================  ================================
+Item                     East-west block                   Extended-temperature grade
+=======================  ================================  ================================
+``CONFIG``               ``ppm_demapper`` (default)        ``ppm_demapper_xt``
+Design file              ``design.json``                   ``design_xt.json`` (12.5 ns)
+Synthesized netlist      ``build/synth``                   ``build/synth``
+Build folder             ``build/``                        ``build/xt/``
+Settings                 ``flow/settings.tcl``             and ``flow/xt/settings.tcl``
+Floorplan script         ``flow/floorplan.tcl``            ``flow/floorplan.tcl``
+Constraints              ``constraints/``                  ``constraints/xt/``
+Abstract check           ``check_lef_release``             ``check_lef_release``
+Committed models         ``lib/``                          ``lib/xt/``, five corners
+Pin and spare tables     ``doc/``                          ``doc/xt/``
+Sign-off configuration   ``signoff/ppm_demapper.toml``     ``signoff/ppm_demapper_xt.toml``
+=======================  ================================  ================================
+
+``make signoff`` and ``make release`` run all four configurations, in two
+lanes side by side. Both netlists and the east-west, north-south and x8
+routed DEFs must equal release 1.6's byte for byte, which ``release_sums``
+shows by building ``e119c44`` beside them in the same conditions. A chip
+takes one of the four blocks.

@@ -44,6 +44,8 @@ place-x8-lw  d0d78ca*        placement   -0.244        not read        -28.9    
 place-x8-sw  d0d78ca*        placement   -0.245        not read        -33.9        not read      not run           --           not read
 trial-16     9f6e2a6         routed      +0.277        (met)           0.000        +0.139        none              0            495,231
 release-16   e119c44         routed      +0.277        (met)           0.000        +0.139        none              0            495,231
+trial-17a    5790b4c         routed      +1.499        (met)           0.000        +0.140        none              0            511,883
+trial-17     696034a         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -98,6 +100,16 @@ release`` of commit ``e119c44``, which ran the three configurations. Its
 row gives the x8 derivative, whose routed DEF is that of ``trial-16`` byte
 for byte, and the east-west and north-south routed DEFs and the shared
 netlist are those of release 1.5 byte for byte (``runs/release-1.6.rst``).
+``trial-17a`` and ``trial-17`` are ``make signoff-config
+CONFIG=ppm_demapper_xt`` on the extended-temperature grade's layouts of
+``5790b4c`` and ``696034a``, at 12.5 ns and five corners; their core
+figure is at ss 100 °C as in the other rows, and at ss -40 °C their setup
+is +0.342 ns. ``trial-17a`` failed ``clock_insertion`` on two decoder
+registers, and both failed only ``record`` of the sign-off. The runs
+``release14-corners-10.0`` and ``-12.5`` (``make measure_corners``), the
+tree variants E to K at global routing and the layout trials xt-1 to R4
+of the grade are recorded in ``runs/corners-1.4.rst`` and
+``runs/grade-1.7.rst``.
 
 2. Records
 ==========
@@ -175,6 +187,14 @@ netlist are those of release 1.5 byte for byte (``runs/release-1.6.rst``).
   the density and the placer's routing estimate of the x8 derivative's two
   arrangements at placement without the guide, written by
   ``scripts/placement_maps.tcl`` and scaled down to 60 %.
+- ``corners-1.4.rst``: release 1.4's routed layout at the grade's five
+  corners at 10.0 and 12.5 ns, written by ``scripts/corner_table.py``
+  (``make measure_corners``).
+- ``grade-1.7.rst``: the extended-temperature grade of release 1.7, the
+  measured table's main rows, the tree variants at global routing, the
+  layout trials, each step's figures and every attempt that failed.
+- ``layout_xt.png``: the routed layout of the grade in ``trial-17``,
+  written by ``make final_image CONFIG=ppm_demapper_xt``.
 - ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,
   ``ns_kernel_north_congestion.png`` and ``ns_kernel_south_congestion.png``:
   the density and the placer's routing estimate of the two macro

@@ -7,7 +7,7 @@
 # each level. Environment: TREE_DEF, TREE_SPEF, TREE_PORT (core_clk),
 # TREE_REPORT.
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 set def_file  [setting_from_env TREE_DEF    $results_dir/final.def]
 set spef_file [setting_from_env TREE_SPEF   ""]
@@ -42,9 +42,10 @@ foreach level {root level2 level1} {
     if {![string match ${port}_${level}_* $name] || [string match *_delay $name]} {
       continue
     }
-    tee -quiet -variable text [list report_arrival -digits 4 [get_pins $name/X]]
-    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-      puts "tree_levels: FAIL, no clock arrival at $name/X"
+    set pin $name/[[[clock_output $inst] getMTerm] getName]
+    tee -quiet -variable text [list report_arrival -digits 4 [get_pins $pin]]
+    if {![regexp {\(\S+ \^\) [rf] [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      puts "tree_levels: FAIL, no clock arrival at $pin"
       exit 1
     }
     lappend values $late
