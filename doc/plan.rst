@@ -2291,11 +2291,11 @@ hold in functional mode.
 Corner        Setup,    Hold,     Recovery,     Latest core sink,    Groups
               ns        ns        core, ns      func / shift, ns     apart, ps
 ============  ========  ========  ============  ===================  ============
-ss_100C_1v60  +1.499    +0.515    +3.363        2.631 / 2.684        27.0
+ss_100C_1v60  +1.499    +0.580    +3.363        2.631 / 2.684        27.0
 ss_n40C_1v60  +0.342    +0.508    +2.723        2.842 / 2.918        29.3
-tt_025C_1v80  +2.767    +0.265    +4.444        1.464 / 1.495        15.1
-ff_n40C_1v95  +2.995    +0.140    --            0.992 / 1.013        10.6
-ff_100C_1v95  +2.981    +0.159    --            1.024 / 1.042        11.1
+tt_025C_1v80  +3.267    +0.265    +4.444        1.464 / 1.495        15.1
+ff_n40C_1v95  +3.925    +0.140    --            0.992 / 1.013        10.6
+ff_100C_1v95  +3.923    +0.159    --            1.024 / 1.042        11.1
 ============  ========  ========  ============  ===================  ============
 
 Removal keeps +0.285 ns at ff_100C_1v95 and +0.295 ns at ff_n40C_1v95, the

@@ -14,6 +14,16 @@ set spef_file [setting_from_env TREE_SPEF   ""]
 set port      [setting_from_env TREE_PORT   core_clk]
 set report    [setting_from_env TREE_REPORT $results_dir/tree_levels.txt]
 
+# A corner of the settings' check corners may stand in for the slow library.
+set corner    [setting_from_env TREE_CORNER ""]
+if {$corner ne ""} {
+  if {![dict exists $check_corners $corner]} {
+    puts "tree_levels: FAIL, corner '$corner' is not one of [dict keys $check_corners]"
+    exit 1
+  }
+  set slow_lib [lindex [dict get $check_corners $corner] 0]
+}
+
 foreach {what file} [list DEF $def_file parasitics $spef_file] {
   if {$file eq "" || ![file readable $file]} {
     puts "tree_levels: FAIL, $what file '$file' cannot be read"
@@ -33,7 +43,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 set out [open $report w]
-puts $out "Late rising arrival at ss of the $port tree's buffers, [file tail $def_file] with $spef_file"
+puts $out "Late arrival at [expr {$corner ne "" ? $corner : "ss"}] of the $port tree's buffers, [file tail $def_file] with $spef_file"
 set found 0
 foreach level {root level2 level1} {
   set values {}
@@ -44,11 +54,28 @@ foreach level {root level2 level1} {
     }
     set pin $name/[[[clock_output $inst] getMTerm] getName]
     tee -quiet -variable text [list report_arrival -digits 4 [get_pins $pin]]
-    if {![regexp {\(\S+ \^\) [rf] [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    # the output's edge that follows the clock's rising edge
+    set late ""
+    if {[regexp {\(\S+ \^\) r \S+:(\S+) f \S+:(\S+)} $text -> rise fall]} {
+      set late [expr {[string is double -strict $rise] ? $rise : $fall}]
+    }
+    if {![string is double -strict $late]} {
       puts "tree_levels: FAIL, no clock arrival at $pin"
       exit 1
     }
     lappend values $late
+
+    # worst transition on the net that the cell drives
+    set driver [get_pins $pin]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver]] {
+      foreach edge {rise fall} {
+        set slew [get_property $load slew_max_$edge]
+        if {![string is double -strict $slew]} {
+          continue
+        }
+        set slews($level) [expr {max([info exists slews($level)] ? $slews($level) : 0.0, $slew)}]
+      }
+    }
     puts $out [format "%-28s %-28s %7.3f" $name [[$inst getMaster] getName] $late]
   }
   if {[llength $values] == 0} {
@@ -57,8 +84,8 @@ foreach level {root level2 level1} {
   }
   set low  [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  puts [format "tree_levels: %-7s %3d buffers, outputs from %.3f to %.3f ns, %3.0f ps apart" \
-    $level [llength $values] $low $high [expr {1000 * ($high - $low)}]]
+  puts [format "tree_levels: %-7s %3d buffers, outputs from %.3f to %.3f ns, %3.0f ps apart, slew at most %.3f ns" \
+    $level [llength $values] $low $high [expr {1000 * ($high - $low)}] $slews($level)]
   incr found
 }
 close $out
