@@ -46,6 +46,7 @@ trial-16     9f6e2a6         routed      +0.277        (met)           0.000    
 release-16   e119c44         routed      +0.277        (met)           0.000        +0.139        none              0            495,231
 trial-17a    5790b4c         routed      +1.499        (met)           0.000        +0.140        none              0            511,883
 trial-17     696034a         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
+release-17   c8667c8         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -110,6 +111,11 @@ registers, and both failed only ``record`` of the sign-off. The runs
 tree variants E to K at global routing and the layout trials xt-1 to R4
 of the grade are recorded in ``runs/corners-1.4.rst`` and
 ``runs/grade-1.7.rst``.
+``release-17`` is ``make release`` of commit ``c8667c8``, which ran the
+four configurations. Its row gives the grade, whose routed DEF is that of
+``trial-17`` byte for byte, and both netlists and the east-west,
+north-south and x8 routed DEFs are those of release 1.6 byte for byte
+(``runs/release-1.7.rst``).
 
 2. Records
 ==========
@@ -193,6 +199,12 @@ of the grade are recorded in ``runs/corners-1.4.rst`` and
 - ``grade-1.7.rst``: the extended-temperature grade of release 1.7, the
   measured table's main rows, the tree variants at global routing, the
   layout trials, each step's figures and every attempt that failed.
+- ``release-1.7.rst``: the release run of release 1.7 from a clean
+  checkout beside the locked limits, with the four configurations, the
+  comparison of both netlists and the three released routed DEFs with
+  release 1.6's, and the grade beside release 1.4.
+- ``worst_paths-1.7.txt``: an excerpt of the reports of ``make
+  worst_paths`` for the grade in that run, at its five corners.
 - ``layout_xt.png``: the routed layout of the grade in ``trial-17``,
   written by ``make final_image CONFIG=ppm_demapper_xt``.
 - ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,

@@ -59,3 +59,18 @@ ppm_demapper_x8,setup_slack_ns,0.276565
 ppm_demapper_x8,synth_cells,31880
 ppm_demapper_x8,timed_endpoints,29012
 ppm_demapper_x8,wire_length_um,2.38226e+06
+ppm_demapper_xt,bench_latency_cycles,323
+ppm_demapper_xt,bench_symbol_cycles,5
+ppm_demapper_xt,cell_area_um2,511887
+ppm_demapper_xt,core_area_um2,2.28361e+06
+ppm_demapper_xt,die_area_um2,2.34932e+06
+ppm_demapper_xt,excepted_endpoints,1412
+ppm_demapper_xt,exceptions,26
+ppm_demapper_xt,hold_slack_ns,0.139925
+ppm_demapper_xt,max_delays_ns,12.5
+ppm_demapper_xt,period_ns,12.5
+ppm_demapper_xt,power_mw,44.0392
+ppm_demapper_xt,setup_slack_ns,0.342489
+ppm_demapper_xt,synth_cells,32095
+ppm_demapper_xt,timed_endpoints,29549
+ppm_demapper_xt,wire_length_um,2.18157e+06
