@@ -703,11 +703,11 @@ sign-off's workload at tt and 80 MHz, with 5 mW counted for each macro,
 against the goal of 48.0 mW. It takes its supplies as the east-west block
 does, and its IR feed points (``signoff/power_sources_xt.toml``) are those
 of the east-west block; the block uses 0.13% of the 3% budget. The free
-sites of the rows hold 1,048 pF of decap, against the target of 953 pF.
-The kit's density rules pass on its GDS, and with the flow's density fill
-on a scratch copy, the core clock's setup at ss -40 °C moves by +0.018 ns
-with grounded fill and the bounded crossings lose up to 0.100 ns of their
-+1.153 ns (``fill_cost``, on the flow's extraction). The chip's antenna check must use the
-grade's abstract. The grade holds 62 spare groups with 558 cells, listed in
-``doc/xt/spares.rst``. What section 11 lists as not checked holds for the
-grade, whose SRAM paths at ss -40 °C rest on the one envelope.
+sites of the rows hold 1,048 pF of decap, against the target of 953 pF. The
+kit's density rules pass on its GDS, and with the flow's density fill on a
+scratch copy, the core clock's setup at ss -40 °C moves by +0.018 ns with
+grounded fill and the bounded crossings lose up to 0.100 ns of their +1.153
+ns (``fill_cost``, on the flow's extraction). The chip's antenna check must
+use the grade's abstract. The grade holds 62 spare groups with 558 cells,
+listed in ``doc/xt/spares.rst``. What section 11 lists as not checked holds
+for the grade, whose SRAM paths at ss -40 °C rest on the one envelope.
