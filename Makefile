@@ -605,11 +605,16 @@ worst_paths: $(FLOW_RESULTS)/final.odb $(CHECKS_LIBRARY)
 # clock insertion check at those corners, the tree levels, the late
 # endpoints by class, the survivor reads and the level-1 slews, gathered
 # into one table (block specification, section 16). The sign-off verdicts
-# are expected to fail here; each run must still give its figures.
+# are expected to fail here; each run must still give its figures. Every
+# script reads the east-west block's constraints, as the measurement's own
+# sign-off modes name them, and the grade's settings give only its corners.
 MEASURE_DIR     := build/measure
 MEASURE_PERIODS := 10.0 12.5
 MEASURE_CORNERS := ss_100C_1v60 ss_n40C_1v60 tt_025C_1v80 ff_n40C_1v95 ff_100C_1v95
-MEASURE_ENV      = NETLIST=$(NETLIST) SDC=constraints/func.sdc RESULTS_DIR=build/flow
+MEASURE_CONFIG  := signoff/measure/release14_corners.toml
+MEASURE_SDC     := $(call mode_sdc,$(MEASURE_CONFIG),func)
+MEASURE_SHIFT   := $(call mode_sdc,$(MEASURE_CONFIG),shift)
+MEASURE_ENV      = NETLIST=$(NETLIST) SDC=$(MEASURE_SDC) SHIFT_SDC=$(MEASURE_SHIFT) RESULTS_DIR=build/flow
 
 .PHONY: measure_corners
 
@@ -617,7 +622,7 @@ measure_corners: build/flow/final.odb
 	@test "$(CONFIG)" = ppm_demapper || { echo "measure_corners: the east-west block's layout only"; exit 1; }
 	@mkdir -p $(MEASURE_DIR)
 	@for period in $(MEASURE_PERIODS); do \
-	  $(SIGNOFF) run signoff/measure/release14_corners.toml --only corners,parasitics,slack,clocks,electrical \
+	  $(SIGNOFF) run $(MEASURE_CONFIG) --only corners,parasitics,slack,clocks,electrical \
 	      -D period=$$period -j 4 -v --out $(MEASURE_DIR)/p$$period > $(MEASURE_DIR)/p$$period.log 2>&1 & \
 	done; wait; \
 	for period in $(MEASURE_PERIODS); do \

@@ -33,6 +33,24 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# A view's constraints name on their first line the mode file they were
+# written from, which must be the configuration's own.
+proc view_source {view_sdc mode} {
+  set handle [open $view_sdc]
+  set first  [gets $handle]
+  close $handle
+  set expected [expr {$mode eq "shift" ? $::shift_sdc_file : $::sdc_file}]
+  if {![regexp {^# views: timed under (\S+)$} $first -> source]} {
+    puts "views: FAIL $view_sdc does not name the file it was written from"
+    exit 1
+  }
+  if {$source ne $expected} {
+    puts "views: FAIL $view_sdc was written from $source, not from the $mode mode's file $expected"
+    exit 1
+  }
+  return $source
+}
+
 proc save_stage {name} {
   global_connect
   write_db  $::results_dir/$name.odb

@@ -15,6 +15,10 @@
 CONFIGS := ppm_demapper ppm_demapper_ns ppm_demapper_x8 ppm_demapper_xt
 CONFIG  ?= ppm_demapper
 
+# $(call mode_sdc,TOML,MODE) is the constraint file of one sign-off mode, as
+# the [[mode]] entry of the configuration's sign-off file names it
+mode_sdc = $(shell $(or $(PYTHON),python3) scripts/mode_sdc.py $(1) $(2))
+
 ifeq ($(CONFIG),ppm_demapper)
 BUILD_DIR            := build
 FLOORPLAN_SCRIPT     := floorplan
@@ -34,10 +38,8 @@ else ifeq ($(CONFIG),ppm_demapper_x8)
 BUILD_DIR            := build/x8
 DESIGN_JSON          := design_x8.json
 SYNTH_DIR            := build/x8/synth
-SYNTH_SDC            := constraints/x8/func.sdc
+NETLIST_CONFIG       := ppm_demapper_x8
 NETLIST              := build/x8/synth/ppm_demapper.v
-SDC                  := constraints/x8/func.sdc
-SHIFT_SDC            := constraints/x8/shift.sdc
 FLOORPLAN_SCRIPT     := x8/floorplan
 FLOORPLAN_INPUTS     := flow/x8/settings.tcl flow/x8/pin_plan.tsv
 FLOW_CONFIG_SETTINGS := flow/x8/settings.tcl
@@ -47,14 +49,11 @@ PIN_PLAN             := flow/x8/pin_plan.tsv
 LANE_NAME            := sky130_sram_1kbyte_1rw1r_8x1024_8
 else ifeq ($(CONFIG),ppm_demapper_xt)
 BUILD_DIR            := build/xt
-SDC                  := constraints/xt/func.sdc
-SHIFT_SDC            := constraints/xt/shift.sdc
 FLOORPLAN_SCRIPT     := floorplan
 FLOORPLAN_INPUTS     := lib/release-1.3/ppm_demapper.lef
 FLOW_CONFIG_SETTINGS := flow/xt/settings.tcl
 VIEW_MODELS          := lib/xt
 VIEW_DOCS            := doc/xt
-VIEW_SDC_DIR         := constraints/xt
 VIEW_CORNERS         := ss_100C_1v60 ss_n40C_1v60 tt_025C_1v80 ff_n40C_1v95 ff_100C_1v95
 SRAM_CORNERS         := --slow ss_100C_1v60 ss_n40C_1v60 --fast ff_n40C_1v95 ff_100C_1v95
 WORST_PATHS_CORNERS  := $(VIEW_CORNERS)
@@ -66,3 +65,19 @@ FLOW_RESULTS := $(BUILD_DIR)/flow
 VIEWS_DIR    := $(BUILD_DIR)/views
 EQ_DIR       := $(BUILD_DIR)/eq
 SIGNOFF_CFG  := signoff/$(CONFIG).toml
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The func and shift files are named once, by the sign-off modes of the
+# configuration, and every stage of the flow, the views and the reports takes
+# them from here. Synthesis reads the func file of the configuration whose
+# netlist it writes.
+NETLIST_CONFIG ?= ppm_demapper
+SDC            := $(call mode_sdc,$(SIGNOFF_CFG),func)
+SHIFT_SDC      := $(call mode_sdc,$(SIGNOFF_CFG),shift)
+SYNTH_SDC      := $(call mode_sdc,signoff/$(NETLIST_CONFIG).toml,func)
+ifeq ($(and $(SDC),$(SHIFT_SDC),$(SYNTH_SDC)),)
+$(error the modes of $(SIGNOFF_CFG) or signoff/$(NETLIST_CONFIG).toml name no func and shift file)
+endif

@@ -14,8 +14,9 @@ endif
 
 FLOW_RESULTS ?= build/flow
 NETLIST      ?= build/synth/ppm_demapper.v
-SDC          ?= constraints/func.sdc
-SHIFT_SDC    ?= constraints/shift.sdc
+ifeq ($(and $(SDC),$(SHIFT_SDC)),)
+$(error no func or shift constraints: flow/config.mk names them from the sign-off modes)
+endif
 SRAM_NAME    := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEW    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 
@@ -32,7 +33,7 @@ FLOORPLAN_SCRIPT     ?= floorplan
 FLOORPLAN_INPUTS     ?= lib/release-1.3/ppm_demapper.lef
 FLOW_CONFIG_SETTINGS ?=
 
-FLOW_ENV    = NETLIST=$(NETLIST) SDC=$(SDC) RESULTS_DIR=$(FLOW_RESULTS)$(if $(FLOW_CONFIG_SETTINGS), FLOW_CONFIG_SETTINGS=$(FLOW_CONFIG_SETTINGS))
+FLOW_ENV    = NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(FLOW_RESULTS)$(if $(FLOW_CONFIG_SETTINGS), FLOW_CONFIG_SETTINGS=$(FLOW_CONFIG_SETTINGS))
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_CONFIG_SETTINGS)
 
 # $(call run_stage,SCRIPT,LOG) runs one stage and shows the end of its log

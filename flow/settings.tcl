@@ -9,14 +9,25 @@ proc setting_from_env {name default} {
   return $default
 }
 
+# The constraint files have no default here, because make names them from
+# the configuration's sign-off modes, and a stage started without them must
+# not time the block under another configuration's.
+proc setting_required {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "settings: FAIL $name is not set, the configuration's mode files come from make"
+    exit 1
+  }
+  return $::env($name)
+}
+
 # =============================================================================
 # Inputs
 # =============================================================================
 
 set design_top      ppm_demapper
 set netlist_file    [setting_from_env NETLIST     build/synth/ppm_demapper.v]
-set sdc_file        [setting_from_env SDC         constraints/func.sdc]
-set shift_sdc_file  constraints/shift.sdc
+set sdc_file        [setting_required SDC]
+set shift_sdc_file  [setting_required SHIFT_SDC]
 set results_dir     [setting_from_env RESULTS_DIR build/flow]
 set thread_count    4
 

@@ -8,10 +8,8 @@ VIEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func shift
 VIEW_TOP     := ppm_demapper
 VIEW_MODELS  ?= lib
-# folder of the constraints that the views are timed under
-VIEW_SDC_DIR ?= constraints
 VIEW_DOCS    ?= doc
-VIEW_ENV      = RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR)$(if $(FLOW_CONFIG_SETTINGS), FLOW_CONFIG_SETTINGS=$(FLOW_CONFIG_SETTINGS))
+VIEW_ENV      = SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR)$(if $(FLOW_CONFIG_SETTINGS), FLOW_CONFIG_SETTINGS=$(FLOW_CONFIG_SETTINGS))
 
 VIEW_BASE     = $(VIEWS_DIR)/$(VIEW_TOP)
 VIEW_PAIRS    = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode).,$(VIEW_CORNERS)))
@@ -83,14 +81,26 @@ $(VIEW_BASE).%.spef: $(VIEW_WORK)/layout.sha
 	$(call view_session,flow/views.tcl,$(VIEW_WORK)/parasitics.$*.log,VIEW_PART=parasitics VIEW_CORNER=$*)
 
 # The views are timed on the built tree and read no driving cell, which the
-# model would count into every arc.
-$(VIEW_WORK)/%.sdc: $(VIEW_SDC_DIR)/%.sdc
+# model would count into every arc. They are timed under the configuration's
+# own mode file and no other, and the first line names it for the headers of
+# the models and the chip constraints.
+VIEW_SOURCE_func  = $(SDC)
+VIEW_SOURCE_shift = $(SHIFT_SDC)
+
+define view_constraints
+$(VIEW_WORK)/$(1).sdc: $(VIEW_SOURCE_$(1)) $(SIGNOFF_CFG) scripts/mode_sdc.py
 	@mkdir -p $(VIEW_WORK)
-	@echo "views: $(notdir $@) from $<"
-	@{ echo 'set ::clock_tree_built 1'; \
-	  sed -e '/^[[:space:]]*set_driving_cell/{' -e ':more' -e '/\\$$/{N;b more' -e '}' -e 'd' -e '}' $<; \
-	  echo 'set_propagated_clock [all_clocks]'; } > $@
-	@! grep -q '^[[:space:]]*set_driving_cell' $@ || { echo "views: $@ still drives its inputs"; exit 1; }
+	@mode_file=$$$$($(PYTHON) scripts/mode_sdc.py $(SIGNOFF_CFG) $(1)) || exit 1; \
+	  [ "$$<" = "$$$$mode_file" ] \
+	  || { echo "views: FAIL $$< is not the $(1) mode's file of $(CONFIG), $$$$mode_file in $(SIGNOFF_CFG)"; exit 1; }
+	@echo "views: $$(notdir $$@) from $$<"
+	@{ echo '# views: timed under $$<'; echo 'set ::clock_tree_built 1'; \
+	  sed -e '/^[[:space:]]*set_driving_cell/{' -e ':more' -e '/\\$$$$/{N;b more' -e '}' -e 'd' -e '}' $$<; \
+	  echo 'set_propagated_clock [all_clocks]'; } > $$@
+	@! grep -q '^[[:space:]]*set_driving_cell' $$@ || { echo "views: $$@ still drives its inputs"; exit 1; }
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,$(mode))))
 
 # $(call view_timing,MODE,CORNER) writes the model and the chip constraints
 # of one mode at one corner, each in a session of its own.
@@ -99,7 +109,7 @@ $(VIEW_BASE).$(1).$(2).lib: $(VIEW_BASE).$(2).spef $(VIEW_WORK)/$(1).sdc
 	$$(call view_session,flow/views.tcl,$(VIEW_WORK)/model.$(1).$(2).log,VIEW_PART=model VIEW_MODE=$(1) VIEW_CORNER=$(2))
 
 $(VIEW_BASE).$(1).$(2).sdc: $(VIEW_BASE).$(2).spef $(VIEW_WORK)/$(1).sdc scripts/views_sdc.tcl
-	$$(call view_session,scripts/views_sdc.tcl,$(VIEW_WORK)/sdc.$(1).$(2).log,VIEW_MODE=$(1) VIEW_CORNER=$(2) SOURCE_SDC=$(VIEW_SDC_DIR)/$(1).sdc)
+	$$(call view_session,scripts/views_sdc.tcl,$(VIEW_WORK)/sdc.$(1).$(2).log,VIEW_MODE=$(1) VIEW_CORNER=$(2))
 endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))

@@ -60,7 +60,7 @@ if {$part eq "parasitics"} {
 # takes the slow clock-to-output. The timer sees the extracted wires only
 # once the SPEF is read back.
 read_spef $spef
-set mode_source [expr {$mode eq "shift" ? $shift_sdc_file : $sdc_file}]
+set mode_source [view_source $view_sdc $mode]
 set sdc_file $view_sdc
 read_constraints
 

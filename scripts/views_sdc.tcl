@@ -8,7 +8,6 @@ set mode        [setting_from_env VIEW_MODE   func]
 set corner      [setting_from_env VIEW_CORNER ss_100C_1v60]
 set views_dir   [setting_from_env VIEWS_DIR   build/views]
 set view_sdc    [setting_from_env VIEW_SDC    $views_dir/work/$mode.sdc]
-set source_sdc  [setting_from_env SOURCE_SDC  constraints/$mode.sdc]
 set output      [setting_from_env VIEW_OUTPUT $views_dir/$design_top.$mode.$corner.sdc]
 set libraries   [dict map {name views} $check_corners {lindex $views 0}]
 
@@ -20,10 +19,14 @@ proc fail {text} {
 if {![dict exists $libraries $corner]} {
   fail "no corner $corner"
 }
-foreach file [list $view_sdc $source_sdc $results_dir/final.odb $views_dir/$design_top.$corner.spef] {
+foreach file [list $view_sdc $results_dir/final.odb $views_dir/$design_top.$corner.spef] {
   if {![file readable $file]} {
     fail "$file cannot be read"
   }
+}
+set source_sdc [view_source $view_sdc $mode]
+if {![file readable $source_sdc]} {
+  fail "$source_sdc cannot be read"
 }
 
 # =============================================================================

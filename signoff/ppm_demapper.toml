@@ -75,7 +75,7 @@ built = "build/views/ppm_demapper.spares.rst"
 
 [[fault]]
 patch = "tests/faults/withdrawn_macro.patch"
-command = "make -f tools/tools.mk synth"
+command = "make synth"
 says = "not in the memory list"
 
 [[fault]]

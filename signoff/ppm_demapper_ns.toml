@@ -74,7 +74,7 @@ built = "build/ns/views/ppm_demapper.spares.rst"
 
 [[fault]]
 patch = "tests/faults/withdrawn_macro.patch"
-command = "make -f tools/tools.mk synth"
+command = "make synth CONFIG=ppm_demapper_ns"
 says = "not in the memory list"
 
 [[fault]]

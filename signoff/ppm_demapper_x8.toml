@@ -85,7 +85,7 @@ built = "build/x8/views/ppm_demapper.spares.rst"
 # the derivative's synthesis as it fails the block's.
 [[fault]]
 patch = "tests/faults/withdrawn_macro.patch"
-command = "make -f tools/tools.mk synth DESIGN_JSON=design_x8.json SYNTH_DIR=build/x8/synth SYNTH_SDC=constraints/x8/func.sdc"
+command = "make synth CONFIG=ppm_demapper_x8"
 says = "not in the memory list"
 
 [[fault]]

@@ -78,7 +78,7 @@ built = "build/xt/views/ppm_demapper.spares.rst"
 # soon fails the bench and its checker.
 [[fault]]
 patch = "tests/faults/withdrawn_macro.patch"
-command = "make -f tools/tools.mk synth SYNTH_DIR=build/xt/synth"
+command = "make synth CONFIG=ppm_demapper_xt SYNTH_DIR=build/xt/synth"
 says = "not in the memory list"
 
 [[fault]]

@@ -18,12 +18,18 @@ COMPARE_DIR := build/x8/compare
 ARRANGEMENTS            := lanes_west survivors_west east_west
 lanes_west_RESULTS      := build/x8/flow
 lanes_west_SETTINGS     := flow/x8/settings.tcl
+lanes_west_CONFIG       := ppm_demapper_x8
 survivors_west_RESULTS  := build/x8/flow_sw
 survivors_west_SETTINGS := flow/x8/settings.tcl
+survivors_west_CONFIG   := ppm_demapper_x8
 east_west_RESULTS       := build/flow
 east_west_SETTINGS      :=
+east_west_CONFIG        := ppm_demapper
 
-compare_env = RESULTS_DIR=$($(1)_RESULTS) FLOW_CONFIG_SETTINGS=$($(1)_SETTINGS)
+# Each arrangement is timed under its configuration's sign-off modes.
+mode_sdc    = $(shell python3 scripts/mode_sdc.py signoff/$($(1)_CONFIG).toml $(2))
+compare_env = SDC=$(call mode_sdc,$(1),func) SHIFT_SDC=$(call mode_sdc,$(1),shift) \
+              RESULTS_DIR=$($(1)_RESULTS) FLOW_CONFIG_SETTINGS=$($(1)_SETTINGS)
 
 # Every endpoint up to the fabric period is listed, so that each class shows
 # its worst slack whether it fails or not.
@@ -105,7 +111,7 @@ compare_test:
 	  echo "endpoint_table passed a missing database"; exit 1; \
 	fi
 	grep 'endpoint_table: FAIL, layout file .* cannot be read' $(COMPARE_DIR)/missing_endpoints.log
-	if RESULTS_DIR=$(MISSING_STAGE) FLOW_CONFIG_SETTINGS=flow/x8/settings.tcl MAPS_DIR=$(COMPARE_DIR) \
+	if $(call compare_env,lanes_west) RESULTS_DIR=$(MISSING_STAGE) MAPS_DIR=$(COMPARE_DIR) \
 	    MAPS_NAME=missing $(PNR) scripts/placement_maps.tcl > $(COMPARE_DIR)/missing_numbers.log 2>&1; then \
 	  echo "placement_maps passed a missing database"; exit 1; \
 	fi

@@ -8,8 +8,6 @@
 
 set config_name         ppm_demapper_x8
 set netlist_file        [setting_from_env NETLIST     build/x8/synth/ppm_demapper.v]
-set sdc_file            [setting_from_env SDC         constraints/x8/func.sdc]
-set shift_sdc_file      constraints/x8/shift.sdc
 set results_dir         [setting_from_env RESULTS_DIR build/x8/flow]
 set decap_cell_table    $results_dir/decap_cells.tsv
 

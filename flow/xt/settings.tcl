@@ -9,8 +9,6 @@
 # section 16).
 
 set config_name         ppm_demapper_xt
-set sdc_file            [setting_from_env SDC         constraints/xt/func.sdc]
-set shift_sdc_file      constraints/xt/shift.sdc
 set results_dir         [setting_from_env RESULTS_DIR build/xt/flow]
 set sram_lef            $results_dir/$sram_master.lef
 set sram_lib            $results_dir/$sram_master.lib
