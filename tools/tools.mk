@@ -85,7 +85,8 @@ $(MEMORY_LIST): $(MEMORY_DIR)/inputs.sha
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_STAGES  := $(SYNTH_DIR)/stages
-SYNTH_SDC     ?= constraints/func.sdc
+# The func constraints come from the configuration (flow/config.mk).
+SYNTH_SDC     ?=
 SYNTH_SCRIPT  := tools/synthesis.tcl
 SYNTH_LOG     := $(SYNTH_DIR)/synthesis.log
 SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(MEMORY_LIST) \
@@ -95,6 +96,7 @@ SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(MEMORY_LIST
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE $(MEMORY_LIST)
+	@test -n "$(SYNTH_SDC)" || { echo "synthesis: no func constraints, make synth CONFIG=NAME names them"; exit 1; }
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(shell $(GATESYN) --version))
 
 # The log keeps every message, and only errors and the closing figures are shown.
