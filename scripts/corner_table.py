@@ -417,9 +417,9 @@ def build(runs):
         text += (f" Its worst recovery is {min(classifier_recovery):+.3f} ns against "
                  f"{worst(cold_signoff['recovery']):+.3f} ns.")
         if abs(difference) > 0.010:
-            text += (" The classifier reads the SDC before the parasitics, so the register that the port "
-                     "budgets refer to is chosen on unextracted clock nets, and the reset and port paths "
-                     "start from another clock arrival than at sign-off.")
+            text += f" The two differ by {difference:+.3f} ns."
+        else:
+            text += " The two agree within 10 ps."
     out += paragraph(text)
 
     # ----- cells of the worst path

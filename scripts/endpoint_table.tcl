@@ -52,6 +52,16 @@ if {[file extension $def_file] eq ".odb"} {
   read_def $def_file
 }
 
+# The parasitics go in ahead of the SDC, because the port budgets and the
+# reset recovery take their reference register's insertion when the SDC is
+# read, as the sign-off does.
+if {$spef_file eq "placement"} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef_file
+}
+
 # Before the clock tree the flow times with ideal clocks, and
 # ENDPOINT_CLOCKS=ideal does the same. The flag must stay unset then,
 # because with it the SDC propagates every clock through the unbuffered
@@ -63,12 +73,6 @@ if {$clocks eq "propagated"} {
 read_sdc $sdc_file
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
-}
-if {$spef_file eq "placement"} {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-} else {
-  read_spef $spef_file
 }
 
 # unit of a pin or port: the first level of the hierarchy in its name
