@@ -292,3 +292,42 @@ check_timing_model_test: $(VIEW_WORK)/func.sdc $(VIEW_BASE).ss_100C_1v60.spef $(
 	$(call view_refused,check_timing_model,\
 	  $(call timing_model_check,func.ss_100C_1v60,$(VIEW_IDEAL_MODEL),$(VIEW_FAULTS)/timing_model),\
 	  $(VIEW_FAULTS)/ideal_clocks.log,missing from the model)
+
+# -----------------------------------------------------------------------------
+# Ports and kernel lanes
+# -----------------------------------------------------------------------------
+
+# No timing path may run from an input port to a kernel lane or from a lane
+# to an output port, in either mode at any view corner, so that no port arc
+# of the models passes through a lane. Each mode and corner is searched in a
+# session of its own on the views' parasitics.
+ifneq ($(LANE_NAME),)
+PROJECT_CHECKS += lane_port_paths
+endif
+LANE_PATHS_DIR     ?= $(VIEW_CHECKS)/lane_port_paths
+LANE_PATHS_MODES   ?= $(VIEW_MODES)
+LANE_PATHS_CORNERS ?= $(VIEW_CORNERS)
+LANE_PATHS_SDC     ?=
+
+.PHONY: lane_port_paths lane_port_paths_test
+
+lane_port_paths: $(FLOW_RESULTS)/final.odb $(VIEW_SPEFS) $(CHECKS_LIBRARY) scripts/lane_port_paths.tcl
+	@mkdir -p $(LANE_PATHS_DIR)
+	@for mode in $(LANE_PATHS_MODES); do for corner in $(LANE_PATHS_CORNERS); do \
+	  log=$(LANE_PATHS_DIR)/$$mode.$$corner.log; \
+	  $(FLOW_ENV) LANE_PATHS_MODE=$$mode LANE_PATHS_CORNER=$$corner LANE_PATHS_SPEF=$(VIEW_BASE).$$corner.spef \
+	    $(if $(LANE_PATHS_SDC),LANE_PATHS_SDC=$(LANE_PATHS_SDC)) LANE_PATHS_REPORT=$(LANE_PATHS_DIR)/$$mode.$$corner.txt \
+	    $(PNR) scripts/lane_port_paths.tcl > $$log 2>&1; status=$$?; \
+	  grep '^lane_port_paths: [a-z]* [a-z_0-9]* in_to_lane\|FAIL' $$log || tail -5 $$log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done; done
+
+# The shift constraints without the case on scan_en, which then reaches the
+# lanes' chip selects from its port
+lane_port_paths_test: $(SHIFT_SDC) $(FLOW_RESULTS)/final.odb $(VIEW_BASE).ss_100C_1v60.spef $(CHECKS_LIBRARY)
+	@mkdir -p $(FAULTS_DIR)
+	sed -e '/^set_case_analysis .*\[get_ports scan_en\]/d' $(SHIFT_SDC) > $(FAULTS_DIR)/no_scan_case.sdc
+	@test "$$(( $$(wc -l < $(SHIFT_SDC)) - $$(wc -l < $(FAULTS_DIR)/no_scan_case.sdc) ))" = 1 \
+	  || { echo "lane_port_paths_test: the case on scan_en to remove is missing"; exit 1; }
+	$(call must_fail,lane_port_paths,no_scan_case,\
+	  LANE_PATHS_MODES=shift LANE_PATHS_CORNERS=ss_100C_1v60 LANE_PATHS_SDC=$(FAULTS_DIR)/no_scan_case.sdc,in_to_lane [1-9])
