@@ -907,8 +907,8 @@ signoff-config:
 # The release is built from a clean checkout into an empty build folder. The
 # sign-off records the figures of each configuration in one run, since a
 # release run may not, and the release run of each then compares with them
-# and must pass with nothing open. Both netlists and the three released
-# routed DEFs are then compared with release 1.6's, built from its commit in
+# and must pass with nothing open. Both netlists and the four released
+# routed DEFs are then compared with release 1.7's, built from its commit in
 # the same conditions.
 RELEASE_OUT := $(BUILD_DIR)/signoff/release
 
@@ -927,29 +927,31 @@ release-config:
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
 
 # -----------------------------------------------------------------------------
-# Netlists and released layouts against release 1.6
+# Netlists and released layouts against release 1.7
 # -----------------------------------------------------------------------------
 
 # Synthesis reads no floorplan, and the released blocks keep their sources,
-# floorplan scripts and settings, so both synthesized netlists and the
-# east-west, north-south and x8 routed DEFs must all be release 1.6's byte
-# for byte. The release's commit is unpacked into build/release_sums and
-# built there from its own files, with the same tools and thread count, the
-# three layouts side by side once both netlists stand, and the SHA-256 sums
-# of the five files must be equal. The derivatives' layouts take the
-# netlists and the memory list as they stand, so that one make alone checks
-# their stamps there.
-SUMS_REFERENCE ?= e119c44
+# floorplan scripts, setting values and constraints, so both synthesized netlists
+# and the east-west, north-south, x8 and extended-temperature routed DEFs
+# must all be release 1.7's byte for byte. The GDS is left out, since its
+# writer stamps the time. The release's commit is unpacked into
+# build/release_sums and built there from its own files, with the same tools
+# and thread count, the four layouts side by side once both netlists stand,
+# and the SHA-256 sums of the six files must be equal. The other layouts
+# take the netlists and the memory list as they stand, so that one make
+# alone checks their stamps there.
+SUMS_REFERENCE ?= c8667c8
 SUMS_DIR       := build/release_sums
 SUMS_TREE      := $(SUMS_DIR)/tree
 SUMS_FILES     := build/synth/ppm_demapper.v build/x8/synth/ppm_demapper.v \
-                  build/flow/final.def build/ns/flow/final.def build/x8/flow/final.def
+                  build/flow/final.def build/ns/flow/final.def build/x8/flow/final.def \
+                  build/xt/flow/final.def
 
 .PHONY: release_sums release_sums_test
 
 release_sums:
 	@for file in $(SUMS_FILES); do \
-	  [ -r $$file ] || { echo "release_sums: $$file is missing, make synth and the three layouts first"; exit 1; }; \
+	  [ -r $$file ] || { echo "release_sums: $$file is missing, make synth and the four layouts first"; exit 1; }; \
 	done
 	@rm -rf $(SUMS_DIR)
 	@mkdir -p $(SUMS_TREE)
@@ -963,12 +965,15 @@ release_sums:
 	@$(MAKE) --no-print-directory -C $(SUMS_TREE) layout > $(SUMS_DIR)/layout.log 2>&1 & east_west=$$!; \
 	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_ns \
 	    -o build/synth/ppm_demapper.v -o build/memories/macros.list > $(SUMS_DIR)/layout_ns.log 2>&1 & north_south=$$!; \
+	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_xt \
+	    -o build/synth/ppm_demapper.v -o build/memories/macros.list > $(SUMS_DIR)/layout_xt.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory -C $(SUMS_TREE) layout CONFIG=ppm_demapper_x8 \
 	    -o build/x8/synth/ppm_demapper.v -o build/memories/macros.list > $(SUMS_DIR)/layout_x8.log 2>&1; \
-	  x8=$$?; wait $$east_west; east_west=$$?; wait $$north_south; north_south=$$?; \
+	  x8=$$?; wait $$east_west; east_west=$$?; wait $$north_south; north_south=$$?; wait $$grade; grade=$$?; \
 	  [ $$east_west -eq 0 ] || { tail -20 $(SUMS_DIR)/layout.log; exit 1; }; \
 	  [ $$north_south -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_ns.log; exit 1; }; \
-	  [ $$x8 -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_x8.log; exit 1; }
+	  [ $$x8 -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_x8.log; exit 1; }; \
+	  [ $$grade -eq 0 ] || { tail -20 $(SUMS_DIR)/layout_xt.log; exit 1; }
 	@for file in $(SUMS_FILES); do \
 	  $(PYTHON) scripts/compare_sums.py --label "$(SUMS_REFERENCE)" \
 	      --reference $(SUMS_TREE)/$$file --present $$file || exit 1; \
