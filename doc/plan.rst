@@ -1810,8 +1810,9 @@ refused.
 The figures of the derivative in the ``trial-15`` run, on the layout of
 commit ``94c109e``, are given below beside those of release 1.4, with the
 limits of the sign-off and of the project's checks. The mutant figures
-are those of the derivative's release run (``runs/release-1.5.rst``),
-whose routed DEF is that of ``trial-15`` byte for byte.
+are those of the derivative's record run (``runs/release-1.5.rst``),
+whose routed DEF is that of ``trial-15`` byte for byte. Its release run
+caught 27 of 30 and 18 of 20.
 
 =====================================  ==============  ======================  ===============
 Figure                                 Release 1.4     Derivative              Limit
