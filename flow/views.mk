@@ -318,7 +318,7 @@ lane_port_paths: $(FLOW_RESULTS)/final.odb $(VIEW_SPEFS) $(CHECKS_LIBRARY) scrip
 	  $(FLOW_ENV) LANE_PATHS_MODE=$$mode LANE_PATHS_CORNER=$$corner LANE_PATHS_SPEF=$(VIEW_BASE).$$corner.spef \
 	    $(if $(LANE_PATHS_SDC),LANE_PATHS_SDC=$(LANE_PATHS_SDC)) LANE_PATHS_REPORT=$(LANE_PATHS_DIR)/$$mode.$$corner.txt \
 	    $(PNR) scripts/lane_port_paths.tcl > $$log 2>&1; status=$$?; \
-	  grep '^lane_port_paths: [a-z]* [a-z_0-9]* in_to_lane\|FAIL' $$log || tail -5 $$log; \
+	  grep -E '^lane_port_paths: ([a-z]+ [A-Za-z0-9_]+ in_to_lane|FAIL)' $$log || tail -5 $$log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done; done
 
