@@ -116,6 +116,13 @@ four configurations. Its row gives the grade, whose routed DEF is that of
 ``trial-17`` byte for byte, and both netlists and the east-west,
 north-south and x8 routed DEFs are those of release 1.6 byte for byte
 (``runs/release-1.7.rst``).
+``trial-171`` built the four layouts with their GDS and views from the
+scripts of ``e12d378``, which take each configuration's constraint files
+from its sign-off modes; every routed DEF, model and pin and spare table
+equals release 1.7's, and it ran no sign-off, so it has no row. The runs
+``release14-corners-10.0`` and ``-12.5`` were made again at ``3f57f10``,
+with the east-west shift file and the endpoint classifier reading the
+parasitics first (``runs/patch-1.7.1.rst``).
 
 2. Records
 ==========
@@ -195,7 +202,7 @@ north-south and x8 routed DEFs are those of release 1.6 byte for byte
   ``scripts/placement_maps.tcl`` and scaled down to 60 %.
 - ``corners-1.4.rst``: release 1.4's routed layout at the grade's five
   corners at 10.0 and 12.5 ns, written by ``scripts/corner_table.py``
-  (``make measure_corners``).
+  (``make measure_corners``), last at ``3f57f10`` in release 1.7.1.
 - ``grade-1.7.rst``: the extended-temperature grade of release 1.7, the
   measured table's main rows, the tree variants at global routing, the
   layout trials, each step's figures and every attempt that failed.
@@ -207,6 +214,11 @@ north-south and x8 routed DEFs are those of release 1.6 byte for byte
   worst_paths`` for the grade in that run, at its five corners.
 - ``layout_xt.png``: the routed layout of the grade in ``trial-17``,
   written by ``make final_image CONFIG=ppm_demapper_xt``.
+- ``patch-1.7.1.rst``: release 1.7.1, the constraint files that each
+  stage reads by configuration before and after, the layouts and views
+  rebuilt with the new scripts, the x8 views under their own constraints
+  with the search of paths between ports and lanes, and the endpoint
+  classifier before and after.
 - ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,
   ``ns_kernel_north_congestion.png`` and ``ns_kernel_south_congestion.png``:
   the density and the placer's routing estimate of the two macro
