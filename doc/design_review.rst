@@ -909,3 +909,82 @@ and ``release-17`` the release run (``runs/release-1.7.rst``).
      - ``clock_insertion`` at the five corners in ``trial-17``, and its
        test, which refuses a tolerance of 1 ps and a delayed decoder
        register
+
+12. Findings on the release 1.7.1 plan
+======================================
+
+The plan for release 1.7.1 was first written as release 1.8, a reissue of
+the x8 derivative's views. It was read against the requirements, the block
+specification's sections 14 to 16, the project's makefiles, settings,
+constraints, view and report scripts, the x8 models' headers and the
+release records of 1.7. The findings below are fixed in the plan, which
+became a patch release of the scripts, and the test or run named last in
+each row covers the fix. ``trial-171`` is the build of the four layouts
+with their views from the scripts of commit ``e12d378``
+(``runs/patch-1.7.1.rst``), ``release14-corners-10.0`` and ``-12.5`` are
+the runs of ``make measure_corners`` made again with those scripts, and
+``release-171`` is the release run (``runs/release-1.7.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The GDS writer stamps the write time in the library and structure
+       headers, so two builds of one DEF give two GDS files, and a promise
+       that every view equals release 1.7's fails on the GDS alone.
+     - serious
+     - Text views and DEFs are compared byte for byte. The GDS is not, and
+       the equal DEFs with the unchanged GDS script stand for it (17.4).
+     - the sums of ``release_sums`` in ``release-171``, and the sign-off's
+       rebuilt group (models, pin and spare tables) in every run of it
+   * - P2
+     - The shift file was set in each configuration's settings apart from
+       make, which passed the functional file alone. ``make
+       measure_corners`` timed release 1.4's shift-mode insertion under
+       the grade's settings and so under ``constraints/xt/shift.sdc``, and
+       the x8 models' headers named the settings' file while the timing
+       read the east-west files.
+     - serious
+     - Each configuration names both mode files once, in its sign-off
+       modes, and every stage reads that definition, with no east-west
+       default (17.1). The record tables each stage's files by
+       configuration before and after.
+     - the stage table of ``runs/patch-1.7.1.rst``, the views rule's
+       refusal of ``constraints/func.sdc`` for the x8 derivative, and
+       ``make measure_corners`` run again under ``constraints/shift.sdc``
+   * - P3
+     - A project check of which file a rule read would test the build
+       scripts, which the requirements leave out of scope, and would
+       compare the mode definition with itself.
+     - serious
+     - No such check. The views rule refuses a source other than its
+       mode's file, as it refuses a driving cell.
+     - the views build itself, whose refusal was seen once on a bad input
+       (``runs/patch-1.7.1.rst``, section 1)
+   * - P4
+     - The x8 models are expected to come out identical: they hold port
+       arcs alone, the lanes are no sinks, the lane derates stay inside
+       the model and ``scan_en`` is held in both modes, so only comment
+       lines of the chip constraints can change.
+     - minor
+     - The plan expects byte-identical models, held by the rebuilt group,
+       and quotes the chip constraints' difference (17.2).
+     - the x8 views written again under ``constraints/x8/`` in
+       ``trial-171`` and from the released layout, ``lane_port_paths``
+       with its test, and the rebuilt group in ``release-171``
+   * - P5
+     - Fixing the classifier left the README's open item with the old
+       figure (+0.075 ns against the sign-off's -0.051 ns).
+     - minor
+     - The README, the integration notes and the block specification
+       quote the table written again; release 1.7's run records stay as
+       written.
+     - ``runs/corners-1.4.rst`` written again by ``make measure_corners``
+       (classifier -0.050 ns against -0.051 ns), and the documents that
+       quote it

@@ -50,8 +50,9 @@ Block                  Core clock   Corners of the sign-off
 
 The three released blocks are not signed off below 100 °C at 1.60 V nor
 above -40 °C at 1.95 V. Release 1.4's routed layout was timed at the
-grade's corners (``runs/corners-1.4.rst``, run ``release14-corners-10.0``
-and ``-12.5``). At ss_n40C_1v60 and 10.0 ns it misses setup by 1.315 ns at
+grade's corners (``runs/corners-1.4.rst``, runs ``release14-corners-10.0``
+and ``-12.5``, tabled again in release 1.7.1 under the block's own
+constraint files). At ss_n40C_1v60 and 10.0 ns it misses setup by 1.315 ns at
 999 endpoints and core reset recovery by 0.051 ns, its latest core sink is
 3.878 ns (3.952 ns in shift mode) against the cap of 3.5 ns, and 587 pins
 of its core tree's level-1 nets exceed the 0.5 ns slew limit (0.634 ns at
@@ -198,7 +199,9 @@ are 1 and the resets are held inactive. Each mode has a constraint file for
 each corner, which sources no other file and gives the clocks, the
 uncertainties, the case analysis, and the port budgets as figures that
 already include the block's insertion at that corner. Its header states
-what it assumes. The port budgets of the specification are given below.
+what it assumes and names the block's constraint file that the views were
+timed under, which is the file of that mode in the block's sign-off. The
+port budgets of the specification are given below.
 
 ==================================  ==================  ==================
 Ports (func)                        Input, ns           Output, ns
@@ -523,6 +526,19 @@ sign-off compares them with the rebuilt ones. ``check_lef`` holds its
 abstract to its DEF, ``check_pin_plan`` to its committed pin plan
 (``flow/x8/pin_plan.tsv``), and ``check_timing_model`` times every port on
 each model against the flat routed block.
+
+The models of release 1.6 stand as issued. Release 1.6 timed the views
+under the east-west block's constraint files, which derate the survivor
+macros but not the lanes, while the model headers named
+``constraints/x8/``. Release 1.7.1 writes them under ``constraints/x8/``
+from the same routed layout, and every model comes out byte for byte as
+issued, since the models hold port arcs alone and no timing path runs
+between a port and a lane in either mode at any corner
+(``lane_port_paths``). The chip constraints differ from release 1.6's in
+two comment lines, which now name ``constraints/x8/func.sdc`` or
+``constraints/x8/shift.sdc`` and count four derates on the block's own
+library cells instead of two. No command of them changes
+(``runs/patch-1.7.1.rst``, section 3).
 
 13.2 Pins
 ---------

@@ -2201,8 +2201,12 @@ not all, so hold is checked at both fast corners.
 Before the grade's layout, the sign-off timed release 1.4's routed layout,
 rebuilt byte for byte (``10ea7b9f6a5e``), at the five corners in both modes
 at 10.0 and 12.5 ns (``make measure_corners``). The full table is
-``runs/corners-1.4.rst``, and its main figures are given in the following
-table beside the estimates of the plan.
+``runs/corners-1.4.rst``, written again in release 1.7.1 under the
+east-west block's own shift file and with the endpoint classifier reading
+the parasitics first (section 17). Its main figures are given in the
+following table beside the estimates of the plan. The recovery endpoints
+are counted on the classifier's table, whose worst recovery (-0.050 ns)
+agrees with the sign-off's.
 
 =====================================  =============  =============  =================
 Figure at ss -40 °C                    10.0 ns        12.5 ns        Estimate
@@ -2216,6 +2220,7 @@ Latest core sink, func                 3.878 ns       3.878 ns       3.8 to 3.9 
 Latest core sink, shift                3.952 ns       3.952 ns
 Level-1 slew, worst pin                0.634 ns       0.634 ns       about 0.62 ns
 Pins over 0.5 ns of slew               587            587
+Recovery endpoints failing, table      16             0
 =====================================  =============  =============  =================
 
 At 10.0 ns the cold misses lie in the flux estimator (slot input into its
@@ -2336,3 +2341,68 @@ lanes side by side. Both netlists and the east-west, north-south and x8
 routed DEFs must equal release 1.6's byte for byte, which ``release_sums``
 shows by building ``e119c44`` beside them in the same conditions. A chip
 takes one of the four blocks.
+
+17. Release 1.7.1: constraint sources
+=====================================
+
+17.1 Constraint files
+---------------------
+
+Each configuration's functional and shift constraints are the files of its
+two sign-off modes, named once in ``signoff/CONFIG.toml``. Make reads them
+from there and passes both to every stage, and the layout settings hold no
+default, so a stage started without them stops. Synthesis reads the
+functional file of the configuration whose netlist it writes. The files of
+each configuration are given in the following table.
+
+===================  ===========================  ============================  ===========================
+Configuration        Functional                   Shift                         Synthesis
+===================  ===========================  ============================  ===========================
+``ppm_demapper``     ``constraints/func.sdc``     ``constraints/shift.sdc``     ``constraints/func.sdc``
+``ppm_demapper_ns``  ``constraints/func.sdc``     ``constraints/shift.sdc``     ``constraints/func.sdc``
+``ppm_demapper_x8``  ``constraints/x8/func.sdc``  ``constraints/x8/shift.sdc``  ``constraints/x8/func.sdc``
+``ppm_demapper_xt``  ``constraints/xt/func.sdc``  ``constraints/xt/shift.sdc``  ``constraints/func.sdc``
+Measurement of 1.4   ``constraints/func.sdc``     ``constraints/shift.sdc``     --
+===================  ===========================  ============================  ===========================
+
+The views rule refuses a source other than the mode's file of its
+configuration, and the headers of the models and of the chip constraints
+name the file that was read. Before release 1.7.1 the x8 derivative's
+views were timed under the east-west files and the measurement of
+release 1.4 read the grade's shift file for its shift-mode insertion
+(``runs/patch-1.7.1.rst``, section 1).
+
+17.2 The x8 views
+-----------------
+
+The x8 derivative's views written under ``constraints/x8/`` from its
+released routed layout hold the same Liberty models as release 1.6, byte
+for byte. A model holds port arcs alone, the lanes' derates stay inside
+the arcs between registers, and every lane output is registered, while
+``scan_en``, the one input that reaches a lane select, is held constant in
+both modes. ``lane_port_paths`` searches every path from an input port to a
+lane pin and from a lane to an output port at each view corner in both
+modes, unconstrained paths included, and the ports in the lanes' cones,
+and finds none. The chip constraints change in two comment lines alone.
+
+17.3 Endpoint classifier
+------------------------
+
+The endpoint classifier reads the parasitics before the constraints, as the
+sign-off does, because the port budgets and the reset recovery take their
+reference register's insertion when the constraints are read. On release
+1.4 at ss -40 °C and 10.0 ns its worst recovery moves from +0.075 ns to
+-0.050 ns, against the sign-off's -0.051 ns, and its setup classes do not
+move.
+
+17.4 What stays
+---------------
+
+Every source, netlist, setting value, floorplan and layout of the four
+configurations stays as released. Both synthesized netlists and the four
+routed DEFs must equal release 1.7's byte for byte, which ``release_sums``
+shows by building ``c8667c8`` in the same conditions. The GDS is not
+compared, since its writer stamps the time; the equal DEFs and the
+unchanged GDS script stand for it. The committed models and the pin and
+spare tables of all four are held by the sign-off's rebuilt group. No
+limit, goal or configuration name changes.
