@@ -47,6 +47,7 @@ release-16   e119c44         routed      +0.277        (met)           0.000    
 trial-17a    5790b4c         routed      +1.499        (met)           0.000        +0.140        none              0            511,883
 trial-17     696034a         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
 release-17   c8667c8         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
+release-171  e34cdb8         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -123,6 +124,10 @@ equals release 1.7's, and it ran no sign-off, so it has no row. The runs
 ``release14-corners-10.0`` and ``-12.5`` were made again at ``3f57f10``,
 with the east-west shift file and the endpoint classifier reading the
 parasitics first (``runs/patch-1.7.1.rst``).
+``release-171`` is ``make release`` of commit ``e34cdb8``, which ran the
+four configurations. Its row gives the grade, and both netlists and the
+four routed DEFs are those of release 1.7 byte for byte
+(``runs/release-1.7.1.rst``).
 
 2. Records
 ==========
@@ -219,6 +224,10 @@ parasitics first (``runs/patch-1.7.1.rst``).
   rebuilt with the new scripts, the x8 views under their own constraints
   with the search of paths between ports and lanes, and the endpoint
   classifier before and after.
+- ``release-1.7.1.rst``: the release run of release 1.7.1 from a clean
+  checkout beside the locked limits, with the four configurations, the
+  comparison of both netlists and the four routed DEFs with release 1.7's,
+  the x8 views and lane paths, and the classifier before and after.
 - ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,
   ``ns_kernel_north_congestion.png`` and ``ns_kernel_south_congestion.png``:
   the density and the placer's routing estimate of the two macro
