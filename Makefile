@@ -51,7 +51,7 @@ CHECKS_RTL      ?= $(DESIGN_FILES)
 CHAINS_NETLIST  ?= $(CHECKS_NETLIST)
 CHECKS_LIBRARY  := $(FLOW_RESULTS)/$(SRAM_NAME).lib $(if $(LANE_NAME),$(FLOW_RESULTS)/$(LANE_NAME).lib)
 PROJECT_CHECKS  := sram_reset_fanin scan_shift reset_known utilization sram_margin stamp_ring \
-                   compare_outputs first_credit trellis_compare flux_compare
+                   compare_outputs first_credit trellis_compare flux_compare four_state
 
 .PHONY: project-checks $(PROJECT_CHECKS) $(addsuffix _test,$(PROJECT_CHECKS))
 
@@ -405,6 +405,39 @@ flux_compare_test: $(DESIGN_FILES) $(MEMORY_LIST)
 	patch -s -p1 -d $(FAULTS_DIR)/flux_upper_bit < tests/faults/flux_upper_bit.patch
 	$(call must_fail,flux_compare,flux_upper_bit_run,\
 	  FLUX_COMPARE_RTL="$(addprefix $(FAULTS_DIR)/flux_upper_bit/,$(FLUX_COMPARE_RTL))",FAIL.* cycles differ)
+
+# -----------------------------------------------------------------------------
+# Four trellis states
+# -----------------------------------------------------------------------------
+
+# tests/four_state_tb.sv builds the demapper of FOUR_STATE_RTL with
+# TRELLIS_STATES = 4 and runs the reference model of four states beside it,
+# first on a fixed stream whose first decision is 16 with margin 7, then on
+# random rows, counts, gaps and credits. Every decision and its cycle is
+# compared.
+FOUR_STATE_RTL   ?= $(DESIGN_FILES)
+FOUR_STATE_SEED  ?= 1
+FOUR_STATE_DIR    = $(CHECKS_DIR)/four_state
+FOUR_STATE_BENCH := model/ppm_model.sv tests/four_state_tb.sv
+
+.PHONY: four_state four_state_test
+
+four_state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH) $(MEMORY_LIST)
+	@rm -rf $(FOUR_STATE_DIR)
+	$(call sim_file_list,$(FOUR_STATE_DIR)/four_state.f,$(FOUR_STATE_RTL) $(FOUR_STATE_BENCH))
+	$(call bench_check,four_state,$(FOUR_STATE_DIR)/four_state.f,four_state_tb,\
+	  +seed=$(FOUR_STATE_SEED),$(FOUR_STATE_DIR)/four_state.log)
+
+# The path walk takes state s from byte s of the survivor word, so with four
+# states it reads states 2 and 3 from bytes 2 and 3 of u_states_low, which
+# are always 0. The sign-off's bench builds eight states and cannot see this.
+four_state_test: $(DESIGN_FILES) $(MEMORY_LIST)
+	rm -rf $(FAULTS_DIR)/four_state_bytes
+	mkdir -p $(FAULTS_DIR)/four_state_bytes
+	cp -r rtl $(FAULTS_DIR)/four_state_bytes/
+	patch -s -p1 -d $(FAULTS_DIR)/four_state_bytes < tests/faults/four_state_bytes.patch
+	$(call must_fail,four_state,four_state_bytes_run,\
+	  FOUR_STATE_RTL="$(addprefix $(FAULTS_DIR)/four_state_bytes/,$(DESIGN_FILES))",FAIL.* first decision 0/1/0 against 16/0/7)
 
 # -----------------------------------------------------------------------------
 # Kernel fetch against release 1.4

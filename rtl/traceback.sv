@@ -398,13 +398,19 @@ module traceback #(
   logic                      walk_clk;
 
   // Read data arrive after the falling edge, so the byte is picked by an
-  // AND-OR on the state, which is held one-hot beside its binary copy.
+  // AND-OR on the state, which is held one-hot beside its binary copy. State
+  // j of the first half is byte j of u_states_low, and state
+  // TRELLIS_STATES/2 + j is byte j of u_states_high.
   assign word = {read_high, read_low};
 
   always_comb begin
     survivor_byte = '0;
     for (int s = 0; s < TRELLIS_STATES; s++) begin
-      survivor_byte |= word[8*s +: 8] & {8{state_select[s]}};
+      if (s < TRELLIS_STATES / 2) begin
+        survivor_byte |= word[8*s +: 8] & {8{state_select[s]}};
+      end else begin
+        survivor_byte |= word[32 + 8*(s - TRELLIS_STATES/2) +: 8] & {8{state_select[s]}};
+      end
     end
   end
 
