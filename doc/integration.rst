@@ -158,7 +158,8 @@ ends. A fabric reset alone clears the AHB slave and the fabric side of the
 bridge, and an access that the core has not yet taken is never performed.
 For up to three ``fabric_clk`` cycles around a core reset edge a host access
 can still get OKAY or wait states, and any such write is done whole and any
-such read is correct.
+such read is correct. The decoder must leave reset with ``core_rst_n`` with
+its 8 entries free, since the link restarts with 8 credits.
 
 5. Scan
 =======

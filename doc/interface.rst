@@ -103,8 +103,8 @@ Range                  Contents
 other                  read as zero, writes ignored, zero-wait OKAY
 =====================  ===================================================================
 
-The survivor window is open only while ``STATUS.FLUSHED`` is 1. An access at
-any other time gets an ERROR response and has no effect. Kernel table
+The survivor window is open only while ``STATUS.FLUSHED`` is 1 in the core
+cycle that takes the access (E - 1, section 6.1). An access at any other time gets an ERROR response and has no effect. Kernel table
 accesses are allowed at any time, but a fetch between the two word writes of
 a row sees the new word 0 with the old word 1, so tables are loaded while the
 demapper is disabled.
@@ -113,7 +113,8 @@ demapper is disabled.
 ============
 
 The registers are in the core domain and are reset by ``core_rst_n``. Offsets
-not listed in the table read as zero and ignore writes.
+not listed in the table read as zero and ignore writes. Bits outside the
+listed fields read as zero and ignore writes.
 
 ======  ========================  ======  =======  ===============================================
 Offset  Register                  Access  Reset    Description
@@ -148,7 +149,12 @@ and the decisions of a dropped block never leave the link. The host can
 read the bit as a link-quality alarm without reading the counters.
 
 A sticky bit is loaded at the core clock edge that ends the cycle of its
-event. A register read samples the register in the core cycle after the
+event. So is every counter. The event is in cycle a + 2 for a complete
+symbol, c + 2 for a short symbol or an extra beat whose marker or beat is on
+the ports in c, the ``dec_valid`` cycle for a decision, t + 1 for a block
+dropped at a trigger in t, and c + 1 for a credit overflow from
+``dec_credit`` in c. ``FLUX`` and ``LINK.regime`` are loaded at the edge that
+ends a + 4. A register read samples the register in the core cycle after the
 core takes the request from the bridge, so a read that the core takes in
 the cycle of the decision's ``dec_valid``, or later, returns
 ``ERASURE_SENT`` at 1, and a read taken one cycle earlier returns 0.
@@ -174,10 +180,38 @@ reset synchronizer)                    abandoned with a two-cycle ERROR
 size other than word, or ``haddr``     two-cycle ERROR
 bits 1:0 not zero
 unmapped address                       zero-wait OKAY, read data zero
-register, table or survivor word       wait states while the bridge carries the access to the
-                                       core, then OKAY with read data, or a two-cycle ERROR if
-                                       the core refuses it (survivor window closed)
+register, table or survivor word       5 to 12 wait states while the bridge carries the access
+                                       to the core (next table), then OKAY with read data, or a
+                                       two-cycle ERROR if the core refuses it (survivor window
+                                       closed)
 =====================================  ===========================================================
+
+The wait states of a bridged transfer, the cycles with ``ahb_hreadyout`` low
+before its response, are given in the following table for each rated core
+period with a 20 ns fabric clock. A transfer after an idle bus has the first data-phase cycle of section
+6.1 that ends four or more fabric cycles after the previous bridged transfer
+completed, and a transfer after a bridged one has its address phase in the
+completing cycle of that transfer. The request takes two synchronizer stages
+into the core, which answers a register access two core cycles after it takes
+it and a survivor or table access five cycles after, a table access one cycle
+later when it meets a fetch (two on the x8 derivative). The acknowledge then
+takes two synchronizer stages back, and the slave answers in the second
+fabric cycle after it. A transfer after a bridged one also waits for the
+previous handshake to return to zero, one more crossing each way.
+
+===========================  ============  ============  ============  ============
+Access                       10 ns, idle   10 ns, after  12.5 ns,      12.5 ns,
+                                           a transfer    idle          after a
+                                                                       transfer
+===========================  ============  ============  ============  ============
+register                     5 to 6        7 to 9        5 to 6        8 to 9
+survivor word                6 to 7        8 to 10       7 to 8        10 to 11
+table word                   6 to 8        8 to 11       7 to 9        9 to 12
+===========================  ============  ============  ============  ============
+
+The ranges hold for every phase of the two clocks and for a fabric period
+within 2% of 20 ns, and include the x8 derivative's table accesses (section
+5.3).
 
 A two-cycle ERROR has ``ahb_hresp`` high in both cycles and
 ``ahb_hreadyout`` low in the first. Read data are valid in the cycle in which
@@ -187,8 +221,9 @@ A two-cycle ERROR has ``ahb_hresp`` high in both cycles and
 5.2 Shared resources
 --------------------
 
-Where requests can meet on one address or resource, the outcome is as given
-in the table below.
+A host table access takes the table port in cycle E + 1 (section 6.1), or in
+the first later cycle that no fetch takes. Where requests can meet on one
+address or resource, the outcome is as given in the table below.
 
 ==========================================  ===================================================
 Requests                                    Outcome
@@ -259,15 +294,20 @@ until it has seen it low.
 6.1 Write cycle
 ---------------
 
-A write to ``CTRL`` takes effect in the core in cycle E, the core cycle after
-the bridge performs it. When the first data-phase cycle of the write ends four
-or more fabric cycles after the rising edge of ``fabric_clk`` that completed
-the previous bridged transfer, E starts at the third rising edge of
-``core_clk`` after the rising edge of ``fabric_clk`` that ends that first
-data-phase cycle. In silicon a first core edge inside the setup window of the
-request synchronizer can delay E by one cycle. With the clocks of section 1 of
-the block specification, two bridged writes take effect at least 16 core
-cycles apart.
+The core takes each bridged access, read or write, in cycle E - 1, and a
+write to ``CTRL`` takes effect in cycle E. When the first data-phase cycle of
+the access ends four or more fabric cycles after the rising edge of
+``fabric_clk`` that completed the previous bridged transfer, E starts at the
+third rising edge of ``core_clk`` after the rising edge of ``fabric_clk`` that
+ends that first data-phase cycle. In silicon a first core edge inside the
+setup window of the request synchronizer can delay E by one cycle.
+
+Between two bridged accesses the handshake returns to zero and the next
+request crosses, which takes 6 core cycles and 4 fabric cycles besides the
+wait for a clock edge at each of its four crossings. Two bridged accesses are
+therefore taken at least 14 core cycles apart at a 12.5 ns core period and at
+least 15 at 10 ns, for every phase of the two clocks and a fabric period
+within 2% of 20 ns.
 
 A write that sets ``ENABLE`` while it is clear starts a stream, and one that
 clears it while it is set stops the stream. A write that leaves ``ENABLE``
@@ -325,8 +365,8 @@ Status                      ``STATUS.ENABLED`` rises and ``STATUS.FLUSHED``
 
 A block is committed in the cycle after its last survivor read, and its
 decisions are in the FIFO from the next cycle (block specification, section
-3.1). Because a start takes effect at least 16 cycles after the stop before
-it, the symbols of the previous stream then have a of E - 18 or earlier, and
+3.1). Because a start takes effect at least 14 cycles after the stop before
+it, the symbols of the previous stream then have a of E - 16 or earlier, and
 only the trellis, the traceback and the FIFO can still hold them.
 
 6.3 Stop

@@ -228,7 +228,7 @@ second when it decides the newest symbol, which has no later byte.
 The survivor bytes of a symbol form one 64-bit word at ring address
 ``n mod 256``: the first half of the states in ``u_states_low`` and the second
 half in ``u_states_high``, state ``j`` of a half in byte ``j``. With 4 states
-each half uses bytes 0 and 1 only.
+each half uses bytes 0 and 1 only, and bytes 2 and 3 are written 0.
 
 2.6 Traceback
 -------------
@@ -265,12 +265,13 @@ that decides its tail in chunks of 16 gives the same decisions as one
 traceback over the whole tail.
 
 The decisions come out newest first and are written to the output FIFO in
-reverse order, so the FIFO acts as the LIFO and the block leaves oldest
-first. When the FIFO has fewer than ``L`` free entries at the trigger, the
-block is dropped whole without reading: its symbols count as decided, the
-block and its ``L`` decisions are counted, and ``STATUS.BLOCK_DROPPED`` is
-set. The traceback never waits for the output, so it never reads a ring entry
-after the entry has been rewritten.
+reverse order, so the FIFO acts as the LIFO and the block leaves oldest first.
+When the FIFO has fewer than ``L`` free entries at the trigger, the block is
+dropped whole without reading: its symbols count as decided, the block and its
+``L`` decisions are counted, and ``STATUS.BLOCK_DROPPED`` is set. An entry is
+free from the cycle in which its decision is on ``dec_valid``. The traceback
+never waits for the output, so it never reads a ring entry after the entry has
+been rewritten.
 
 2.7 Decision link
 -----------------
@@ -278,9 +279,11 @@ after the entry has been rewritten.
 The output FIFO holds 32 decisions. The link starts with 8 credits after
 ``core_rst_n`` and sends one decision per cycle while it has a decision and a
 credit, as a one-cycle ``dec_valid`` pulse. Each cycle with ``dec_credit``
-high returns one credit. The count saturates at 8, and a credit returned at 8
-sets ``STATUS.CREDIT_OVERFLOW``. A credit returned in the cycle in which a
-decision is sent is counted as well.
+high returns one credit. A credit on ``dec_credit`` in cycle c is counted at
+the end of c + 1, together with a decision whose ``dec_valid`` is in c + 2,
+and the first decision that it allows has ``dec_valid`` in c + 3. The count
+saturates at 8, and a credit returned at 8 sets ``STATUS.CREDIT_OVERFLOW``. A
+credit returned in the cycle in which a decision is sent is counted as well.
 
 2.8 Enable, disable and flush
 -----------------------------
@@ -438,7 +441,8 @@ Reset                Effect
                      traceback, FIFO, credits (back to 8), configuration and counters.
                      Slot beats are ignored and no decision or credit is exchanged.
                      The AHB slave answers every transfer with an ERROR response and
-                     abandons a waiting one the same way.
+                     abandons a waiting one the same way. The kernel tables and the
+                     survivor memory are not reset and keep their contents.
 ``fabric_rst_n``     Clears the AHB slave and the fabric side of the bridge. A host
                      access that the core has already taken completes in the core;
                      one that it has not taken is never performed. The core ignores
@@ -1922,8 +1926,9 @@ release 1.4 held it for one. A host table access is granted in a free
 cycle, so one that meets the second cycle is granted one core cycle later
 than in release 1.4. Its acknowledge can then miss a fabric edge, and
 ``ahb_hreadyout`` and ``ahb_hrdata`` end that transfer one fabric cycle
-later. The interface document gives the AHB waits. No host access can fall
-between the two reads of a fetch, and a start cannot fall inside a fetch.
+later. Section 5.1 of the interface document gives the AHB waits. No host
+access can fall between the two reads of a fetch, and a start cannot fall
+inside a fetch.
 
 Every output of the derivative is compared with release 1.4's by
 ``compare_outputs`` on every bench run at 12.5 and 10 ns. Core-domain
