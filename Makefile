@@ -92,8 +92,9 @@ endef
 sram_reset_fanin: $(CHECKS_NETLIST) $(CHECKS_LIBRARY)
 	$(call layout_check,sram_reset_fanin,$(CHECKS_DIR)/sram_reset_fanin.log,CHECK_NETLIST=$(CHECKS_NETLIST))
 
-# A kernel address register is rewired to the raw core reset. Before the
-# clock tree the other domain's reset synchronizer is on the port net too.
+# A kernel address register, and then the regime's valid flag one level back
+# from the kernel port, are rewired to the raw core reset. Before the clock
+# tree the other domain's reset synchronizer is on the port net too.
 sram_reset_fanin_test: $(CHECKS_NETLIST) $(CHECKS_LIBRARY)
 	@mkdir -p $(FAULTS_DIR)
 	sed -e '/ \\u_kernel_fetch\.address\[0\]\$$_DFF_PP0_ /,/;/s/\.RESET_B([^)]*)/.RESET_B(core_rst_n)/' \
@@ -102,6 +103,13 @@ sram_reset_fanin_test: $(CHECKS_NETLIST) $(CHECKS_LIBRARY)
 	  = "$$(( $$(grep -c 'RESET_B(core_rst_n)' $(CHECKS_NETLIST)) + 1 ))" \
 	  || { echo "sram_reset_fanin_test: the register to rewire is missing"; exit 1; }
 	$(call must_fail,sram_reset_fanin,async_reset,CHECKS_NETLIST=$(FAULTS_DIR)/async_reset.v,driven by port core_rst_n)
+	sed -e '/ \\u_flux_estimator\.regime_valid\$$_DFF_/,/;/s/\.RESET_B([^)]*)/.RESET_B(core_rst_n)/' \
+	  $(CHECKS_NETLIST) > $(FAULTS_DIR)/regime_reset.v
+	@test "$$(grep -c 'RESET_B(core_rst_n)' $(FAULTS_DIR)/regime_reset.v)" \
+	  = "$$(( $$(grep -c 'RESET_B(core_rst_n)' $(CHECKS_NETLIST)) + 1 ))" \
+	  || { echo "sram_reset_fanin_test: the regime's valid flag is missing or already on core_rst_n"; exit 1; }
+	$(call must_fail,sram_reset_fanin,regime_reset,CHECKS_NETLIST=$(FAULTS_DIR)/regime_reset.v,\
+	  u_flux_estimator.regime_valid.*driven by port core_rst_n.* and feeds u_kernel_fetch)
 
 # -----------------------------------------------------------------------------
 # Scan shift

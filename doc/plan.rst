@@ -409,30 +409,44 @@ holds the 100 MHz grade as a goal (section 13).
 
 Each domain has its own active-low reset, asserted asynchronously and released
 synchronously to its clock by the chip. The block uses each directly, so a
-beat or a transfer in the first cycle after the reset ends is taken. The logic
-that drives SRAM pins (fetch and survivor port registers, host request flags
-and the core side of the bridge) takes a copy of ``core_rst_n`` that is
-asserted and released at ``core_clk`` edges, two cycles late, so every SRAM pin
-changes only at a clock edge. Each side of the bridge sees the other side's
-reset through a reset synchronizer that asserts at once and releases after two
-of its own clock edges. The constraints bound each reset port to the other
-domain's synchronizer to 12.5 ns from the source clock's edge. A reset is
-held for at least 320 ns (below), so only its release is timed, and the
-bound keeps the release at a synchronizer well inside one period of the
-slower clock in its path (20 ns of ``fabric_clk``, less its 0.6 ns
-uncertainty), so that the synchronizer releases within three cycles of that
-clock after the port, which the 320 ns length covers many times. The bound
-follows from the reset's length and the fabric period, not from the core
-period, and stays 12.5 ns at the 10 ns core clock. The layout drives
-both synchronizers from a buffer of their own on the reset port. At the end
-of the core reset's own buffer tree the path took 3.9 ns in 14 buffers and
-kept 0.195 ns at ss in release 1.0, and on the port buffer's net it would
-share the delay cells that hold repair adds for the removal of the port's
-own domain. From release 1.4 on, ``core_rst_n`` reaches its 5,023 reset
-pins through a buffer tree of its own (section 13.4), since its release
-has about 3.1 ns at ss after the 6.2 ns input budget at the 10 ns clock.
-The effect of each reset alone is
-given below.
+beat or a transfer in the first cycle after the reset ends is taken.
+
+The logic that drives SRAM pins (fetch and survivor port registers, host
+request flags and the core side of the bridge) takes a copy of ``core_rst_n``
+that is asserted and released at ``core_clk`` edges, two cycles late, so every
+SRAM pin changes only at a clock edge. The registers that feed the kernel
+table port take the same copy: the regime and its valid flag in the flux
+estimator, and the start flag. Every register in the fan-in of the D input of
+a kernel-table pin register, or of the enable of its clock gate, is therefore
+cleared at a clock edge or has no reset, so none of these inputs changes
+between edges when ``core_rst_n`` asserts, and a host table write is done
+whole or not at all. The survivor port takes the trellis's writes and the
+traceback's reads, whose triggers also read ``CTRL.ENABLE``, the slot input's
+symbol flag and the FIFO's free count, from registers that ``core_rst_n``
+clears at once, so a core reset between edges can write one survivor word of
+the stream that it abandons at another ring address or with other bytes. A
+stream writes each ring word before it reads it, and a memory-test access
+happens only while the demapper is flushed, when neither drives the port, so
+no host word and no word of a later stream is affected.
+
+Each side of the bridge sees the other side's reset through a reset
+synchronizer that asserts at once and releases after two of its own clock
+edges. The constraints bound each reset port to the other domain's
+synchronizer to 12.5 ns from the source clock's edge. A reset is held for at
+least 320 ns (below), so only its release is timed, and the bound keeps the
+release at a synchronizer well inside one period of the slower clock in its
+path (20 ns of ``fabric_clk``, less its 0.6 ns uncertainty), so that the
+synchronizer releases within three cycles of that clock after the port, which
+the 320 ns length covers many times. The bound follows from the reset's length
+and the fabric period, not from the core period, and stays 12.5 ns at the
+10 ns core clock. The layout drives both synchronizers from a buffer of their
+own on the reset port. At the end of the core reset's own buffer tree the path
+took 3.9 ns in 14 buffers and kept 0.195 ns at ss in release 1.0, and on the
+port buffer's net it would share the delay cells that hold repair adds for the
+removal of the port's own domain. From release 1.4 on, ``core_rst_n`` reaches
+its 5,023 reset pins through a buffer tree of its own (section 13.4), since
+its release has about 3.1 ns at ss after the 6.2 ns input budget at the 10 ns
+clock. The effect of each reset alone is given below.
 
 ===================  =================================================================
 Reset                Effect

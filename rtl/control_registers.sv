@@ -119,8 +119,10 @@ module control_registers (
 
   assign starting = ctrl_write & core_write_data[0] & ~enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // start also drives the kernel table port, so the reset that clears it
+  // asserts at a clock edge, as that of the port does.
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       start <= 1'b0;
     end else begin
       start <= starting;

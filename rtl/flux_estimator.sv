@@ -5,6 +5,7 @@
 module flux_estimator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,
   input  logic         scan_en,
   input  logic         start,
   input  logic [2:0]   average_shift,
@@ -195,15 +196,21 @@ module flux_estimator (
     .gated_clk(regime_clk)
   );
 
+  // The regime and its valid flag drive the kernel table port, so the reset
+  // that clears them asserts at a clock edge, as that of the port does.
+  always_ff @(posedge regime_clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      regime <= '0;
+    end else if (levels_valid && !start) begin
+      regime <= {signal_level, background_level};
+    end
+  end
+
   always_ff @(posedge regime_clk or negedge rst_n) begin
     if (!rst_n) begin
-      regime             <= '0;
       signal_average     <= '0;
       background_average <= '0;
     end else begin
-      if (levels_valid && !start) begin
-        regime <= {signal_level, background_level};
-      end
       if (start) begin
         signal_average     <= '0;
         background_average <= '0;
@@ -224,14 +231,21 @@ module flux_estimator (
     if (!rst_n) begin
       sums_valid   <= 1'b0;
       levels_valid <= 1'b0;
-      regime_valid <= 1'b0;
     end else if (start) begin
       sums_valid   <= 1'b0;
       levels_valid <= 1'b0;
-      regime_valid <= 1'b0;
     end else begin
       sums_valid   <= symbol_valid;
       levels_valid <= sums_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      regime_valid <= 1'b0;
+    end else if (start) begin
+      regime_valid <= 1'b0;
+    end else begin
       regime_valid <= levels_valid;
     end
   end

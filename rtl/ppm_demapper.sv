@@ -48,7 +48,8 @@ module ppm_demapper #(
   // Resets
   // ---------------------------------------------------------------------------
 
-  // SRAM pin logic: asserted and released at core_clk edges
+  // SRAM pin logic and the registers that feed its pins: asserted and
+  // released at core_clk edges
   logic sram_rst_n;
 
   reset_synchronizer #(.ASYNC_ASSERT(0)) u_sram_reset (
@@ -125,6 +126,7 @@ module ppm_demapper #(
   flux_estimator u_flux_estimator (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .sram_rst_n        (sram_rst_n),
     .scan_en           (scan_en),
     .start             (start),
     .average_shift     (average_shift),

@@ -67,6 +67,7 @@ module flux_compare_tb;
   flux_estimator present (
     .clk               (clk),
     .rst_n             (rst_n),
+    .sram_rst_n        (rst_n),
     .scan_en           (1'b0),
     .start             (start),
     .average_shift     (average_shift),
