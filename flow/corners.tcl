@@ -226,10 +226,25 @@ proc balance_pairs {} {
   return $pairs
 }
 
+# worst late slew on the output net of a buffer, at its driver and loads
+proc output_net_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Each level-1 buffer of MEMBERS, with the delay cell ahead of it, takes the
 # pair whose output comes nearest TARGET, each pair timed in place. Two
 # passes take in how each choice moves its neighbours. Returns the buffers
 # whose pair changed.
+#
+# A weak master on a long level-1 net can come nearest the target and still
+# leave the net over the slew limit, which no later stage repairs on the
+# clock, so a pair over clock_balance_slew is taken only where every pair
+# is, and then the one of least slew.
 proc tune_level1 {members target} {
   set db [ord::get_db]
   set changed {}
@@ -243,12 +258,18 @@ proc tune_level1 {members target} {
         lassign $pair cell master
         $delay swapMaster [$db findMaster $cell]
         $inst swapMaster [$db findMaster $master]
-        set miss [expr {abs([output_arrival $inst] - $target)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-          set best [list $miss $cell $master]
+        set slew [output_net_slew $inst]
+        if {$slew <= $::clock_balance_slew} {
+          set rank [list 0 [expr {abs([output_arrival $inst] - $target)}]]
+        } else {
+          set rank [list 1 $slew]
+        }
+        if {$best eq "" || [lindex $rank 0] < [lindex $best 0]
+            || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
+          set best [list {*}$rank $cell $master]
         }
       }
-      lassign $best miss cell master
+      lassign $best over figure cell master
       $delay swapMaster [$db findMaster $cell]
       $inst swapMaster [$db findMaster $master]
       if {[list $cell $master] ne $before} {

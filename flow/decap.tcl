@@ -65,6 +65,9 @@ proc tile_of {x y} {
   return "[expr {$x / $::tile}],[expr {$y / $::tile}]"
 }
 
+# The rows are surveyed again after cells move to make room, so the survey
+# is kept as a script and run at the top level.
+set survey {
 # =============================================================================
 # Rows and occupied sites
 # =============================================================================
@@ -157,6 +160,217 @@ for {set index 0} {$index < $row_index} {incr index} {
 # the tile of its centre, as the density check takes it.
 foreach key [array names free] {
   set tile_rows($key) [expr {[get_or_zero tile_rows($key)] + $free($key)}]
+}
+}
+eval $survey
+
+# =============================================================================
+# Room for the floor
+# =============================================================================
+
+# Decap that a run of free sites can take, the widest cell first
+proc run_capacity {sites} {
+  set total 0.0
+  foreach master $::decap_masters {
+    regexp {_(\d+)$} $master -> width
+    while {$sites >= $width} {
+      set total [expr {$total + $::cell_capacitance($master) / 1000.0}]
+      incr sites -$width
+    }
+  }
+  return $total
+}
+
+proc tile_capacity {key} {
+  set total 0.0
+  if {[info exists ::gaps($key)]} {
+    foreach gap $::gaps($key) {
+      set total [expr {$total + [run_capacity [lindex $gap 2]]}]
+    }
+  }
+  return $total
+}
+
+proc tile_floor {key} {
+  set total 0.0
+  foreach name [array names ::tile_rows] {
+    set total [expr {$total + $::tile_rows($name)}]
+  }
+  return [expr {$::decap_floor_share * $::decap_target * $::tile_rows($key) / $total}]
+}
+
+# Free runs of a row between its occupied spans, as {x0 x1} in database units
+proc free_runs {index} {
+  set runs   {}
+  set cursor $::row_x($index)
+  set end    [expr {$::row_x($index) + $::row_sites($index) * $::row_width($index)}]
+  foreach span [concat [lsort -integer -index 0 $::used($index)] [list [list $end $end]]] {
+    lassign $span x0 x1
+    if {$x0 > $cursor} {
+      lappend runs [list $cursor [expr {min($x0, $end)}]]
+    }
+    set cursor [expr {max($cursor, $x1)}]
+  }
+  return $runs
+}
+
+proc row_of {y} {
+  return [lindex $::rows_at($y) 0]
+}
+
+# A tile whose free gaps cannot take its floor of decap, with a quarter to
+# spare for the li1 limit, gives up movable logic cells. Each goes to the
+# nearest free run of a tile that keeps its own floor, and the tile takes
+# decap in the merged gaps. The first such tile, beside a kernel lane of
+# the x8 derivative, held its clock gates and repair buffers to the last
+# gap and 0.80 pF of its floor of 0.88 pF.
+set room_share 1.25
+set short {}
+foreach key [array names tile_rows] {
+  if {[tile_capacity $key] < $room_share * [tile_floor $key]} {
+    lappend short $key
+  }
+}
+
+set moved {}
+foreach key [lsort $short] {
+  set need [expr {$room_share * [tile_floor $key] - [tile_capacity $key]}]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box    [$inst getBBox]
+    if {[$master isBlock] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
+        || [$box dy] != $row_height || [cell_kind [$master getName]] ne "logic"
+        || [$master getName] in $padding_masters || [$inst getGroup] ne "NULL"
+        || [string match ${spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    if {[tile_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] eq $key} {
+      lappend candidates $inst
+    }
+  }
+
+  # the cell whose span, merged with the free sites beside it, gains most
+  while {$need > 0 && [llength $candidates] > 0} {
+    set best ""
+    foreach inst $candidates {
+      set box    [$inst getBBox]
+      set index  [row_of [$box yMin]]
+      set left   [$box xMin]
+      set right  [$box xMax]
+      set before 0.0
+      foreach run [free_runs $index] {
+        lassign $run x0 x1
+        if {$x1 == [$box xMin]} {
+          set left $x0
+        } elseif {$x0 == [$box xMax]} {
+          set right $x1
+        } else {
+          continue
+        }
+        set before [expr {$before + [run_capacity [expr {($x1 - $x0) / $row_width($index)}]]}]
+      }
+      set gain [expr {[run_capacity [expr {($right - $left) / $row_width($index)}]] - $before}]
+      if {$gain > 0 && ($best eq "" || $gain > [lindex $best 1])} {
+        set best [list $inst $gain $index]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst gain index
+    set box [$inst getBBox]
+    set span [list [$box xMin] [$box xMax]]
+    set used($index) [lsearch -all -inline -not -exact $used($index) $span]
+    set candidates [lsearch -all -inline -not -exact $candidates $inst]
+    lappend moved [list $inst $key]
+    set need [expr {$need - $gain}]
+  }
+  puts [format "decap: tile %s gives up %d cells for its floor of %.2f pF" $key \
+    [llength [lsearch -all -index 1 $moved $key]] [tile_floor $key]]
+}
+
+# Each cell moves to the nearest free run outside the short tiles.
+foreach record $moved {
+  set inst  [lindex $record 0]
+  set box   [$inst getBBox]
+  set width [$box dx]
+  set from  [row_of [$box yMin]]
+  set best  ""
+  for {set index 0} {$index < $row_index} {incr index} {
+    set dy [expr {abs($row_y($index) - $row_y($from))}]
+    if {$dy > 20 * $row_height} {
+      continue
+    }
+    foreach run [free_runs $index] {
+      lassign $run x0 x1
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set x [expr {max($x0, min($x1 - $width, [$box xMin]))}]
+      set x [expr {$row_x($index) + (($x - $row_x($index)) / $row_width($index)) * $row_width($index)}]
+      if {$x < $x0} {
+        set x [expr {$x + $row_width($index)}]
+      }
+      if {$x + $width > $x1} {
+        continue
+      }
+      set key [tile_of [expr {$x + $width / 2}] [expr {$row_y($index) + $row_height / 2}]]
+      if {$key in $short} {
+        continue
+      }
+      set distance [expr {abs($x - [$box xMin]) + $dy}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $index $x]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "decap: no free run for [$inst getName] near its tile"
+  }
+  lassign $best distance index x
+  $inst setLocation $x $row_y($index)
+  $inst setOrient $row_orient($index)
+  lappend used($index) [list $x [expr {$x + $width}]]
+  puts [format "decap: %s moves %.2f um" [$inst getName] [expr {double($distance) / $dbu}]]
+}
+
+# The moved cells are legalized alone and their nets routed again.
+if {[llength $moved] > 0} {
+  set moved_insts [lmap record $moved {lindex $record 0}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moved_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted 0
+  foreach inst $moved_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "decap: wires of $rerouted nets removed"
+  detailed_route \
+    -output_drc $results_dir/6_2_decap_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+
+  foreach name {rows_at used switching tile_li1 tile_rows gaps free} {
+    array unset $name
+  }
+  eval $survey
 }
 
 # =============================================================================

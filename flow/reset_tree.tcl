@@ -107,8 +107,9 @@ foreach iterm [$reset_net getITerms] {
 # The pin buffer is the port's buffer, so port buffering leaves the net.
 lappend reset_objects $reset_net
 
-set index 0
-set count [llength $sinks]
+set index    0
+set repeated 0
+set count    [llength $sinks]
 foreach sink $sinks {
   if {$side_pin} {
     set root_x [expr {$column_x + ([$pin_box xMin] == [$die xMin] ? $step : -$step)}]
@@ -122,10 +123,24 @@ foreach sink $sinks {
   [$root findITerm A] connect $pin_net
   [$root findITerm X] connect $trunk
   set top [lindex $sink 0]
-  $top connect $trunk
   set top_inst [$top getInst]
   lassign [$top_inst getLocation] x y
-  place_at $top_inst [expr {$x + ($root_x - $x) * $reset_top_pull}] [expr {$y + ($root_y - $y) * $reset_top_pull}]
+  set top_x [expr {round($x + ($root_x - $x) * $reset_top_pull)}]
+  set top_y [expr {round($y + ($root_y - $y) * $reset_top_pull)}]
+  place_at $top_inst $top_x $top_y
+
+  # A trunk longer than reset_trunk_span gets a repeater half way.
+  if {abs($top_x - $root_x) + abs($top_y - $root_y) > $reset_trunk_span * $dbu} {
+    set repeater [reset_buffer $reset_root ${reset_tree_port}_trunk_repeater_$index \
+      [expr {($root_x + $top_x) / 2}] [expr {($root_y + $top_y) / 2}]]
+    set far [reset_net ${reset_tree_port}_trunk_${index}_far]
+    [$repeater findITerm A] connect $trunk
+    [$repeater findITerm X] connect $far
+    $top connect $far
+    incr repeated
+  } else {
+    $top connect $trunk
+  }
   incr index
 }
 
@@ -155,7 +170,7 @@ if {[llength $logic] > 0} {
   [$logic_driver findITerm X] connect $logic_net
   move_sinks $logic $logic_net
 }
-puts "reset tree: $count roots beside the pin, [llength $logic] logic pins on their own buffer"
+puts "reset tree: $count roots beside the pin, $repeated trunks repeated, [llength $logic] logic pins on their own buffer"
 
 # Nets above level 0 run up to 1,100 um. With reset_upper_nets set to clock
 # they take the clock layers, and with wide a rule of twice the width and

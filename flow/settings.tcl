@@ -269,19 +269,29 @@ set extractor       [setting_from_env OPENROAD openroad]
 # specification, section 5.2). Repair buffers chained 20 deep on it took
 # 5.5 ns, so the net gets a tree of its own from the port after global
 # placement, built like a clock tree and kept from repair. Master, sinks and
-# span in um of each level, leaves first.
+# span in um of each level, leaves first. With eight level-1 buffers on a
+# level-2 net of 800 um the sign-off read 0.54 ns at their inputs at ss,
+# against 0.5 ns, so level 2 takes six, as in the north-south derivative.
 set reset_tree_port     core_rst_n
 set reset_levels {
   sky130_fd_sc_hd__buf_8     20    80.0
   sky130_fd_sc_hd__buf_12    12   400.0
-  sky130_fd_sc_hd__buf_16     8  1200.0
+  sky130_fd_sc_hd__buf_16     6  1200.0
 }
 
-# The pin buffer drives one root for each top-level buffer, and the logic
-# that takes the reset as data hangs on a buffer of its own beside it.
+# The pin buffer drives one root for each top-level buffer. The logic that
+# takes the reset as data hangs on a buffer of its own, which stands beside
+# the pin with a repeater half way to its loads, since at the centre of its
+# loads it put a long wire on the roots' net and read 0.46 ns at ss.
 set reset_root          sky130_fd_sc_hd__buf_16
-set reset_logic_buffer  sky130_fd_sc_hd__buf_4
+set reset_logic_at_pin  1
+set reset_logic_buffer  sky130_fd_sc_hd__buf_8
 set reset_top_pull      0.35
+
+# A single trunk of 1,070 um read 0.52 ns at its top buffer at ss on the
+# north-south derivative, and one of 1,090 um 0.51 ns at ss -40 C on the
+# grade, so a trunk longer than this span in um is repeated half way.
+set reset_trunk_span    600.0
 
 # =============================================================================
 # Clock tree
@@ -387,6 +397,11 @@ set clock_balance_base   0.22
 
 # Level-1 balance, left out by a configuration that sets 0
 set clock_balance_enabled 1
+
+# Greatest slew in ns on a level-1 net that the balance may leave, at ss:
+# the 0.5 ns limit less the slew margin below. A buf_12 that it chose on a
+# level-1 net of 20 loads over 670 um read 0.508 ns at the sign-off.
+set clock_balance_slew   0.45
 
 # Greatest difference between the two group means, and of any register from
 # its group mean, in ns by corner

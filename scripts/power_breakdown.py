@@ -63,7 +63,7 @@ LOGIC_NAMES = (
      "layout repair"),
     (re.compile(r"spare_\d+_[a-z]+\d*$"), "spare cells"),
     (re.compile(r"[a-z_]+_(port_buffer\d*|crossing_buffer)$"), "port buffers"),
-    (re.compile(r"[a-z]+_rst_n_(pin_buffer|root_\d+|level\d+_\d+|logic_buffer|logic_repeater)$"), "reset tree"),
+    (re.compile(r"[a-z]+_rst_n_(pin_buffer|root_\d+|trunk_repeater_\d+|level\d+_\d+|logic_buffer|logic_repeater)$"), "reset tree"),
 )
 REGISTER_NAMES = (
     (re.compile(r"spare_\d+_flop$"), "spare cells"),
