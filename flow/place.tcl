@@ -30,8 +30,16 @@ set strips [list \
 set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
 global_placement -timing_driven -skip_initial_place -density $place_density \
   -keep_resize_below_overflow 0
-foreach strip $strips {
-  odb::dbBlockage_destroy $strip
+
+# A register that the placement left in a fence of which it is no member is
+# legalized to the nearest free site, which can lie in a strip, so a
+# configuration that sets strips_at_legalization keeps the strips until the
+# cells are legal.
+set keep_strips [expr {[info exists strips_at_legalization] && $strips_at_legalization}]
+if {!$keep_strips} {
+  foreach strip $strips {
+    odb::dbBlockage_destroy $strip
+  }
 }
 
 # the core reset's own tree, built before repair sees the net
@@ -48,6 +56,11 @@ set_opt_config -spend_slack 1
 repair_timing -setup
 
 detailed_placement
+if {$keep_strips} {
+  foreach strip $strips {
+    odb::dbBlockage_destroy $strip
+  }
+}
 check_placement -verbose
 
 # The port unit fences guide placement alone. They are taken off once the

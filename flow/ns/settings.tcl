@@ -181,3 +181,15 @@ set clock_balance_rounds 2
 # ended at +0.005 ns at ss with repair aimed at zero, so repair aims
 # 0.1 ns past it.
 set setup_margin        0.10
+
+# =============================================================================
+# Routed repair
+# =============================================================================
+
+# The decoder group's two ungated registers stood 102 ps ahead of the
+# group's mean at ss on their clkbuf_4 leaf, and the groups 101.7 ps apart,
+# against 100 ps each, so the routed repair gives that leaf buffer a delay
+# buffer's master, as in the x8 derivative.
+set eco_masters {
+  decoder_leaf_buffer_* sky130_fd_sc_hd__clkdlybuf4s15_1
+}

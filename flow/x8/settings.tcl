@@ -132,6 +132,12 @@ set spare_node_registers 60
 # box, so that their layouts stay as released.
 set spare_box_from_cells 1
 
+# A traceback register that the timing-driven placement put inside the
+# decision link's fence was legalized into the strip east of it, 304 um from
+# the nearest spare group, where the cover pass leaves out the strips. The
+# strips stay blocked until the cells are legal.
+set strips_at_legalization 1
+
 # =============================================================================
 # Reset tree
 # =============================================================================
@@ -173,16 +179,10 @@ set clock_balance_rounds 2
 # =============================================================================
 
 # The decoder group's two ungated registers (dec_valid and the credit
-# register) hang on leaf buffers of one register each, and stood 100.2 ps
-# ahead of the group's mean at ss, against the tolerance of 100 ps, where
-# the gated leaves of the decision link's fence run later. The routed
-# repair gives their leaf buffers a delay buffer's master, about 0.11 ns
-# slower at ss. Built into the tree instead, the slower leaves moved the
-# tree's mean and with it the routes, and the level-1 outputs then ended
-# 216 ps apart after the routed balance, against 105 ps.
-set eco_masters {
-  decoder_leaf_buffer_* sky130_fd_sc_hd__clkdlybuf4s15_1
-}
+# register) keep the clkbuf_4 leaf that the tree gives them. With a delay
+# buffer's master there they stood 42.7 ps behind the group's mean at ff,
+# against 40 ps, and 57.9 ps at tt, against 60 ps; the library puts the
+# clkbuf_4 37 ps ahead of it at ff and 67 ps at tt.
 
 # =============================================================================
 # Clock tree repair

@@ -76,9 +76,11 @@ set clock_match_tolerance {
 # spacing on them read 0.70 ns. On the clock layers, met3 and met4, the nets
 # above level 0 read under 0.5 ns at every corner, with four sinks over
 # 600 um at level 2 and the top level pulled a third of the way to the pin.
+# A level-1 buffer with twelve level-0 inputs over 340 um read 0.508 ns
+# cold on them, so level 1 takes ten.
 set reset_levels {
   sky130_fd_sc_hd__buf_8     20    80.0
-  sky130_fd_sc_hd__buf_12    12   400.0
+  sky130_fd_sc_hd__buf_12    10   400.0
   sky130_fd_sc_hd__buf_16     4   600.0
 }
 set reset_upper_nets    clock
@@ -101,11 +103,7 @@ set setup_margin        0.2
 # Routed repair
 # =============================================================================
 
-# The decoder group's two ungated registers stood 100.2 ps ahead of the
-# group's mean at ss 100 C on their clkbuf_4 leaves, as in the x8
-# derivative, so the routed repair gives those two leaf buffers the master
-# of a delay buffer. The groups then stand 27.0 ps apart at ss 100 C and
-# 29.3 ps at ss -40 C, and no register lies over 66 ps from its group mean.
-set eco_masters {
-  decoder_leaf_buffer_* sky130_fd_sc_hd__clkdlybuf4s15_1
-}
+# The decoder group's two ungated registers keep the clkbuf_4 leaf that the
+# tree gives them. With a delay buffer's master there, as in the x8
+# derivative, they stood 117 ps behind the group's mean at ss -40 C, against
+# 100 ps, and the library puts the clkbuf_4 0.18 ns ahead of it there.
