@@ -948,9 +948,8 @@ signoff-config:
 # The release is built from a clean checkout into an empty build folder. The
 # sign-off records the figures of each configuration in one run, since a
 # release run may not, and the release run of each then compares with them
-# and must pass with nothing open. Both netlists and the four released
-# routed DEFs are then compared with release 1.7's, built from its commit in
-# the same conditions.
+# and must pass with nothing open. release_sums, which holds a change to
+# the netlists and layouts of an earlier release, is run apart.
 RELEASE_OUT := $(BUILD_DIR)/signoff/release
 
 .PHONY: release release-config
@@ -960,7 +959,6 @@ release:
 	@test -z "$$(ls -A build/ 2>/dev/null)" || { echo "release: build/ is not empty"; exit 1; }
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=record
 	$(call in_two_lanes,release-config,release)
-	$(MAKE) --no-print-directory release_sums
 
 release-config:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1; \
@@ -968,20 +966,19 @@ release-config:
 	[ $$verdict -eq 0 ] && grep -q '^SIGNOFF PASS' $(RELEASE_OUT).log
 
 # -----------------------------------------------------------------------------
-# Netlists and released layouts against release 1.7
+# Netlists and routed layouts against a release
 # -----------------------------------------------------------------------------
 
-# Synthesis reads no floorplan, and the released blocks keep their sources,
-# floorplan scripts, setting values and constraints, so both synthesized netlists
-# and the east-west, north-south, x8 and extended-temperature routed DEFs
-# must all be release 1.7's byte for byte. The GDS is left out, since its
-# writer stamps the time. The release's commit is unpacked into
+# For a change that is meant to leave the netlists and layouts as a release
+# had them, both synthesized netlists and the four routed DEFs must be that
+# release's byte for byte. The GDS is left out, since its writer stamps the
+# time. The release's commit (SUMS_REFERENCE) is unpacked into
 # build/release_sums and built there from its own files, with the same tools
 # and thread count, the four layouts side by side once both netlists stand,
 # and the SHA-256 sums of the six files must be equal. The other layouts
 # take the netlists and the memory list as they stand, so that one make
 # alone checks their stamps there.
-SUMS_REFERENCE ?= c8667c8
+SUMS_REFERENCE ?= e34cdb8
 SUMS_DIR       := build/release_sums
 SUMS_TREE      := $(SUMS_DIR)/tree
 SUMS_FILES     := build/synth/ppm_demapper.v build/x8/synth/ppm_demapper.v \

@@ -30,8 +30,16 @@ Release 1.6 adds ``ppm_demapper_x8``, a derivative with its kernel table in
 four 1024x8 macros and the same cell name, whose notes are in section 13.
 Release 1.7 adds ``ppm_demapper_xt``, the east-west block at 80 MHz signed
 off from -40 to 100 °C, whose notes are in section 14. A chip takes one of
-the four blocks. Sections 1 to 11 describe the east-west block, which stays
-as released in 1.4.
+the four blocks. Sections 1 to 11 describe the east-west block.
+
+Release 1.8 repairs two faults of the RTL and lays all four blocks out
+again (block specification, section 18). A host table write that a core
+reset interrupts is done whole or not at all, and a block built with four
+trellis states decides as the reference model does. Outline, pins, pin
+order, layers, macros, clocks, constraints and function in every cycle
+stay as released, and the netlists, layouts, Liberty models and spare
+tables of the four blocks are new. Their figures are in section 15, and
+the figures of sections 1 to 14 are those of the release that each names.
 
 The range over which each block is signed off is given in the following
 table.
@@ -59,8 +67,8 @@ of its core tree's level-1 nets exceed the 0.5 ns slew limit (0.634 ns at
 worst). At ff_100C_1v95 it meets every check: setup +2.541 ns, hold
 +0.159 ns, recovery +2.369 ns, latest core sink 1.198 ns. The north-south
 and x8 derivatives were not measured at these corners; they carry release
-1.4's tree and constraints, and a chip that needs the wider range takes
-the grade.
+1.4's tree settings and constraints, and a chip that needs the wider range
+takes the grade.
 
 =====================================  ==============================================
 View                                   File in ``build/views``
@@ -93,6 +101,11 @@ Release  Commit       Views
 1.1      ``01fd00e``  ``build/views``, committed in ``lib/``
 1.2      ``8225153``  ``build/eco/views``, committed in ``eco/views``
 1.3      ``08f172c``  ``build/views``, committed in ``lib/``
+1.4      ``45d0d71``  ``build/views``, committed in ``lib/``
+1.5      ``f00ce71``  ``build/views`` and ``build/ns/views``
+1.6      ``e119c44``  as 1.5, and ``build/x8/views``
+1.7      ``c8667c8``  as 1.6, and ``build/xt/views``
+1.7.1    ``e34cdb8``  as 1.7
 =======  ===========  =========================================================
 
 At commit ``8225153`` ``make signoff`` rebuilds the routed database of
@@ -158,8 +171,10 @@ ends. A fabric reset alone clears the AHB slave and the fabric side of the
 bridge, and an access that the core has not yet taken is never performed.
 For up to three ``fabric_clk`` cycles around a core reset edge a host access
 can still get OKAY or wait states, and any such write is done whole and any
-such read is correct. The decoder must leave reset with ``core_rst_n`` with
-its 8 entries free, since the link restarts with 8 credits.
+such read is correct. A survivor word of the stream that a core reset
+abandons can be written at another ring address (block specification,
+section 5.2). The decoder must leave reset with ``core_rst_n`` with its 8
+entries free, since the link restarts with 8 credits.
 
 5. Scan
 =======
@@ -728,3 +743,46 @@ ns (``fill_cost``, on the flow's extraction). The chip's antenna check must
 use the grade's abstract. The grade holds 62 spare groups with 558 cells,
 listed in ``doc/xt/spares.rst``. What section 11 lists as not checked holds
 for the grade, whose SRAM paths at ss -40 °C rest on the one envelope.
+
+15. Release 1.8
+===============
+
+Release 1.8 keeps each block's outline, pins, pin order, layers, macros,
+clocks and constraints, and lays each out again from its repaired netlist
+(block specification, section 18). What changes for the chip is the
+insertion figure of the binner and decoder and of ``fabric_clk`` at each
+corner, which the Liberty models carry in their port arcs, and the spare
+tables. The figures of the clock insertion check in functional mode on the
+``trial-18`` layouts are given in the following table.
+
+============  ============  ===================  ================  ==================
+Block         Corner        Binner and decoder,  Groups apart, ps  ``fabric_clk``, ns
+                            ns
+============  ============  ===================  ================  ==================
+East-west     ss_100C_1v60  3.136                38.8              1.342
+East-west     tt_025C_1v80  1.716                24.3              0.729
+East-west     ff_n40C_1v95  1.130                17.6              0.487
+North-south   ss_100C_1v60  2.991                79.4              1.304
+North-south   tt_025C_1v80  1.628                47.2              0.706
+North-south   ff_n40C_1v95  1.081                31.5              0.471
+x8            ss_100C_1v60  3.098                54.3              1.307
+x8            tt_025C_1v80  1.693                32.3              0.708
+x8            ff_n40C_1v95  1.112                21.5              0.472
+Grade         ss_100C_1v60  2.269                44.2              1.337
+Grade         ss_n40C_1v60  2.421                54.7              1.428
+Grade         tt_025C_1v80  1.264                23.6              0.738
+Grade         ff_n40C_1v95  0.856                16.1              0.502
+Grade         ff_100C_1v95  0.888                16.0              0.518
+============  ============  ===================  ================  ==================
+
+The scan chains keep their clocks, ports, order and lengths: 6 x 776, 1 x 777
+and 1 x 135 flops on the east-west block, the north-south derivative and the
+grade, 5 x 762, 2 x 761 and 1 x 135 on the x8 derivative. The workload draws
+47.17 mW at tt and 100 MHz on the east-west block, 48.27 mW on the north-south
+derivative and 49.54 mW on the x8 derivative, against the goal of 50.0 mW, and
+43.68 mW at 80 MHz on the grade, against 48.0 mW, each with 5 mW counted for
+each macro. Each block holds 1,048 pF of decap in the free sites of its rows.
+The east-west block, the north-south derivative and the grade hold 63 spare
+groups with 567 cells each, and the x8 derivative 65 groups with 585 cells,
+listed in each block's spare table. The other figures of each block are in the
+README, section 1.

@@ -438,15 +438,16 @@ release at a synchronizer well inside one period of the slower clock in its
 path (20 ns of ``fabric_clk``, less its 0.6 ns uncertainty), so that the
 synchronizer releases within three cycles of that clock after the port, which
 the 320 ns length covers many times. The bound follows from the reset's length
-and the fabric period, not from the core period, and stays 12.5 ns at the
-10 ns core clock. The layout drives both synchronizers from a buffer of their
-own on the reset port. At the end of the core reset's own buffer tree the path
+and the fabric period, not from the core period, and stays 12.5 ns at the 10
+ns core clock. The layout drives both synchronizers from a buffer of their own
+on the reset port. At the end of the core reset's own buffer tree the path
 took 3.9 ns in 14 buffers and kept 0.195 ns at ss in release 1.0, and on the
 port buffer's net it would share the delay cells that hold repair adds for the
 removal of the port's own domain. From release 1.4 on, ``core_rst_n`` reaches
-its 5,023 reset pins through a buffer tree of its own (section 13.4), since
-its release has about 3.1 ns at ss after the 6.2 ns input budget at the 10 ns
-clock. The effect of each reset alone is given below.
+its reset pins (5,012 from release 1.8) through a buffer tree of its own
+(section 13.4), since its release has about 3.1 ns at ss after the 6.2 ns
+input budget at the 10 ns clock. The effect of each reset alone is given
+below.
 
 ===================  =================================================================
 Reset                Effect
@@ -2425,3 +2426,89 @@ compared, since its writer stamps the time; the equal DEFs and the
 unchanged GDS script stand for it. The committed models and the pin and
 spare tables of all four are held by the sign-off's rebuilt group. No
 limit, goal or configuration name changes.
+
+18. Release 1.8: reset and four-state repairs
+=============================================
+
+18.1 Kernel table port at a core reset
+--------------------------------------
+
+The kernel fetch chose between a fetch and a host table access, and took
+the fetch address, from the regime, its valid flag and the start flag,
+which ``core_rst_n`` cleared at once, while the port registers leave reset
+at a core edge two edges later. From release 1.8 those three registers take
+the edge-aligned copy of the reset, in the east-west block and its
+derivatives alike, and section 5.2 states the rule and the survivor port's
+exception. Outside the two cycles in which the two resets differ, every
+output is as before, and ``compare_outputs`` finds every output equal to
+release 1.3's (release 1.4's for the x8 derivative) in every bench run.
+``sram_reset_fanin`` holds the rule one level back from the pin registers.
+
+18.2 Four trellis states
+------------------------
+
+With ``TRELLIS_STATES`` = 4 the traceback took states 2 and 3 from bytes 2
+and 3 of ``u_states_low`` instead of bytes 0 and 1 of ``u_states_high``
+(section 2.5). Its path walk now takes state ``s`` from bit ``8s`` of the
+survivor word in the first half of the states and from bit ``32 + 8(s -
+TRELLIS_STATES/2)`` in the second, which is bit ``8s`` again with 8 states,
+so the released configurations keep their logic. ``four_state`` builds the
+block with 4 states and compares every decision with the reference model
+of 4 states.
+
+18.3 Layouts
+------------
+
+Every configuration has a new netlist, with 11 reset pins moved from the
+core reset's tree to the edge-aligned reset (5,012 pins on the tree), and
+is laid out again with its floorplan, pins, macros and grid. The first
+layouts of the new netlists missed the slew limit at ss, each on one net of
+a tree that no later stage repairs: the inputs of the east-west block's
+level-1 reset buffers on a level-2 net of seven sinks (0.540 ns), a
+level-1 net of its core clock tree on which the balance had chosen a
+``buf_12`` (0.508 ns), a reset trunk of 1,070 um on the north-south
+derivative (0.522 ns) and one of 1,090 um on the grade at ss -40 °C
+(0.508 ns). The flow changes below apply to every configuration.
+
+=======================================  ==================================================
+Change                                   Reason
+=======================================  ==================================================
+Reset trunks longer than 600 um get a    one wire from a root to its top-level buffer read
+``buf_16`` repeater half way             over 0.5 ns at 1,070 and 1,090 um
+The level-1 balance takes no pair that   a ``buf_12`` nearest the target left a level-1 net
+leaves its net over 0.45 ns at ss        of 20 loads at 0.508 ns
+The decap stage moves movable logic      a strip of nine rows above an x8 kernel lane held
+cells out of a tile whose gaps cannot    0.80 pF of its floor of 0.88 pF with every gap of
+take its floor, to the nearest free run  three sites or more filled; on the final layout
+of another tile, and routes their nets   two cells move 21 um
+again
+=======================================  ==================================================
+
+Each configuration also changes settings of its own, as given in the
+following table.
+
+===================  ==========================================================
+Configuration        Settings
+===================  ==========================================================
+``ppm_demapper``     reset tree level 2 of six sinks, logic buffer at the pin
+``ppm_demapper_ns``  the decoder's ungated leaf on a delay buffer, as in the
+                     x8 derivative, since it stood 102 ps ahead of its group
+``ppm_demapper_x8``  the strips at the core edge blocked until the cells are
+                     legal, since a register legalized out of the decision
+                     link's fence stood 304 um from the nearest spare group;
+                     the decoder's ungated leaf back on ``clkbuf_4``, since
+                     the delay buffer left it 42.7 ps behind its group at ff
+``ppm_demapper_xt``  the decoder's ungated leaf back on ``clkbuf_4``, since the
+                     delay buffer left it 117 ps behind its group at ss -40 °C;
+                     reset tree level 1 of ten sinks
+===================  ==========================================================
+
+18.4 What changes for the chip
+------------------------------
+
+Outline, pins, pin order, layers, macros, clocks and constraints stay as in
+each block's own release. Netlists, layouts, Liberty models, spare tables
+and scan chains are new, and the figures of each block are in the README
+and the release record. A host table write that a core reset interrupts
+is done whole or not at all, and no other word changes. No limit, goal or
+configuration name changes.

@@ -48,6 +48,11 @@ trial-17a    5790b4c         routed      +1.499        (met)           0.000    
 trial-17     696034a         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
 release-17   c8667c8         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
 release-171  e34cdb8         routed      +1.499        (met)           0.000        +0.140        none              0            511,887
+pre-18       8da0051         routed      +0.138        (met)           0.000        +0.140        none              0            484,430
+trial-18     85fe0ad         routed      +0.158        (met)           0.000        +0.141        none              0            483,337
+trial-18ns   85fe0ad         routed      +0.172        (met)           0.000        +0.138        none              0            490,429
+trial-18x8   85fe0ad         routed      +0.108        (met)           0.000        +0.116        none              0            494,349
+trial-18xt   85fe0ad         routed      +0.869        (met)           0.000        +0.140        none              0            509,118
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -128,6 +133,16 @@ parasitics first (``runs/patch-1.7.1.rst``).
 four configurations. Its row gives the grade, and both netlists and the
 four routed DEFs are those of release 1.7 byte for byte
 (``runs/release-1.7.1.rst``).
+``pre-18`` is the first layout of the east-west block from the repaired
+netlist, with the scripts of commit ``8da0051``, signed off whole; it and
+the first layouts of the other three configurations failed the slew limit
+on the nets of their trees (``runs/repair-1.8.rst``, section 2).
+``trial-18``, ``trial-18ns``, ``trial-18x8`` and ``trial-18xt`` are ``make
+signoff-config`` of the four configurations on their final layouts, built
+with the scripts of ``85fe0ad`` (the east-west block's routed DEF with
+those of ``e6bc7c3``, which it equals byte for byte): every project check
+and the whole sign-off run, which failed only ``record``. The grade's row
+gives ss 100 °C, and at ss -40 °C its setup is +0.110 ns.
 
 2. Records
 ==========
@@ -137,9 +152,11 @@ four routed DEFs are those of release 1.7 byte for byte
 - ``first_placement.rst``: outline, utilization and placed timing.
 - ``first_signoff.rst``: clock trees, routing and the whole sign-off runs,
   with the report of the passing run.
-- ``signoff.csv``: the figures of the last release run of each
-  configuration, ``ppm_demapper`` (release 1.4) and ``ppm_demapper-eco``
-  (release 1.2), written by the sign-off command with ``--record``.
+- ``signoff.csv``: the figures of the last record run of each
+  configuration, written by the sign-off command with ``--record``:
+  ``ppm_demapper``, ``ppm_demapper_ns``, ``ppm_demapper_x8`` and
+  ``ppm_demapper_xt`` from release 1.8, and ``ppm_demapper-eco`` from
+  release 1.2.
 - ``closure.rst``: the layout with the fixes of the layout review, its
   trial layouts and the whole sign-off run on it.
 - ``release-1.0.rst``: the release run from a clean checkout.
@@ -173,8 +190,8 @@ four routed DEFs are those of release 1.7 byte for byte
 - ``speed-1.4.rst``: the speed grade of release 1.4, the failing
   endpoints of the 1.3 layout at 10 ns by class, the flow's timer against
   the sign-off's, each step's figures and every attempt that failed.
-- ``layout.png``: the routed layout of ``signoff-14``, the layout of
-  release 1.4, written by ``make final_image``.
+- ``layout.png``: the routed layout of the east-west block in
+  ``trial-18``, written by ``make final_image``.
 - ``derivative-1.5.rst``: the north-south derivative of release 1.5, the
   comparison of its two macro arrangements at placement with their density
   maps and worst slack by path class, and each step's figures.
@@ -184,9 +201,8 @@ four routed DEFs are those of release 1.7 byte for byte
   release 1.4's.
 - ``worst_paths-1.5.txt``: an excerpt of the reports of ``make worst_paths``
   for the derivative in that run.
-- ``layout_ns.png``: the routed layout of the derivative in ``trial-15``,
-  which the release run built byte for byte, written by ``make final_image
-  CONFIG=ppm_demapper_ns``.
+- ``layout_ns.png``: the routed layout of the derivative in ``trial-18``,
+  written by ``make final_image CONFIG=ppm_demapper_ns``.
 - ``derivative-1.6.rst``: the x8 derivative of release 1.6, the
   comparison of its two macro arrangements at placement with their density
   maps, the half-cycle read by lane and the worst slack by path class,
@@ -198,8 +214,7 @@ four routed DEFs are those of release 1.7 byte for byte
 - ``worst_paths-1.6.txt``: an excerpt of the reports of ``make
   worst_paths`` for the x8 derivative in that run.
 - ``layout_x8.png``: the routed layout of the x8 derivative in
-  ``trial-16``, which the release run built byte for byte, written by
-  ``make final_image CONFIG=ppm_demapper_x8``.
+  ``trial-18``, written by ``make final_image CONFIG=ppm_demapper_x8``.
 - ``x8_lanes_west_density.png``, ``x8_survivors_west_density.png``,
   ``x8_lanes_west_congestion.png`` and ``x8_survivors_west_congestion.png``:
   the density and the placer's routing estimate of the x8 derivative's two
@@ -217,7 +232,7 @@ four routed DEFs are those of release 1.7 byte for byte
   release 1.6's, and the grade beside release 1.4.
 - ``worst_paths-1.7.txt``: an excerpt of the reports of ``make
   worst_paths`` for the grade in that run, at its five corners.
-- ``layout_xt.png``: the routed layout of the grade in ``trial-17``,
+- ``layout_xt.png``: the routed layout of the grade in ``trial-18``,
   written by ``make final_image CONFIG=ppm_demapper_xt``.
 - ``patch-1.7.1.rst``: release 1.7.1, the constraint files that each
   stage reads by configuration before and after, the layouts and views
@@ -228,6 +243,10 @@ four routed DEFs are those of release 1.7 byte for byte
   checkout beside the locked limits, with the four configurations, the
   comparison of both netlists and the four routed DEFs with release 1.7's,
   the x8 views and lane paths, and the classifier before and after.
+- ``repair-1.8.rst``: release 1.8, the two repairs with their tests
+  before and after, the first layouts of the new netlists and the changes
+  of the flow and settings that they needed, and the trial sign-off of the
+  four configurations.
 - ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,
   ``ns_kernel_north_congestion.png`` and ``ns_kernel_south_congestion.png``:
   the density and the placer's routing estimate of the two macro
