@@ -210,8 +210,12 @@ table word                   6 to 8        8 to 11       7 to 9        9 to 12
 ===========================  ============  ============  ============  ============
 
 The ranges hold for every phase of the two clocks and for a fabric period
-within 2% of 20 ns, and include the x8 derivative's table accesses (section
-5.3).
+within 2% of 20 ns, include the x8 derivative's table accesses (section 5.3),
+and hold for every transfer except an access whose address phase is in the
+first fabric cycle after ``fabric_rst_n`` is released (section 6.1) and the
+two cases of the next sentence. A survivor access that the core refuses waits
+as a register access does, and a transfer right after it waits up to one cycle
+less than the table gives.
 
 A two-cycle ERROR has ``ahb_hresp`` high in both cycles and
 ``ahb_hreadyout`` low in the first. Read data are valid in the cycle in which
@@ -294,13 +298,16 @@ until it has seen it low.
 6.1 Write cycle
 ---------------
 
-The core takes each bridged access, read or write, in cycle E - 1, and a
-write to ``CTRL`` takes effect in cycle E. When the first data-phase cycle of
-the access ends four or more fabric cycles after the rising edge of
-``fabric_clk`` that completed the previous bridged transfer, E starts at the
-third rising edge of ``core_clk`` after the rising edge of ``fabric_clk`` that
-ends that first data-phase cycle. In silicon a first core edge inside the
-setup window of the request synchronizer can delay E by one cycle.
+The core takes each bridged access, read or write, in cycle E - 1, and a write
+to ``CTRL`` takes effect in cycle E. When the first data-phase cycle of the
+access ends four or more fabric cycles after the rising edge of ``fabric_clk``
+that completed the previous bridged transfer, E starts at the third rising
+edge of ``core_clk`` after the rising edge of ``fabric_clk`` that ends that
+first data-phase cycle. An access whose address phase is in the first fabric
+cycle after ``fabric_rst_n`` is released is taken one fabric cycle later than
+this, with up to one wait state more than section 5.1 gives. In silicon a
+first core edge inside the setup window of the request synchronizer can delay
+E by one cycle.
 
 Between two bridged accesses the handshake returns to zero and the next
 request crosses, which takes 6 core cycles and 4 fabric cycles besides the
