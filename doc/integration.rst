@@ -41,6 +41,12 @@ stay as released, and the netlists, layouts, Liberty models and spare
 tables of the four blocks are new. Their figures are in section 15, and
 the figures of sections 1 to 14 are those of the release that each names.
 
+Release 1.8.1 changes the interface document alone (sections 5.1 and 6.1): it
+gives the wait states of a survivor access that the core refuses and of the
+transfer right after it, and states that an access whose address phase is in
+the first fabric cycle after ``fabric_rst_n`` is released is taken one fabric
+cycle late. Every view of release 1.8 stands.
+
 The range over which each block is signed off is given in the following
 table.
 
@@ -106,6 +112,8 @@ Release  Commit       Views
 1.6      ``e119c44``  as 1.5, and ``build/x8/views``
 1.7      ``c8667c8``  as 1.6, and ``build/xt/views``
 1.7.1    ``e34cdb8``  as 1.7
+1.8      ``f603870``  as 1.7
+1.8.1    --           as 1.7
 =======  ===========  =========================================================
 
 At commit ``8225153`` ``make signoff`` rebuilds the routed database of
