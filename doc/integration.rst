@@ -113,7 +113,7 @@ Release  Commit       Views
 1.7      ``c8667c8``  as 1.6, and ``build/xt/views``
 1.7.1    ``e34cdb8``  as 1.7
 1.8      ``f603870``  as 1.7
-1.8.1    --           as 1.7
+1.8.1    ``4eb6e44``  as 1.7
 =======  ===========  =========================================================
 
 At commit ``8225153`` ``make signoff`` rebuilds the routed database of

@@ -54,6 +54,7 @@ trial-18ns   85fe0ad         routed      +0.172        (met)           0.000    
 trial-18x8   85fe0ad         routed      +0.108        (met)           0.000        +0.116        none              0            494,349
 trial-18xt   85fe0ad         routed      +0.869        (met)           0.000        +0.140        none              0            509,118
 release-18   f603870         routed      +0.158        (met)           0.000        +0.141        none              0            483,337
+release-181  4eb6e44         routed      +0.158        (met)           0.000        +0.141        none              0            483,337
 ===========  ==============  ==========  ============  ==============  ===========  ============  ================  ===========  ============
 
 The run marked * ran on the working tree that became that commit, before
@@ -148,6 +149,10 @@ gives ss 100 °C, and at ss -40 °C its setup is +0.110 ns.
 four configurations. Its row gives the east-west block, and both netlists
 and the four routed DEFs are those of the ``trial-18`` runs byte for byte
 (``runs/release-1.8.rst``).
+``release-181`` is ``make release`` of commit ``4eb6e44``, which ran the
+four configurations. Its row gives the east-west block, and both netlists
+and the four routed DEFs are those of release 1.8 byte for byte
+(``runs/release-1.8.1.rst``).
 
 2. Records
 ==========
@@ -256,6 +261,10 @@ and the four routed DEFs are those of the ``trial-18`` runs byte for byte
   checkout beside the locked limits, with the four configurations and the
   comparison of both netlists and the four routed DEFs with those of
   ``trial-18``.
+- ``release-1.8.1.rst``: the release run of release 1.8.1 from a clean
+  checkout beside the locked limits, with the four configurations and the
+  comparison of both netlists and the four routed DEFs with those of
+  release 1.8.
 - ``ns_kernel_north_density.png``, ``ns_kernel_south_density.png``,
   ``ns_kernel_north_congestion.png`` and ``ns_kernel_south_congestion.png``:
   the density and the placer's routing estimate of the two macro
